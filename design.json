@@ -1,0 +1,33 @@
+{
+  "top": "coyote_rdo",
+  "files": [
+    "rtl/tmr_register.v",
+    "rtl/reset_sync.v",
+    "rtl/clock_gate.v",
+    "rtl/sram_256x48.v",
+    "rtl/sram_512x32.v",
+    "rtl/coyote_rdo.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 8.51, "target_ns": 8.51},
+    {"port": "clk_ctrl", "period_ns": 17.02, "target_ns": 17.02}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_ctrl_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "coyote_rdo_tb",
+    "files": ["tb/coyote_rdo_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/coyote_rdo_model.py",
+  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/coyote_rdo_func.sdc"]},
+  "goal": {"figure": "bench_link_hits_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
