@@ -56,7 +56,7 @@ Bits   Width   Field
 24-27  4       fine time
 28-37  10      count code (LFSR state of time over threshold, or of photons in counting mode)
 38     1       parity: bits 1 to 38 together have even parity
-39     1       stop, always 1
+39     1       stop, always 0
 ====== ======= ================================================================
 
 A frame may follow the previous one's stop bit at once, or after any number of idle cycles.
@@ -64,23 +64,23 @@ A frame may follow the previous one's stop bit at once, or after any number of i
 Receiver and lock rule
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Each line has its own receiver. A receiver works only while acquisition runs (``ACQ.RUN`` = 1). When acquisition starts, and while it is stopped, the receiver is unlocked and outside a frame. When acquisition stops, a frame in progress is discarded without being counted.
+Each line has its own receiver. A receiver takes frames only while acquisition runs (``ACQ.RUN`` = 1). When acquisition starts, and while it is stopped, the receiver is unlocked and outside a frame. When acquisition stops, a frame in progress is discarded without being counted. The count of zero cycles below runs also while acquisition is stopped, so a line that has been idle for 40 cycles when acquisition starts is locked at once.
 
-Outside a frame, a cycle with the line at 1 is taken as a start bit, and the 39 cycles that follow complete the frame. A frame is good when its stop bit is 1 and its parity holds, and bad otherwise.
+Outside a frame, a cycle with the line at 1 is taken as a start bit, and the 39 cycles that follow complete the frame. A frame is good when its stop bit is 0 and its parity holds, and bad otherwise. The stop bit is 0 so that the windows one bit early or late of a back-to-back frame always fail: one bit early the window would start on the previous stop bit, and one bit late its stop position holds the next start bit, or its parity fails.
 
 A locked receiver handles each frame as follows:
 
 - A good frame is written to the line's skid buffer, or dropped and counted as an overflow when the buffer already holds ``SKID_DEPTH`` frames (2 in this build).
-- A bad frame is dropped and counted as an error. The receiver stays locked and looks for the next start bit at once. If the frame before it was also bad, the receiver unlocks instead.
+- A bad frame is dropped and counted as an error. The receiver stays locked and looks for the next start bit at once. If the frame before it was also bad, the receiver unlocks instead, as an unlocked receiver after a bad frame.
 
 An unlocked receiver drops every complete frame and counts it as unlocked. It locks in either of two ways:
 
-- after three good frames in a row, all three dropped, so that the fourth frame is the first to be forwarded;
-- when the line has been 0 for 40 cycles in a row outside a frame, so that the next frame is forwarded. No frame holds more than 38 zeros in a row, so such a gap proves that the next 1 is a start bit.
+- after eight good frames in a row, all eight dropped, so that the ninth frame is the first to be forwarded;
+- when the line has been 0 for 40 cycles in a row outside a frame, so that the next frame is forwarded. No frame holds more than 39 zeros after its start bit, so such a gap proves that the next 1 is a start bit.
 
 After a bad frame, an unlocked receiver ignores the line for one cycle before it looks for a start bit again, so that each failure moves its search by one bit.
 
-A single bit error in a locked stream of frames therefore costs exactly the frame that holds it, unless the error turns a start or stop bit.
+A single bit error in a payload, parity or stop bit of a locked stream of frames therefore costs exactly the frame that holds it. A start bit turned to 0 makes the receiver take the next 1 as a start bit, and that window passes both checks about one time in four, so it can leave one false record before the receiver finds the frames again.
 
 Records
 -------
@@ -150,7 +150,7 @@ In every cycle in which the low 14 bits of the time count are 0, the first cycle
 Latency
 ^^^^^^^
 
-Without contention, a frame's record is written to its FIFO at most 8 cycles after the cycle in which the stop bit is on the drain line, and the header of a packet is on the link at most 5 cycles after its grant.
+Without contention, a frame's record is written to its FIFO at most 8 cycles after the cycle in which the stop bit is in the input register, and the header of a packet granted to an idle link is on the link at most 5 cycles after its grant.
 
 Backpressure
 ^^^^^^^^^^^^
@@ -164,7 +164,7 @@ Control port
 
 The control port is an AXI4-Lite slave on ``clk_ctrl`` with 13-bit byte addresses and 32-bit data. Address bits 1:0 are ignored and ``ctrl_wstrb`` is not used, so every access is a full word. The slave takes one access at a time. It accepts a write only when the address and data are both valid, and raises ``ctrl_awready`` and ``ctrl_wready`` together for one cycle. When a write and a read are both waiting, the write goes first. An access takes several cycles, since the registers lie in the core domain.
 
-Responses are OKAY (0), SLVERR (2) and DECERR (3). Read data is 0 with any error response. An access with an error changes nothing.
+Responses are OKAY (0), SLVERR (2) and DECERR (3). Read data is 0 with any error response. An access with an error changes nothing, except a table write that has reached the table when the core reset cuts it short.
 
 =============================================== ==========
 Case                                            Response

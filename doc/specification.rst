@@ -1,7 +1,7 @@
 Coyote-RDO specification
 ========================
 
-Coyote-RDO is the digital readout periphery of a hybrid photon-counting pixel chip on IHP SG13G2. It receives hits from the 128x128 matrix on 32 serial drain lines, decodes each frame, looks its count up in a decode table, buffers the hit as a 48-bit record and sends it in packets on eight 8-bit links. The block is one flat level, ``coyote_rdo``, clocked at 117.5 MHz. The behaviour at the ports and registers is in the interface note. This note gives the units, how they are pipelined and connected, and the floorplan and clocking.
+Coyote-RDO is the digital readout periphery of a hybrid photon-counting pixel chip on IHP SG13G2. It receives hits from the 128x128 matrix on 32 serial drain lines, decodes each frame, looks its count up in a decode table, buffers the hit as a 48-bit record and sends it in packets on eight 8-bit links to the serializers below the block. The block is one flat level, ``coyote_rdo``, clocked at 117.5 MHz and built from the approved cell list only. The behaviour at the ports and registers is specified in *Coyote-RDO interface* and is not repeated here. This note gives the units, how they are pipelined and connected, the floorplan and clocking, and the derivation of the main sizes and margins.
 
 Units
 -----
@@ -33,110 +33,508 @@ Cycle numbers count from cycle 0, in which the stop bit is in the input register
 
 ``rx_line #(SKID_DEPTH)``
 
-================================ ===== ======================================================================
-Port                             Dir   Function
-================================ ===== ======================================================================
-``clk``, ``rst_n``               in    core clock and reset
-``test_enable``                  in    ``scan_en``
-``acq_run``                      in    ``ACQ.RUN``
-``drain_bit``                    in    the line, straight from the port; registered here first
-``frame_written``                out   one-cycle pulse in cycle 1, when a frame is written to the skid buffer
-``frame_valid``                  out   the skid buffer holds a frame
-``frame_payload[36:0]``          out   the oldest frame: sub-column 36:35, row 34:28, Gray time 27:14, fine 13:10, code 9:0
-``frame_pop``                    in    removes the oldest frame at the end of this cycle
-``locked``                       out   lock state
-``overflow_count[7:0]``          out   LINE_STAT.OVERFLOW
-``error_count[7:0]``             out   LINE_STAT.ERROR
-``unlocked_count[7:0]``          out   LINE_STAT.UNLOCKED
-``count_clear``                  in    clears the three counters
-``idle``                         out   the skid buffer is empty
-``mismatch``                     out   registered OR of the unit's mismatch flags
-================================ ===== ======================================================================
+======================================== ===== ======================================================================
+Port                                     Dir   Function
+======================================== ===== ======================================================================
+``clk``, ``rst_n``                       in    core clock and reset
+``test_enable``                          in    ``scan_en``
+``acq_run``                              in    ``ACQ.RUN``
+``drain_bit``                            in    the line, straight from the port; registered here first
+``frame_written``                        out   one-cycle pulse in cycle 1, when a frame is written to the skid buffer
+``frame_valid``                          out   the skid buffer holds a frame
+``frame_payload[36:0]``                  out   the oldest frame: sub-column 36:35, row 34:28, Gray time 27:14, fine 13:10, code 9:0
+``frame_pop``                            in    removes the oldest frame at the end of this cycle
+``locked``                               out   lock state
+``overflow_count[7:0]``                  out   LINE_STAT.OVERFLOW
+``error_count[7:0]``                     out   LINE_STAT.ERROR
+``unlocked_count[7:0]``                  out   LINE_STAT.UNLOCKED
+``count_clear``                          in    clears the three counters
+``idle``                                 out   the skid buffer is empty
+``mismatch``                             out   registered OR of the unit's mismatch flags
+======================================== ===== ======================================================================
 
 ``grp #(GROUP)``
 
-================================ ===== ======================================================================
-Port                             Dir   Function
-================================ ===== ======================================================================
-``clk``, ``rst_n``, ``test_enable`` in
-``frame_written[3:0]``           in    from its lines 4g to 4g+3
-``frame_valid[3:0]``             in
-``frame_payload[147:0]``         in    line k of the group on bits 37k+36:37k
-``frame_pop[3:0]``               out
-``time_count[18:0]``             in    time count from ``timebase``
-``table_request``                out   a table read is wanted in this cycle
-``table_address[8:0]``           out   code bits 9:1
-``table_grant``                  in    the read is taken in this cycle (cycle c)
-``table_data[31:0]``             in    the word, valid in cycle c+3
-``fifo_write``                   out   writes ``fifo_record`` at the end of this cycle
-``fifo_record[47:0]``            out
-``fifo_ready``                   in    the FIFO can take every record that a new table request may bring
-``table_invalid``                out   pulse: an invalid entry was read
-``table_parity_error``           out   pulse: an entry failed its parity
-``idle``                         out   no frame in the group's pipeline and its order queue empty
-``mismatch``                     out
-================================ ===== ======================================================================
+======================================== ===== ======================================================================
+Port                                     Dir   Function
+======================================== ===== ======================================================================
+``clk``, ``rst_n``, ``test_enable``      in
+``frame_written[3:0]``                   in    from its lines 4g to 4g+3
+``frame_valid[3:0]``                     in
+``frame_payload[147:0]``                 in    line k of the group on bits 37k+36:37k
+``frame_pop[3:0]``                       out
+``time_count[18:0]``                     in    time count from ``timebase``
+``table_request``                        out   a table read is wanted in this cycle
+``table_address[8:0]``                   out   code bits 9:1
+``table_grant``                          in    the read is taken in this cycle (cycle c)
+``table_data[31:0]``                     in    the word, valid in cycle c+3
+``fifo_write``                           out   writes ``fifo_record`` at the end of this cycle
+``fifo_record[47:0]``                    out
+``fifo_ready``                           in    the FIFO can take every record that a new table request may bring
+``table_invalid``                        out   pulse: an invalid entry was read
+``table_parity_error``                   out   pulse: an entry failed its parity
+``idle``                                 out   no frame in the group's pipeline and its order queue empty
+``mismatch``                             out
+======================================== ===== ======================================================================
 
 ``dtab``
 
-================================ ===== ======================================================================
-Port                             Dir   Function
-================================ ===== ======================================================================
-``clk``, ``rst_n``               in
-``group_request[3:0]``           in    from groups 4t to 4t+3
-``group_address[35:0]``          in    group k on bits 9k+8:9k
-``group_grant[3:0]``             out   round robin, in the same cycle as the request
-``read_data[31:0]``              out   to all four groups, valid in cycle c+3 for a grant in cycle c
-``ctrl_request``                 in    level, held until ``ctrl_ack``
-``ctrl_write``                   in
-``ctrl_address[8:0]``            in
-``ctrl_write_data[31:0]``        in    the table sets the parity bits and clears bits 15:12 and 31:28
-``ctrl_ack``                     out   one-cycle pulse when the access is done
-``ctrl_read_data[31:0]``         out   valid with ``ctrl_ack``
-``idle``                         out   no group read in flight
-================================ ===== ======================================================================
+======================================== ===== ======================================================================
+Port                                     Dir   Function
+======================================== ===== ======================================================================
+``clk``, ``rst_n``                       in
+``group_request[3:0]``                   in    from groups 4t to 4t+3
+``group_address[35:0]``                  in    group k on bits 9k+8:9k
+``group_grant[3:0]``                     out   round robin, in the same cycle as the request
+``read_data[31:0]``                      out   to all four groups, valid in cycle c+3 for a grant in cycle c
+``ctrl_request``                         in    level, held until ``ctrl_ack``
+``ctrl_write``                           in
+``ctrl_address[8:0]``                    in
+``ctrl_write_data[31:0]``                in    the table sets the parity bits and clears bits 15:12 and 31:28
+``ctrl_ack``                             out   one-cycle pulse when the access is done
+``ctrl_read_data[31:0]``                 out   valid with ``ctrl_ack``
+``idle``                                 out   no group read in flight
+======================================== ===== ======================================================================
 
 ``hfifo``
 
-================================ ===== ======================================================================
-Port                             Dir   Function
-================================ ===== ======================================================================
-``clk``, ``rst_n``, ``test_enable`` in
-``write``, ``write_record[47:0]`` in   from the group
-``write_ready``                  out   registered: at least 8 free places
-``out_valid``                    out   a record leaves on ``out_record`` in this cycle, toward the crossbar queue
-``out_record[47:0]``             out   registered at the FIFO
-``out_credit``                   in    one pulse for each record that the crossbar queue has freed
-``mismatch``                     out
-================================ ===== ======================================================================
+======================================== ===== ======================================================================
+Port                                     Dir   Function
+======================================== ===== ======================================================================
+``clk``, ``rst_n``, ``test_enable``      in
+``write``, ``write_record[47:0]``        in    from the group
+``write_ready``                          out   registered: at least 8 free places
+``out_valid``                            out   a record leaves on ``out_record`` in this cycle, toward the crossbar queue
+``out_record[47:0]``                     out   registered at the FIFO
+``out_credit``                           in    one pulse for each record that the crossbar queue has freed
+``mismatch``                             out
+======================================== ===== ======================================================================
 
 ``xbar``
 
-================================ ===== ======================================================================
-Port                             Dir   Function
-================================ ===== ======================================================================
-``clk``, ``rst_n``, ``test_enable`` in
-``fifo_valid[7:0]``              in    from each ``hfifo``
-``fifo_record[383:0]``           in    FIFO f on bits 48f+47:48f
-``fifo_credit[7:0]``             out   to each ``hfifo``
-``link_mask[7:0]``               in    ``LINK_MASK``
-``time_tick``                    in    pulse in the cycle when the time count's low 14 bits are 0
-``time_epoch[17:0]``             in    time count bits 31:14, valid with ``time_tick``
-``link_data[63:0]``              out   to the ports, registered
-``mismatch``                     out   queues and allocator
-``framer_mismatch``              out   framers
-================================ ===== ======================================================================
+======================================== ===== ======================================================================
+Port                                     Dir   Function
+======================================== ===== ======================================================================
+``clk``, ``rst_n``, ``test_enable``      in
+``fifo_valid[7:0]``                      in    from each ``hfifo``
+``fifo_record[383:0]``                   in    FIFO f on bits 48f+47:48f
+``fifo_credit[7:0]``                     out   to each ``hfifo``
+``link_mask[7:0]``                       in    ``LINK_MASK``
+``time_tick``                            in    pulse in the cycle when the time count's low 14 bits are 0
+``time_epoch[17:0]``                     in    time count bits 31:14, valid with ``time_tick``
+``link_data[63:0]``                      out   to the ports, registered
+``mismatch``                             out   queues and allocator
+``framer_mismatch``                      out   framers
+======================================== ===== ======================================================================
 
 ``timebase``
 
-================================ ===== ======================================================================
-Port                             Dir   Function
-================================ ===== ======================================================================
-``clk``, ``rst_n``               in
-``time_count[31:0]``             out   the count shown on ``time_gray`` in this cycle
-``time_gray[13:0]``              out   to the port, registered
-``time_tick``, ``time_epoch[17:0]`` out
-``mismatch``                     out
-================================ ===== ======================================================================
+======================================== ===== ======================================================================
+Port                                     Dir   Function
+======================================== ===== ======================================================================
+``clk``, ``rst_n``                       in
+``time_count[31:0]``                     out   the count shown on ``time_gray`` in this cycle
+``time_gray[13:0]``                      out   to the port, registered
+``time_tick``, ``time_epoch[17:0]``      out
+``mismatch``                             out
+======================================== ===== ======================================================================
 
 ``ctrl`` holds the AXI4-Lite slave on ``clk_ctrl`` and the register file on ``clk_core``, which drives ``acq_run``, ``link_mask``, the counter clears and the tables' control ports, and reads the status, lock, counter, time and mismatch inputs. Its two halves exchange a four-phase request and acknowledge. Every register that launches into the other domain is cleared by its own domain's synchronized reset.
+
+Data flow and rates
+-------------------
+
+A frame is 40 bits, so a busy line delivers one frame every 40 cycles. A group of four lines then offers 4/40 = 0.1 hits per cycle, and the block 32/40 = 0.8. Each decode table serves four groups and sees 0.4 reads per cycle. Each hit FIFO takes 0.1 writes per cycle and gives the same number of reads.
+
+A hit packet is a header, one to three records of six bytes and a check byte. The link capacity for eight links is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packets
+     - Link cycles per packet
+     - Hits per cycle, eight links
+   * - three records, one idle byte between packets
+     - 20 + 1 = 21
+     - 8 x 3 / 21 = 1.14
+   * - one record, one idle byte between packets
+     - 8 + 1 = 9
+     - 8 x 1 / 9 = 0.89
+   * - three records, back to back
+     - 20
+     - 8 x 3 / 20 = 1.20
+   * - one record, back to back
+     - 8
+     - 8 x 1 / 8 = 1.00
+
+Packets must grow under load for two reasons. One-record packets leave only 11% above the offered 0.8, before time packets and gaps in allocation. More important is the order rule, because a FIFO is owned from its grant until its check byte is on the port. With r records in a packet and L cycles from grant to header, one FIFO can send at most r records every L + 6r + 2 cycles (header, records, check byte, and the cycle in which the allocator sees it free again):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Records per packet
+     - One FIFO, L = 2 (plan)
+     - One FIFO, L = 5 (limit)
+   * - 1
+     - 1/10 = 0.100
+     - 1/13 = 0.077
+   * - 2
+     - 2/16 = 0.125
+     - 2/19 = 0.105
+   * - 3
+     - 3/22 = 0.136
+     - 3/25 = 0.120
+
+A group offers 0.1, so a FIFO sending one record at a time cannot keep pace. Its crossbar queue fills until each grant finds more than one record. In steady state r = 0.1 (L + 6r + 2), which gives r = (L + 2) / 4: one record per packet at L = 2 and 1.75 at L = 5, with full packets as the reserve for bursts. That is why the crossbar queue holds four records and a grant takes up to three of them. The allocator then makes 0.8 / r grants per cycle at full load, against its limit of one. Time packets take five bytes per link every 16,384 cycles, which is negligible.
+
+The sustained workload run of the testbench measures the figure (``link_hits_per_cycle``, at least 0.8).
+
+Pipeline and latency
+--------------------
+
+Cycles are numbered as in the unit ports. The stop bit is on the drain line in cycle -1 and in the input register of ``rx_line`` in cycle 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Step
+   * - 0
+     - ``rx_line``
+     - stop bit in the input register, frame complete in the deserializer
+   * - 1
+     - ``rx_line``, ``grp``
+     - stop and parity checked and ``frame_written`` raised, so the frame enters the skid buffer and its line number the group's order queue
+   * - 2
+     - ``grp``
+     - head of the order queue selects the line, ``frame_pop``, Gray decode, request stage loaded
+   * - 3
+     - ``grp``, ``dtab``
+     - time extended against ``time_count``, table request and grant (cycle c), address registered beside the macro
+   * - 4
+     - ``dtab``
+     - address at the macro inputs, read edge of the macro at the end of the cycle
+   * - 5
+     - ``dtab``
+     - clock to DOUT, word captured directly below the DOUT pins
+   * - 6
+     - ``grp``
+     - entry selected and checked, record parity completed and ``fifo_write`` raised, so the record enters the FIFO's input register
+
+The record reaches the FIFO in cycle 6, six cycles after the stop bit is in the input register. The budget is eight, so up to two registers can still be added, for example on the table's read data to the far groups, if placement needs them. Under contention a frame waits in its skid buffer (cycle 2) or in the request stage (cycle 3), and nowhere else.
+
+From grant to link, the allocator decides in cycle g from registered state and registers the grant. For a link that is idle at the grant, the framer forms the header in cycle g+1 and the header byte is in the port register in cycle g+2, against a budget of five cycles. A link granted before its current packet ends sends the header directly after the check byte.
+
+Order and ownership
+-------------------
+
+These rules keep a group's hits in the order of their stop bits. The allocation and ordering protocol of the crossbar is model-checked, and the findings are in the note on the protocol models.
+
+- A group's order queue takes one line number for every frame written to its skid buffers, in the cycle of ``frame_written``. Stop bits captured in one cycle are queued lowest line first. A dropped frame takes no entry.
+- The group serves its lines only in queue order and never reorders after that. Its records enter its own FIFO in that order.
+- The allocator keeps round-robin pointers over FIFOs and over links. In each cycle it grants at most one FIFO that has records in its crossbar queue and no owner, to one free link in service that has no time packet pending.
+- A packet takes only records that are in the FIFO's crossbar queue at the grant, three at most. No other link can take them.
+- The FIFO is owned until its packet's check byte is in the port register. A link is free again once the packet's last record has been taken, so its next packet can be granted early and its header follows the check byte directly.
+- Every link in service gets one time packet at each time tick. It is sent after the current packet and any packet already granted, and the link gets no grant while it is pending.
+
+Backpressure and the longest skid wait
+--------------------------------------
+
+Backpressure goes upstream only. A FIFO lowers ``write_ready`` when fewer than eight places are free. A table request in cycle 3 writes in cycle 6, and the ready signal is registered once at the FIFO and once at the group, so at most six records can arrive after ``write_ready`` falls and two places remain spare. A stopped group leaves its frames in the skid buffers, and a receiver with a full skid buffer drops the next good frame and counts it as an overflow. Links never stall.
+
+With one link in service the links carry at most 3/20 = 0.15 records per cycle against 0.8 offered. The FIFOs fill, every group waits on ``write_ready``, the skid buffers fill, and the receivers drop about (0.8 - 0.15) / 0.8 = 81% of the frames. The frames that are accepted must still be extended within the exact range of the time extension. The worst case for an accepted frame of group g, with D = ``SKID_DEPTH``, is built up as follows:
+
+- At most 4D frames are ahead of it: the rest of the group's skid places and the request stage.
+- The frame gets its table grant once those have been granted and ``write_ready`` shows eight free places again. Counted from its arrival, at most N = 4D + 8 records must leave the FIFO.
+- Records leave the FIFO as the link takes them from the crossbar queue. With every FIFO busy, the round robin grants FIFO g at least once in every eight packets. A packet takes at most 21 link cycles (20 bytes and an idle byte), so FIFO g loses three records in every round of at most 8 x 21 = 168 cycles, the first round included.
+- A time packet adds six cycles at most once in the wait. The credit path, the refill from the macro, the two ready registers and the table arbitration add less than 20 cycles.
+
+The wait is therefore W <= 168 x ceil(N / 3) + 26 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SKID_DEPTH``
+     - N
+     - Rounds
+     - W, cycles
+   * - 1
+     - 12
+     - 4
+     - 698
+   * - 2
+     - 16
+     - 6
+     - 1,034
+   * - 3
+     - 20
+     - 7
+     - 1,202
+
+The typical wait is shorter. Group g is served at 0.15 / 8 = 0.019 records per cycle, one every 53 cycles, so eight frames ahead take about 430 cycles. Adding the pipeline ahead of the wait (cycles -1 to 3, and up to three cycles of table arbitration), we take 1,250 cycles as the block's own bound on the age that it adds to a hit, for every ``SKID_DEPTH`` from 1 to 3. That is 15% of 8,192 and 8% of 16,384 cycles. The one-link run of the testbench records the longest wait and compares it with W for the built depth.
+
+The matrix keeps the rest of the range. Time extension is exact for an age of at most 16,383 cycles, so a hit's stop bit must be on its drain line less than 16,384 - 1,250 = 15,134 cycles (128.8 us) after ``time_gray`` showed its time. This is an interface condition of the chip, stated in the integration notes.
+
+Time extension
+--------------
+
+The group decodes the 14-bit Gray time to binary t (binary bit 13 is Gray bit 13, and each lower binary bit is its Gray bit XOR the binary bit above) and extends it in the cycle of its table grant, against the time count n of that cycle. The result is the latest value not after n whose low 14 bits equal t:
+
+  v = n - ((n - t) mod 2\ :sup:`14`)
+
+In hardware the low 14 bits are t, and the bits above are n[18:14], less one when t is greater than n[13:0]. The record keeps v modulo 2\ :sup:`19`. The result is exact when the age n - v is at most 16,383 cycles, and the age is the matrix part plus the block part bounded above. A value past that range comes out one 14-bit wrap too late, with good parity, so the condition must hold by design rather than be detected.
+
+Receivers
+---------
+
+The lock rule is stated in *Coyote-RDO interface* (Receiver and lock rule). It keeps frames taken at a wrong bit phase from leaving as hits. Two choices in it come from working the rule through back-to-back traffic.
+
+- The stop bit is 0. With a stop bit of 1, the window one bit early starts on the previous frame's stop bit, and it passes both checks exactly when the frame's parity bit is 1. A search through back-to-back traffic reaches that phase before the true one, so about one line in eight locked one bit early and forwarded false hits. With a stop bit of 0 that window never starts, and the window one bit late always fails: its stop position holds the next start bit, or, after an idle gap, its parity is odd because it lost bit 1, which is 1 whenever the window opens there.
+- The lock run is eight good frames. A window at any other wrong phase passes about one time in four with random payload, so a run of three let about 5% of lines lock on a wrong phase at each start in back-to-back traffic. We compared runs of 3, 4, 6 and 8 frames in a small Python model of the rule over 4,000 lines with random payload and a random start phase. The run of eight gave no false hit, against 4.8% of lines with one at three, and costs about 19 dropped frames per busy line at a start.
+
+The costs of the rule are then:
+
+- A flipped bit among bits 1 to 39 of a frame in a locked stream costs that frame and no other. Parity or the stop bit fails, the frame is counted as an error, and the receiver looks for the next start bit at once. It unlocks only on a second bad frame in a row.
+- A flipped start bit is not seen as an error. The receiver takes the next 1 as a start bit, and that window passes about one time in four, so it can leave one false record. The following windows fail, and two failures in a row unlock the receiver.
+- A 1 on an idle line opens a frame that fails its checks and costs nothing more, unless a real frame starts within it.
+- At an acquisition start after an idle line, no frame is lost. The zero count runs while acquisition is stopped, so a line idle for 40 cycles is locked when ``ACQ.RUN`` reaches the core domain.
+- At an acquisition start in back-to-back traffic there is no run of 40 zeros. The search starts at a random phase and moves at least one bit on each failure. About 19 frames per busy line (760 cycles) are dropped and counted as unlocked, eight of them for the lock run.
+
+Decode tables and drain
+-----------------------
+
+A table serves four groups at 0.4 reads per cycle at full load. Its round-robin arbiter grants one group read per cycle, in the cycle of the request, so a group waits three cycles at most. The control port reaches a table only while acquisition is stopped and ``STATUS.DRAINED`` is 1. Then no group reads, and a control access takes the first cycle without a group request and uses the same address and capture registers.
+
+``DRAINED`` is the AND of a stopped acquisition and the ``idle`` outputs of every ``rx_line``, ``grp`` and ``dtab``. Records in the FIFOs and on the links do not hold it. When the FIFOs have room it rises within about 40 cycles of a stop, the time for a table to serve the 32 frames that its four groups can hold. A group held by a full FIFO keeps its frames, so with one link in service ``DRAINED`` can take up to the skid wait W.
+
+A table word that is upset in the macro stays wrong until it is written again. Its entry parity fails on every read, so each affected hit gets the count 1023 and ``TABLE_STAT.PARITY`` counts it.
+
+Upsets
+------
+
+Control state whose upset would cost more than a few frames is triplicated in ``tmr_register``, with one voter per copy. Each copy reloads its own voted value in every cycle that it is not written, so a single upset is scrubbed in one cycle, and a transient on one voter reaches one copy only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Triplicated state
+   * - ``ctrl``
+     - configuration (``ACQ``, ``LINK_MASK``), the AXI slave's handshake and response state, both halves of the four-phase request and acknowledge
+   * - ``timebase``
+     - the 32-bit time count
+   * - ``rx_line``
+     - skid buffer pointers and occupancy
+   * - ``grp``
+     - line order queue entries, pointers and count
+   * - ``hfifo``
+     - read and write pointers, fill and credit counts
+   * - ``xbar``
+     - crossbar queue pointers and counts, allocator state (owners, busy links, round-robin pointers)
+   * - ``framer``
+     - packet state, byte counter, pending grant, pending time packet
+   * - ``reset_sync``
+     - three synchronizer chains, one voter each
+
+The copies are kept through synthesis (``keep_hierarchy`` and ``keep``) and are never clock gated, because a gated copy would stop scrubbing. Every ``tmr_register`` has a mismatch flag. Each unit registers the OR of its flags, and ``MISMATCH0`` and ``MISMATCH1`` count them per unit. Every testbench run checks that these counters stay at zero, and the upset-injection test checks that each injection adds exactly one.
+
+An upset elsewhere costs at most one hit or one frame, except in the table words and the lock state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Upset in
+     - Cost
+   * - skid buffer payload, group stage registers before the record parity
+     - one hit with a wrong field and good parity
+   * - group stage valid flags
+     - one hit lost, or one stale record written
+   * - FIFO word, crossbar queue entry, framer record, link port register
+     - one record with bad parity, or one packet with a bad check byte
+   * - receiver deserializer, lock state, zero counter
+     - the frame in progress, or a new lock (about 15 frames in back-to-back traffic)
+   * - table word in the macro
+     - the count 1023 for every read of that entry until the word is written again
+   * - status counters
+     - a wrong count
+
+Clocks and resets
+-----------------
+
+``clk_ctrl`` comes from the chip's divider at half the core frequency, with its rising edges aligned to every other ``clk_core`` rising edge at our pins. The two clocks are synchronous, so paths between them are timed as ordinary paths, with one core period (8.51 ns) from a launch on one clock to the next capture on the other. The ``clk_ctrl`` tree is delayed at its root to match the ``clk_core`` insertion delay at the crossing registers, which keeps their hold margin.
+
+Each domain has its own ``reset_sync``: three chains of three stages, each with its own voter, and no asynchronous clear. The domain therefore enters and leaves reset only after a clock edge. Registers behind it may use their clear pins, because the synchronized reset is a timed signal like data (recovery and removal). The raw reset reaches only the first stages, over a path bounded to 4.0 ns (about half a core period) so that the three chains see a change close together. In scan test, ``test_mode`` takes each domain's reset straight from its pin.
+
+The minimum reset length covers the synchronizer and the handshake between the domains. A chain may hold any value before the low level has passed its three stages (after power-up, scan or an upset). Once a domain is in reset, the other domain needs two ``clk_ctrl`` cycles, one to register the in-reset flag and one to end a pending access. Counted in ``clk_ctrl`` cycles for both resets:
+
+  3 stages + 2 cycles = 5 ``clk_ctrl`` cycles = 10 ``clk_core`` cycles = 10 x 8.51 ns = 85.1 ns
+
+The core reset alone would need 3 ``clk_core`` + 2 ``clk_ctrl`` cycles = 7 ``clk_core`` cycles, but both resets use the one figure. The first edge after the falling input may resolve either way. A pulse of exactly 85.1 ns is still sampled low at four ``clk_ctrl`` edges at least, and the domain stays in reset for as many cycles, twice what the handshake needs. Both clocks must run during the reset.
+
+What each reset does alone is stated in *Coyote-RDO interface* (Resets). Inside the block it works as follows:
+
+- A core reset clears every core register, including the core half of the control handshake. The AXI slave sees the core's in-reset flag on a timed path, holds its ready outputs low, and ends an access in flight with SLVERR. The tables are SRAM and keep their contents. A table write that reached the macro before the reset stays written, even though its response is SLVERR.
+- A control reset clears the AXI slave and its half of the handshake. The core half sees the control in-reset flag, completes an access that it has already taken, and drops its acknowledge. Acquisition goes on.
+- No port accepts a transfer while the logic behind it is in reset. The receivers ignore the drain lines during a core reset, and the AXI slave holds ``ctrl_awready``, ``ctrl_wready`` and ``ctrl_arready`` low while either domain is in reset.
+
+Clock gating
+------------
+
+Clock gates are instances of ``clock_gate`` on ``sg13g2_slgcp_1``, each enabled by the valid or write signal of the register group that it feeds:
+
+- skid buffer entries (one gate per entry)
+- group stage registers (request, lookup, body, record)
+- FIFO input and output data registers
+- crossbar queue entries and framer record registers
+- line counters in ``rx_line`` and status counters in ``ctrl``
+
+Triplicated registers, reset synchronizers and the time count are never gated, because they must scrub or count in every cycle. ``scan_en`` is the test enable of every gate, so every gate is open in shift. The clock tree places its own buffers below each gate to respect the fanout limit of 8.
+
+Scan
+----
+
+The design has eight chains, ``scan_in[i]`` to ``scan_out[i]``, stitched after placement and balanced in length. About 11,000 scan flops give about 1,375 flops per chain and 55 us per load at the 25 MHz shift clock. These counts are estimates until scan insertion. In shift both clock pins run from one tester clock at 40 ns.
+
+- The approved list has no latch other than the clock gates, so chains have no lockup latches. A chain may change clock domain only once, at one link that is hold-fixed in shift mode.
+- No chain ends on the first stage of a synchronizer. That stage can go metastable in operation, and as the last flop of a chain it would drive ``scan_out`` directly.
+- Copies of triplicated registers are scanned like other flops and stay in their kept hierarchy.
+- ``test_mode`` bypasses the reset synchronizers, so capture is not disturbed by the synchronizer stages.
+
+Scan adds about 0.18 ns to every path (scan flop and scan wiring), which the timing budget keeps.
+
+Floorplan
+---------
+
+The floorplan follows the data flow, from the drain lines on the top edge down to the links on the bottom edge. Over an SRAM only Metal5 (horizontal) is free for signals, so no signal can cross a macro vertically and the macros stay off the centre columns. The first trial uses the following plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Derivation
+   * - outline
+     - die 3,000 x 1,000 um (3:1), core 2,979.84 x 977.32 um = 2.91 mm2
+     - core margins of 21 sites (10.08 um) and 3 rows (11.34 um)
+   * - macro area
+     - 0.726 mm2
+     - 8 x 596.48 x 118.78 + 2 x 416.64 x 191.34 = 566,799 + 159,440 = 726,239 um2
+   * - FIFO stacks
+     - FIFOs 0 to 3 at the left end and 4 to 7 at the right end, on the bottom edge, unrotated, pins down, FIFOs 3 and 4 on top
+     - 4 x (118.78 + 60) = 715.1 um tall, with a 60 um channel below each FIFO for its controller and DOUT capture registers
+   * - receiver band
+     - along the whole top edge, about 255 um tall at ``SKID_DEPTH`` 2
+     - about 155 flops per line at 63.5 um2 and 35% more for logic, 32 lines at 56% over 2,980 um
+   * - group band
+     - below the receivers, between the stacks, about 100 um tall
+     - about 145 flops per group at the same rates, over about 1,790 um
+   * - tables
+     - centred near x = 900 and 2,100 um, pins down, top edges 350 um below the top of the die
+     - 60 um corridor at least to each stack for the top FIFO's nets, 85.1 um in this plan (691.68 - 606.56)
+   * - crossbar, allocator, framers
+     - bottom centre between the tables' columns, link pins under the framers
+     - FIFO head records run along the bottom, registered at both ends
+   * - ``ctrl``
+     - right of the left stack, below table 0
+     - only port buffers stay in the top-left corner
+   * - ``timebase``
+     - top centre, below the receiver band
+     - ``time_gray`` pins at the centre of the top edge
+
+The space above a stack is 988.66 - (726.46 + 5.04) = 257 um, against the receiver band estimate of about 255 um. ``SKID_DEPTH`` 3 adds 37 flops per line, about 60 um of band, which fits above the stacks only with channels of about 45 um or a taller outline. These band heights are estimates and are to be measured at the trial placement. Macros have a 5.04 um halo.
+
+The pin sides are:
+
+- top edge: ``drain[i]`` over receiver i at x = 3,000 (i + 0.5) / 32 um, in line order, and ``time_gray[13:0]`` at the centre between lines 15 and 16, 4.8 um apart
+- bottom edge: ``link_data`` in link order under the framers, 100 um from link to link and 4.8 um from bit to bit
+- left edge above the left stack, from the top down: clocks, resets, the control port, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` (130 pins at 1.68 um)
+
+The outline is frozen from the trial placement. With A\ :sub:`cells` the measured cell area and utilization counting cells and macros over the core:
+
+  A\ :sub:`core` = (A\ :sub:`cells` + 726,239 um2) / 0.56, core height = sqrt(A\ :sub:`core` / 3), core width = 3 x core height
+
+Both are rounded up to whole rows (3.78 um) and sites (0.48 um), and the margins are added for the die. For example, 0.90 mm2 of cells would give a core of 2.90 mm2, about 2,951 x 984 um. ``SKID_DEPTH`` is chosen in the same step to come nearest 31,000 placed cells.
+
+Power grid
+----------
+
+The grid has Metal1 followpin rails (0.44 um) on every row and TopMetal1 straps across the whole die height, 5.0 um wide, VDD to VDD every 75.6 um with VSS between. The TopMetal1 straps are the block's supply pins. Over each SRAM, Metal5 straps (2.0 um wide, 40 um apart, horizontal) cross its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and are tied up to TopMetal1. Both SRAM supplies are on the block's VDD. TopMetal2 stays empty for the chip.
+
+The IR budget at this level is 3% per rail, 36 mV at the 1.2 V of the typical corner at which the drop is analysed. The block is fed only where the chip's TopMetal2 straps cross our TopMetal1 pins, at the pitch assumed in the integration notes. In a hierarchy the IR-drop limit is divided between the levels, because their drops add. Our 3% is measured from those crossings, and the chip must keep its own drop down to them within the rest of its budget.
+
+The rails are not the limit. A Metal1 rail has 0.135 / 0.44 = 0.31 ohm/um, and a VDD point is at most 37.8 um from a strap, so a 75.6 um segment (23 ohm, drop I R / 8 when fed from both ends) would need more than 1 mA to use a tenth of the budget, far more than its cells draw. The drop will come from the via stacks and the SRAM feeds, and is to be measured on the routed database with the workload's activity.
+
+Timing budget
+-------------
+
+The slow corner is 1.08 V and 125 C, and hold is also checked at the fast corner. Setup uncertainty is 250 ps and hold uncertainty 50 ps, with 5% OCV on cells and nets.
+
+The SRAM reads bind. Clock to DOUT at the slow corner is 5.32 ns for the FIFO macro and 6.45 ns for the table macro (the kit's Liberty, at a moderate load and input slew). By hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ns
+     - FIFO read
+     - Table read
+   * - period
+     - 8.51
+     - 8.51
+   * - clock to DOUT
+     - -5.32
+     - -6.45
+   * - 5% late derate on it
+     - -0.27
+     - -0.32
+   * - setup uncertainty
+     - -0.25
+     - -0.25
+   * - 5% of the period for skew and derate on the clock paths
+     - -0.43
+     - -0.43
+   * - left for the wire and the capture flop's setup
+     - 2.25
+     - 1.06
+
+The table leaves about 1.1 ns, so each DOUT pin goes straight to a capture register directly below it, with no logic in between. Entry selection and parity checks come a cycle later.
+
+Each macro type's clock pin is clocked early by its own amount, which the read path gains. The macro inputs pay for it in setup, but their paths start at registers beside the macro and have more than 5 ns to spare. They gain in hold, which matters because the kit's models ask up to about 1.4 ns of hold at the slow corner (address, at the slowest input slew). The limit on the early amount is hold at the capture registers, since the shortest clock to DOUT at the fast corner is 2.3 ns for the table and 1.9 ns for the FIFO. We aim at 1.0 ns for the tables and 0.5 ns for the FIFOs, to be set from the trial clock tree. The fast-corner SRAM models are characterized at -55 C and stand in for -40 C.
+
+The port budgets count from the mean clock arrival at our registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside, after uncertainty
+     - Register
+   * - ``drain``
+     - ``clk_core``
+     - 3.0 ns in
+     - 5.26 ns
+     - ``rx_line`` input register, under the pin
+   * - ``time_gray``
+     - ``clk_core``
+     - 3.0 ns out
+     - 5.26 ns
+     - ``timebase`` port register
+   * - ``link_data``
+     - ``clk_core``
+     - 3.4 ns out
+     - 4.86 ns
+     - framer port register
+   * - ``ctrl_*``
+     - ``clk_ctrl``
+     - 8.5 ns in and out
+     - 8.27 ns
+     - AXI slave registers in ``ctrl``, up to about 1,300 um from the pins, with only buffers in the corner
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - ``clk_core``
+     - 25% of the period
+     - 6.13 ns
+     - first and last flops of the chains
+
+Any path longer than about 1,000 um is registered at both ends. These are the FIFO head records to the crossbar, the table read data to the far groups, the group writes to the FIFOs and ``write_ready`` back, the configuration from ``ctrl``, the time count to the groups, and the line counters to ``ctrl``. Long paths are fixed in the RTL until the placed slack at the slow corner, with scan, clock gates, OCV and uncertainty, is within about 5% of the period (0.43 ns).
