@@ -6,6 +6,17 @@
     "rtl/clock_gate.v",
     "rtl/sram_256x48.v",
     "rtl/sram_512x32.v",
+    "rtl/rx_line.v",
+    "rtl/grp.v",
+    "rtl/dtab.v",
+    "rtl/hfifo.v",
+    "rtl/framer.v",
+    "rtl/xbar.v",
+    "rtl/timebase.v",
+    "rtl/ctrl_counter.v",
+    "rtl/ctrl_axi.v",
+    "rtl/ctrl_regs.v",
+    "rtl/ctrl.v",
     "rtl/coyote_rdo.v"
   ],
   "inc": [],
