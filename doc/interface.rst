@@ -221,6 +221,6 @@ A core reset alone clears every register of the core domain: configuration (acqu
 
 A control reset alone clears the AXI4-Lite slave. Acquisition goes on. An access that the core domain has already taken completes there, and its response is lost.
 
-No port accepts a transfer while the logic behind it is in reset. Frames on the drain lines are ignored during a core reset. The control port holds ``ctrl_awready``, ``ctrl_wready`` and ``ctrl_arready`` low while either domain is in reset, and accepts an access from the first ``clk_ctrl`` cycle after both resets have ended inside the block, which is at most six ``clk_ctrl`` cycles after the later reset input rises.
+No port accepts a transfer while the logic behind it is in reset. Frames on the drain lines are ignored during a core reset. The control port holds ``ctrl_awready``, ``ctrl_wready`` and ``ctrl_arready`` low from the first ``clk_ctrl`` edge after either domain's reset has asserted inside the block until both have ended (an access accepted in the cycle in which a reset asserts ends with SLVERR), and accepts an access from the first ``clk_ctrl`` cycle after both resets have ended inside the block, which is at most six ``clk_ctrl`` cycles after the later reset input rises.
 
 In scan test, ``test_mode`` at 1 takes both resets straight from their ports.

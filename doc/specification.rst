@@ -208,13 +208,13 @@ Cycles are numbered as in the unit ports. The stop bit is on the drain line in c
      - stop and parity checked and ``frame_written`` raised, so the frame enters the skid buffer and its line number the group's order queue
    * - 2
      - ``grp``
-     - head of the order queue selects the line, ``frame_pop``, Gray decode, request stage loaded
+     - head of the order queue selects the line, ``frame_pop``, request stage loaded
    * - 3
      - ``grp``, ``dtab``
-     - time extended against ``time_count``, table request and grant (cycle c), address registered beside the macro
+     - table request and grant (cycle c), address registered beside the macro, ``time_count`` registered in the group
    * - 4
-     - ``dtab``
-     - address at the macro inputs, read edge of the macro at the end of the cycle
+     - ``dtab``, ``grp``
+     - address at the macro inputs, read edge of the macro at the end of the cycle, Gray decode and time extension in the group
    * - 5
      - ``dtab``
      - clock to DOUT, word captured directly below the DOUT pins
