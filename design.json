@@ -38,7 +38,7 @@
   "model": "model/coyote_rdo_model.py",
   "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/coyote_rdo_func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/coyote_rdo_func.sdc"]},
   "goal": {"figure": "bench_link_hits_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

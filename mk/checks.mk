@@ -1,0 +1,43 @@
+# CHECKS AND CI
+CHECK_OPENROAD := openroad -exit -no_init -no_splash -threads 2
+CHECK_CONFIG := signoff/coyote_rdo.toml
+APPROVED_CELLS := $(BUILD)/cells/approved.txt
+GPL_DB := $(BUILD)/gpl/gpl.odb
+OUTLINE_FROZEN ?= 0
+
+# checkpoints after synthesis that the cell list check also reads, when the flow has made them
+CELL_CHECKPOINTS = $(wildcard $(foreach stage,scan gpl place cts route final,$(BUILD)/$(stage)/$(stage).odb))
+
+.PHONY: check-cells check-floorplan early bench ci
+
+check-cells:
+	APPROVED=$(APPROVED_CELLS) DESIGN=$(BUILD)/synth/synth.v $(CHECK_OPENROAD) scripts/check_cells.tcl
+	@set -e; for database in $(CELL_CHECKPOINTS); do \
+	    echo "APPROVED=$(APPROVED_CELLS) DESIGN=$$database $(CHECK_OPENROAD) scripts/check_cells.tcl"; \
+	    APPROVED=$(APPROVED_CELLS) DESIGN=$$database $(CHECK_OPENROAD) scripts/check_cells.tcl; \
+	done
+
+check-floorplan:
+	DATABASE=$(GPL_DB) OUTLINE_FROZEN=$(OUTLINE_FROZEN) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+early:
+	signoff run $(CHECK_CONFIG) --early $(GPL_DB) --out build/signoff/early
+
+bench:
+	signoff run $(CHECK_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Every step runs even after a failure, so that one CI log shows all of them.
+CI_STEPS := bench gpl check-cells check-floorplan early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "PASS $$step"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$step"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
