@@ -1,0 +1,58 @@
+# KIT
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set fifo_macro RM_IHPSG13_1P_256x48_c2_bm_bist
+set table_macro RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# The SRAM views have no fast corner at -40 C, so their -55 C view stands in.
+set corner_names {slow fast}
+set cell_lib(slow) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro [list $fifo_macro $table_macro] {
+    set macro_lef($macro) $kit_ref/sg13g2_sram/lef/$macro.lef
+    set macro_lib($macro,slow) $kit_ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    set macro_lib($macro,fast) $kit_ref/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+
+set thread_count 8
+
+# SYNTHESIS
+set top coyote_rdo
+set clock_period_ps 8510
+set kept_modules {tmr_register reset_sync}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# FLOORPLAN
+set die_width 3228.0                 ;# 56% for the trial placement's cell area, 3:1
+set die_height 1076.0
+set core_margin_x 10.08              ;# 21 sites
+set core_margin_y 11.34              ;# 3 rows
+set fifo_channel 60.0                ;# controller and DOUT capture rows under each FIFO
+set table_centres {0.3 0.7}          ;# fractions of the die width
+set table_top_gap 350.0              ;# receiver and group bands above the tables
+set table_corridor 60.0              ;# least gap from a table to a FIFO stack
+set macro_halo 5.04
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set vertical_pin_layer Metal2
+set horizontal_pin_layer Metal3
+set bus_pin_pitch 4.8                ;# bits of time_gray and of one link
+set link_pitch 100.0                 ;# centre to centre of neighbouring links
+set side_pin_pitch 1.68              ;# widest spacing of the left edge pins
+
+# PDN
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 5.0
+set strap_pitch 75.6                 ;# VDD to VDD
+set strap_offset 18.9
+set macro_strap_width 2.0
+set macro_strap_pitch 40.0
+set macro_strap_offset 10.0          ;# first VSS strap, with VDD 20 um higher on the VDD! pins
+
+# PLACEMENT
+set signal_layers Metal2-Metal5      ;# TopMetal1 carries the grid, TopMetal2 is the chip's
+set clock_layers Metal2-Metal5
+set place_density 0.60

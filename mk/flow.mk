@@ -1,0 +1,92 @@
+# Implementation flow: one Tcl script per stage, a checkpoint after each.
+# A stage reruns only when the content of its script, the settings or its
+# input checkpoint changes: its .hash file is rewritten only then.
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC ?= constraints/coyote_rdo_func.sdc
+SKID_DEPTH ?=
+OPENROAD := openroad -exit -no_init
+FLOW_ENV := BUILD=$(BUILD) SDC=$(SDC) TMPDIR=/tmp
+
+export RTL_FILES SKID_DEPTH
+
+.PHONY: cells synth floorplan scan pdn gpl place FORCE
+FORCE:
+
+cells: $(BUILD)/cells/dont_use.txt
+synth: $(BUILD)/synth/synth.v
+floorplan: $(BUILD)/floorplan/floorplan.odb
+scan: $(BUILD)/scan/scan.odb
+pdn: $(BUILD)/pdn/pdn.odb
+gpl: $(BUILD)/gpl/gpl.odb
+place: $(BUILD)/place/place.odb
+
+# $(call inputs_hash,files,values)
+define inputs_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.tmp
+	@if cmp -s $@.tmp $@; then rm $@.tmp; else mv $@.tmp $@; fi
+endef
+
+# $(call run_stage,stage,command)
+define run_stage
+	@echo "[$(1)] started"
+	@start=$$(date +%s); \
+	$(FLOW_ENV) $(2) > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(1).log; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > $(BUILD)/$(1)/runtime.txt
+	@echo "[$(1)] done in $$(cat $(BUILD)/$(1)/runtime.txt), log $(BUILD)/$(1)/$(1).log"
+endef
+
+# CELL LIST
+CELL_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+CELL_VIEWS := $(wildcard $(CELL_KIT)/lib/sg13g2_stdcell_*_1p08V_125C.lib $(CELL_KIT)/lib/sg13g2_stdcell_*_1p20V_25C.lib \
+	$(CELL_KIT)/lib/sg13g2_stdcell_*_1p32V_m40C.lib $(CELL_KIT)/lef/sg13g2_stdcell.lef)
+
+$(BUILD)/cells/inputs.hash: FORCE
+	$(call inputs_hash,scripts/cell_list.tcl $(CELL_VIEWS))
+
+$(BUILD)/cells/dont_use.txt: $(BUILD)/cells/inputs.hash
+	@set -o pipefail; tclsh scripts/cell_list.tcl $(BUILD)/cells | tee $(BUILD)/cells/cells.log
+
+# SYNTHESIS
+$(BUILD)/synth/inputs.hash: $(BUILD)/cells/dont_use.txt FORCE
+	$(call inputs_hash,flow/synth.tcl flow/settings.tcl $(RTL_FILES) $<,SKID_DEPTH=$(SKID_DEPTH))
+
+$(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.hash
+	$(call run_stage,synth,yosys -c flow/synth.tcl)
+	@cat $(BUILD)/synth/cells_by_unit.txt
+
+# FLOORPLAN
+$(BUILD)/floorplan/inputs.hash: $(BUILD)/synth/synth.v FORCE
+	$(call inputs_hash,flow/floorplan.tcl flow/common.tcl flow/settings.tcl $(SDC) $<)
+
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.hash
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+# SCAN FLOPS
+$(BUILD)/scan/inputs.hash: $(BUILD)/floorplan/floorplan.odb FORCE
+	$(call inputs_hash,flow/scan.tcl flow/common.tcl flow/settings.tcl $(SDC) $<)
+
+$(BUILD)/scan/scan.odb: $(BUILD)/scan/inputs.hash
+	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
+
+# POWER GRID
+$(BUILD)/pdn/inputs.hash: $(BUILD)/scan/scan.odb FORCE
+	$(call inputs_hash,flow/pdn.tcl flow/common.tcl flow/settings.tcl $(SDC) $<)
+
+$(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.hash
+	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+# GLOBAL PLACEMENT
+$(BUILD)/gpl/inputs.hash: $(BUILD)/pdn/pdn.odb FORCE
+	$(call inputs_hash,flow/gpl.tcl flow/common.tcl flow/settings.tcl $(SDC) $<)
+
+$(BUILD)/gpl/gpl.odb: $(BUILD)/gpl/inputs.hash
+	$(call run_stage,gpl,$(OPENROAD) flow/gpl.tcl)
+
+# REPAIR AND DETAILED PLACEMENT
+$(BUILD)/place/inputs.hash: $(BUILD)/gpl/gpl.odb FORCE
+	$(call inputs_hash,flow/place.tcl flow/common.tcl flow/settings.tcl $(SDC) $<)
+
+$(BUILD)/place/place.odb: $(BUILD)/place/inputs.hash
+	$(call run_stage,place,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/place.tcl)
