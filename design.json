@@ -29,10 +29,22 @@
   "bench": {
     "top": "coyote_rdo_tb",
     "files": ["tb/coyote_rdo_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=one_link",
+      "+test=counting",
+      "+test=registers",
+      "+test=framing",
+      "+test=order",
+      "+test=drain",
+      "+test=reset_core",
+      "+test=reset_ctrl",
+      "+test=reset_both +verilator+rand+reset+2 +seed=7",
+      "+test=protocol"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/coyote_rdo_model.py",

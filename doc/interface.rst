@@ -70,7 +70,7 @@ Outside a frame, a cycle with the line at 1 is taken as a start bit, and the 39 
 
 A locked receiver handles each frame as follows:
 
-- A good frame is written to the line's skid buffer, or dropped and counted as an overflow when the buffer already holds ``SKID_DEPTH`` frames (2 in this build).
+- A good frame is written to the line's skid buffer, or dropped and counted as an overflow when the buffer already holds ``SKID_DEPTH`` frames (1 in this build).
 - A bad frame is dropped and counted as an error. The receiver stays locked and looks for the next start bit at once. If the frame before it was also bad, the receiver unlocks instead, as an unlocked receiver after a bad frame.
 
 An unlocked receiver drops every complete frame and counts it as unlocked. It locks in either of two ways:

@@ -291,7 +291,17 @@ Receivers
 The lock rule is stated in *Coyote-RDO interface* (Receiver and lock rule). It keeps frames taken at a wrong bit phase from leaving as hits. Two choices in it come from working the rule through back-to-back traffic.
 
 - The stop bit is 0. With a stop bit of 1, the window one bit early starts on the previous frame's stop bit, and it passes both checks exactly when the frame's parity bit is 1. A search through back-to-back traffic reaches that phase before the true one, so about one line in eight locked one bit early and forwarded false hits. With a stop bit of 0 that window never starts, and the window one bit late always fails: its stop position holds the next start bit, or, after an idle gap, its parity is odd because it lost bit 1, which is 1 whenever the window opens there.
-- The lock run is eight good frames. A window at any other wrong phase passes about one time in four with random payload, so a run of three let about 5% of lines lock on a wrong phase at each start in back-to-back traffic. We compared runs of 3, 4, 6 and 8 frames in a small Python model of the rule over 4,000 lines with random payload and a random start phase. The run of eight gave no false hit, against 4.8% of lines with one at three, and costs about 19 dropped frames per busy line at a start.
+- The lock run is eight good frames. A window at any other wrong phase passes about one time in four with random payload, so a run of three lets about 5% of lines lock on a wrong phase at each start in back-to-back traffic. The rule's rates come from ``model/lock_rule_rates.py`` (4,000 lines of 80 random frames each, random start phase, seed 1):
+
+  ============ ========== ====================== ======================= ========================
+  Stop bit     Lock run   False records per line Lines with a false one  Frames lost per line
+  ============ ========== ====================== ======================= ========================
+  1            3          0.507                  14.1%                   16.3
+  1            8          0.020                  0.37%                   20.6
+  0            3          0.072                  4.6%                    13.5
+  0            6          0.004                  0.15%                   16.4
+  0            8          0.0003                 0.03%                   18.6
+  ============ ========== ====================== ======================= ========================
 
 The costs of the rule are then:
 

@@ -1,6 +1,6 @@
 // Readout periphery: 32 drain lines in, eight 8-bit links out.
 module coyote_rdo #(
-    parameter SKID_DEPTH = 2
+    parameter SKID_DEPTH = 1
 ) (
     // CLOCKS AND RESETS
     input  wire        clk_core,
