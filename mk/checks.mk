@@ -8,7 +8,7 @@ OUTLINE_FROZEN ?= 0
 # checkpoints after synthesis that the cell list check also reads, when the flow has made them
 CELL_CHECKPOINTS = $(wildcard $(foreach stage,scan gpl place cts route final,$(BUILD)/$(stage)/$(stage).odb))
 
-.PHONY: check-cells check-floorplan early bench ci
+.PHONY: check-cells check-floorplan early bench model-test upset reset-xcheck ci
 
 check-cells:
 	APPROVED=$(APPROVED_CELLS) DESIGN=$(BUILD)/synth/synth.v $(CHECK_OPENROAD) scripts/check_cells.tcl
@@ -26,8 +26,18 @@ early:
 bench:
 	signoff run $(CHECK_CONFIG) --only lock,design,bench --out build/signoff/bench
 
+# OWN TESTS
+model-test:
+	python3 tests/test_model.py
+
+upset:
+	bash tests/run_upset.sh
+
+reset-xcheck:
+	bash tests/run_reset_xcheck.sh
+
 # Every step runs even after a failure, so that one CI log shows all of them.
-CI_STEPS := bench gpl check-cells check-floorplan early
+CI_STEPS := bench model-test reset-xcheck upset gpl check-cells check-floorplan early
 
 ci:
 	@passed=0; failed=0; \
