@@ -127,6 +127,28 @@ Port                                     Dir   Function
 ``framer_mismatch``                      out   framers
 ======================================== ===== ======================================================================
 
+``framer`` (inside ``xbar``, one per link)
+
+===================================== ===== ======================================================================
+Port                                  Dir   Function
+===================================== ===== ======================================================================
+``clk``, ``rst_n``, ``test_enable``   in
+``in_service``                        in    the link's registered ``LINK_MASK`` bit
+``grant``                             in    a grant from the allocator, taken into the triplicated pending register
+``grant_fifo[2:0]``                   in    the granted FIFO
+``grant_count[1:0]``                  in    records in the packet, 1 to 3
+``time_tick``, ``time_epoch[17:0]``   in    registered tick and the epoch held in the crossbar
+``head_record[47:0]``                 in    head of the queue named by ``select_fifo``
+``select_fifo[2:0]``                  out   the FIFO whose queue head the framer reads
+``take``                              out   the head record is loaded into the framer's record register
+``take_last``                         out   that record is the packet's last, so the link is free from the next cycle
+``packet_end``                        out   the check byte is loaded into the port register, so ownership ends
+``packet_fifo[2:0]``                  out   the FIFO whose ownership ends
+``time_pending``                      out   a time packet waits, so the link takes no grant
+``link_data[7:0]``                    out   the port register
+``mismatch``                          out  
+===================================== ===== ======================================================================
+
 ``timebase``
 
 ======================================== ===== ======================================================================
@@ -138,6 +160,8 @@ Port                                     Dir   Function
 ``time_tick``, ``time_epoch[17:0]``      out
 ``mismatch``                             out
 ======================================== ===== ======================================================================
+
+A table's control port is a level request held until ``ctrl_ack``. ``ctrl`` lowers ``ctrl_request`` in the cycle after ``ctrl_ack``, because the table starts the access again while the request stays high.
 
 ``ctrl`` holds the AXI4-Lite slave on ``clk_ctrl`` and the register file on ``clk_core``, which drives ``acq_run``, ``link_mask``, the counter clears and the tables' control ports, and reads the status, lock, counter, time and mismatch inputs. Its two halves exchange a four-phase request and acknowledge. Every register that launches into the other domain is cleared by its own domain's synchronized reset.
 
@@ -166,6 +190,8 @@ A hit packet is a header, one to three records of six bytes and a check byte. Th
    * - one record, back to back
      - 8
      - 8 x 1 / 8 = 1.00
+
+Back-to-back full packets need a FIFO that is free when each link finishes. With eight FIFOs on eight links every FIFO is owned until its check byte leaves, and its next header follows two cycles later, so a saturated block carries 8 x 3/21 = 1.14 hits per cycle, which the unit run of the crossbar measured (1.143). That is still 43% above the offered 0.8.
 
 Packets must grow under load for two reasons. One-record packets leave only 11% above the offered 0.8, before time packets and gaps in allocation. More important is the order rule, because a FIFO is owned from its grant until its check byte is on the port. With r records in a packet and L cycles from grant to header, one FIFO can send at most r records every L + 6r + 2 cycles (header, records, check byte, and the cycle in which the allocator sees it free again):
 
@@ -416,7 +442,7 @@ Scan adds about 0.18 ns to every path (scan flop and scan wiring), which the tim
 Floorplan
 ---------
 
-The floorplan follows the data flow, from the drain lines on the top edge down to the links on the bottom edge. Over an SRAM only Metal5 (horizontal) is free for signals, so no signal can cross a macro vertically and the macros stay off the centre columns. The first trial uses the following plan:
+The floorplan follows the data flow, from the drain lines on the top edge down to the links on the bottom edge. Over an SRAM only Metal5 (horizontal) is free for signals, so no signal can cross a macro vertically and the macros stay off the centre columns. The first trial placed the design on a 3,000 x 1,000 um die. The outline below is sized from that trial (run trial-skid1 in the run table):
 
 .. list-table::
    :header-rows: 1
@@ -425,8 +451,8 @@ The floorplan follows the data flow, from the drain lines on the top edge down t
      - Plan
      - Derivation
    * - outline
-     - die 3,000 x 1,000 um (3:1), core 2,979.84 x 977.32 um = 2.91 mm2
-     - core margins of 21 sites (10.08 um) and 3 rows (11.34 um)
+     - die 3,078 x 1,026 um (3:1)
+     - 56% of the core for the cell area of the trial at ``SKID_DEPTH`` 1, with core margins of 21 sites (10.08 um) and 3 rows (11.34 um)
    * - macro area
      - 0.726 mm2
      - 8 x 596.48 x 118.78 + 2 x 416.64 x 191.34 = 566,799 + 159,440 = 726,239 um2
@@ -434,7 +460,7 @@ The floorplan follows the data flow, from the drain lines on the top edge down t
      - FIFOs 0 to 3 at the left end and 4 to 7 at the right end, on the bottom edge, unrotated, pins down, FIFOs 3 and 4 on top
      - 4 x (118.78 + 60) = 715.1 um tall, with a 60 um channel below each FIFO for its controller and DOUT capture registers
    * - receiver band
-     - along the whole top edge, about 255 um tall at ``SKID_DEPTH`` 2
+     - along the whole top edge, about 200 um tall at ``SKID_DEPTH`` 1 by estimate (255 um at 2)
      - about 155 flops per line at 63.5 um2 and 35% more for logic, 32 lines at 56% over 2,980 um
    * - group band
      - below the receivers, between the stacks, about 100 um tall
@@ -452,7 +478,7 @@ The floorplan follows the data flow, from the drain lines on the top edge down t
      - top centre, below the receiver band
      - ``time_gray`` pins at the centre of the top edge
 
-The space above a stack is 988.66 - (726.46 + 5.04) = 257 um, against the receiver band estimate of about 255 um. ``SKID_DEPTH`` 3 adds 37 flops per line, about 60 um of band, which fits above the stacks only with channels of about 45 um or a taller outline. These band heights are estimates and are to be measured at the trial placement. Macros have a 5.04 um halo.
+At ``SKID_DEPTH`` 2 the band would need about 255 um against 257 um free above the stacks on the first trial's outline, and depth 3 about 60 um more. Depth 1 leaves margin above the stacks. Macros have a 5.04 um halo.
 
 The pin sides are:
 
@@ -464,7 +490,7 @@ The outline is frozen from the trial placement. With A\ :sub:`cells` the measure
 
   A\ :sub:`core` = (A\ :sub:`cells` + 726,239 um2) / 0.56, core height = sqrt(A\ :sub:`core` / 3), core width = 3 x core height
 
-Both are rounded up to whole rows (3.78 um) and sites (0.48 um), and the margins are added for the die. For example, 0.90 mm2 of cells would give a core of 2.90 mm2, about 2,951 x 984 um. ``SKID_DEPTH`` is chosen in the same step to come nearest 31,000 placed cells.
+Both are rounded up to whole rows (3.78 um) and sites (0.48 um), and the margins are added for the die. ``SKID_DEPTH`` was chosen in the same step to come nearest 31,000 placed cells. No depth comes near it: the trial placed 45,614 cells at depth 1 and 53,392 at depth 2, because the RTL maps to 38,269 cells at depth 1 against the plan's estimate of 27,700. Depth 1 was therefore chosen. It leaves one frame of burst tolerance per line, which is enough for the sustained load of one frame per line every 40 cycles, and the longest skid wait derived above is shortest at depth 1.
 
 Power grid
 ----------
