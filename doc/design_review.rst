@@ -1,7 +1,7 @@
 Coyote-RDO design review
 ========================
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. Cases R1 to R12 come from that review. Cases S1 to S6 come from a second review of the revised plan. Every case was held against the plan and led to the fix shown, which is now in *Coyote-RDO specification* and *Coyote-RDO interface*. No test or run listed here has been made yet.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. Cases R1 to R12 come from that review. Cases S1 to S6 come from a second review of the revised plan. Every case was held against the plan and led to the fix shown, which is now in *Coyote-RDO specification* and *Coyote-RDO interface*. The status gives the run that covers the case. Bench runs are those of the bench on the RTL of the commit that set ``SKID_DEPTH`` to 1 (signoff lock, design and bench: PASS). Runs named trial-3000, trial-skid1 and outline-3228 are in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -18,108 +18,114 @@ The plan was reviewed against the requirements before design work started, by wo
      - high
      - Each group serves its lines in stop-bit order from a queue of line numbers, with stops in one cycle taken lowest line first.
      - ``+test=order``
-     - fix in the specification and RTL; test to be run
+     - ``+test=order`` passes; same-cycle stops and table contention with aligned phases checked against stop-bit order
    * - R2
      - Table 0 centred in the left half overlapped the left FIFO stack, and moved just clear it closed the channel of the top FIFO, leaving its 100 nets only Metal5.
      - high
      - Tables centred near x = 900 and 2,100 um, with a corridor of at least 60 um to each stack.
      - CI floorplan check, congestion map of the trial placement
-     - fix in the specification and floorplan script; run to be made
+     - CI floorplan check passes (narrowest corridor 85.0 um on trial-3000); global route congestion still open
    * - R3
      - A control write to a table after a stop met the group reads of frames still in the skid buffers on the single port, so a read or the write was lost, or late hits used a half-written table.
      - medium
      - A ``STATUS.DRAINED`` bit. Table accesses get SLVERR while acquisition runs and until drained, and group reads have the port first.
      - ``+test=drain``
-     - fix in the specification and RTL; test to be run
+     - ``+test=drain`` passes; 12 table writes refused before ``DRAINED``, old-table counts for every accepted frame
    * - R4
      - Time extension had no common reference with the matrix. With an unknown offset between the two counters, two hits stamped a cycle apart could be extended 16,385 cycles apart.
      - high
      - The block drives the matrix's Gray time bus (``time_gray``) from its own counter, with no offset at the pins.
      - ``+test=order``, with extended times across a 14-bit wrap
-     - fix in the specification and RTL; test to be run
+     - ``+test=order`` passes; 1,315 hits stamped before a 14-bit wrap and sent after it
    * - R5
      - A reset or acquisition start in mid-frame let receivers take payload bits as start bits, and frames at a wrong phase passed the checks as false hits.
      - high
      - Lock state: frames are forwarded only after a run of good frames, and frames seen while unlocked are dropped and counted.
      - ``+test=framing``
-     - fix in the specification and RTL; test to be run (the one-bit-early lock is an open point of the specification)
+     - ``+test=framing`` passes; acquisition started at 40 of 40 bit phases; the only false records are the 3 that the interface note predicts for flipped start bits (see also L1)
    * - R6
      - An asynchronous reset in one domain sent untimed changes into the other. The address flops cleared before a core edge and the request flop after it, so the register file wrote to another register.
      - high
      - Registers that launch into the other domain change only on their own clock edge. SLVERR is decided from the other domain's in-reset flag, and the minimum reset length covers the synchronizer and two ``clk_ctrl`` cycles.
      - ``+test=reset_core``, ``+test=reset_ctrl``, sign-off timing and crossings checks
-     - fix in the specification and RTL; test to be run
+     - ``+test=reset_core`` and ``+test=reset_ctrl`` pass; sign-off timing and crossings not run on a routed layout yet
    * - R7
      - An upset in the global time counter stamped every later hit 16,384 cycles early until reset. An upset in a reset synchronizer cleared its domain.
      - high
      - The time counter is triplicated, and the reset synchronizers are three voted chains.
      - upset injection (tests/) on the counter and each synchronizer
-     - fix in the specification and RTL; test to be run
+     - upset injection passes (time count and one chain of each synchronizer among 30 upsets)
    * - R8
      - With every link masked for more than 16,384 cycles, the frames in the skid buffers were extended one wrap late with good parity.
      - medium
      - The mask can never take every link out. With one link in service the longest skid wait is derived (1,034 cycles at ``SKID_DEPTH`` 2).
      - ``+test=one_link``, recording the longest wait, and SLVERR for a zero mask in ``+test=registers``
-     - fix in the specification and RTL; test to be run
+     - ``+test=one_link`` passes; longest measured wait at least 279 cycles against the derived 698 at ``SKID_DEPTH`` 1; zero mask refused
    * - R9
      - Triplication hid its own faults: a copy stuck at 0 changed no output, and one common voter let one transient write all three copies.
      - medium
      - One voter per copy, a mismatch flag on every ``tmr_register``, sticky mismatch counters checked by every run.
      - mutants, upset injection (tests/)
-     - fix in the specification and RTL; test to be run
+     - upset injection passes, every MISMATCH byte counted its own upsets; mutants not yet run to completion
    * - R10
      - The top-left corner could not hold ``ctrl`` beside receivers 0 to 6 and parts of groups 0 and 1 (80% locally before pin buffers), and ``SKID_DEPTH`` 3 did not fit above the stacks.
      - medium
      - ``ctrl`` right of the left stack below table 0, with only port buffers in the corner. Band height derived for each depth.
      - density map of the trial placement, CI floorplan check
-     - fix in the specification and floorplan script; run to be made
+     - ``ctrl`` placed right of the left stack (mean position of its cells in trial-3000); CI floorplan check passes
    * - R11
      - The table read was budgeted with the FIFO macro's clock to DOUT. The table macro's 6.45 ns leaves about 1.1 ns, and any logic before the capture register fails.
      - medium
      - Capture registers directly below the table's DOUT pins with nothing in between, and an early clock for each macro type.
      - placed and routed timing reports of both read paths
-     - fix in the specification and RTL; run to be made
+     - placed slack of the FIFO read +2.392 ns and the table read +1.209 ns (trial runs, ideal clocks); routed reports open
    * - R12
      - Growth from synthesis to placement was underestimated. Clock tree, scan enable, reset and tie fanout under the limit of 8, and repeaters, bring the placed count near 34,000.
      - medium
      - 20% growth budgeted, the outline sized from the trial placement's measured area at 56%, and ``SKID_DEPTH`` judged on the placed count.
      - cell count and utilization of the trial placement in runs/
-     - fix in the specification; run to be made
+     - trial placement: 53,392 placed cells at depth 2, 45,614 at depth 1, against the plan's 34,000; outline sized at 56%
    * - S1
      - An upset in a group's line order queue sent the group to a line whose skid buffer was empty, or past a waiting frame, for as long as the queue lasted.
      - high
      - Order queue entries, pointers and count triplicated.
      - upset injection (tests/)
-     - fix in the specification and RTL; test to be run
+     - upset injection passes (order queue)
    * - S2
      - An upset in a framer's packet state left its FIFO and link owned for ever. An upset in the AXI slave's pending response hung the control port in the same way.
      - high
      - Framer packet state, byte counter and pending grant, and the control port's handshake and response state, triplicated.
      - upset injection (tests/) during a packet and during a control transfer
-     - fix in the specification and RTL; test to be run
+     - upset injection passes (allocator, framer packet state and pending grant, control port)
    * - S3
      - One flipped data bit unlocked a receiver, which then dropped about 55 good hits while it locked again.
      - medium
      - A locked receiver drops only the bad frame and stays locked, unlocks only on two bad frames in a row, and looks for the next start bit at once.
      - ``+test=framing``, where single bit flips cost exactly one frame
-     - fix in the specification and RTL; test to be run
+     - ``+test=framing`` passes; 118 single bit errors each cost exactly one frame, or the predicted false record for a start bit
    * - S4
      - Time extension ignored the hit's wait in the matrix, so a hit that waited long there could be extended one wrap late.
      - high
      - The extended time is the latest value not after the current count, exact up to 16,383 cycles of age. The block's own bound (1,250 cycles) is derived, and the rest is an interface condition on the matrix.
      - ``+test=order`` across a 14-bit wrap and with a matrix wait near the limit
-     - fix in the specification and RTL; test to be run
+     - ``+test=order`` passes, with matrix waits up to 15,100 cycles
    * - S5
      - Each acquisition start discarded valid first hits, and the phase in the lock rule could be read in two ways.
      - medium
      - Phase means alignment to the start bit. A run of 40 idle cycles proves alignment, and the next frame is accepted.
      - ``+test=framing`` with sparse lines after an idle period
-     - fix in the specification and RTL; test to be run
+     - ``+test=framing`` passes, with idle-gap lock
    * - S6
      - Registers between the clock domains were cleared by an asynchronously asserted reset, so assertion was as untimed as release had been.
      - high
      - Reset synchronizers without asynchronous clear, so both assertion and release happen on a clock edge. The test bypass is kept, and the minimum reset length includes the synchronizer stages.
      - ``+test=reset_core``, ``+test=reset_ctrl``, ``+test=reset_both``, sign-off crossings and timing checks
-     - fix in the specification and RTL; test to be run
+     - ``+test=reset_core``, ``+test=reset_ctrl`` and ``+test=reset_both`` pass; sign-off crossings and timing open
+   * - L1
+     - Found while the lock rule was worked through back-to-back traffic. With a stop bit of 1, the window one bit early passes both checks whenever the parity bit is 1, so about one line in eight locked a bit early at each start and forwarded false hits.
+     - high
+     - The stop bit is 0, and the lock run is eight good frames. ``model/lock_rule_rates.py`` gives 0.03% of lines with a false record, against 14% before.
+     - ``+test=framing``
+     - ``+test=framing`` passes
 
 The plan's link capacity figures had also left out the idle byte between packets. With it, full packets carry 1.14 hits per cycle and one-record packets 0.89, and the design is unchanged because packets grow under load.
