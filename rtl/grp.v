@@ -56,19 +56,24 @@ module grp #(
 
     reg [2*QUEUE_DEPTH-1:0] queue_next;
 
-    always @(*) begin
+    // Every entry is written at a constant index. Yosys turns a write at a variable index into a part-select
+    // with a negative base, which Verilator misplaces, so the flattened netlist would queue every line as line 0.
+    always @(*) begin : queue_insert
+        integer position;
         queue_next = pop ? {2'b00, queue[2*QUEUE_DEPTH-1:2]} : queue;
-        if (frame_written[0]) begin
-            queue_next[2*slot0 +: 2] = 2'd0;
-        end
-        if (frame_written[1]) begin
-            queue_next[2*slot1 +: 2] = 2'd1;
-        end
-        if (frame_written[2]) begin
-            queue_next[2*slot2 +: 2] = 2'd2;
-        end
-        if (frame_written[3]) begin
-            queue_next[2*slot3 +: 2] = 2'd3;
+        for (position = 0; position < QUEUE_DEPTH; position = position + 1) begin
+            if (frame_written[0] && slot0 == position) begin
+                queue_next[2*position +: 2] = 2'd0;
+            end
+            if (frame_written[1] && slot1 == position) begin
+                queue_next[2*position +: 2] = 2'd1;
+            end
+            if (frame_written[2] && slot2 == position) begin
+                queue_next[2*position +: 2] = 2'd2;
+            end
+            if (frame_written[3] && slot3 == position) begin
+                queue_next[2*position +: 2] = 2'd3;
+            end
         end
     end
 
