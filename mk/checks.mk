@@ -24,7 +24,7 @@ early:
 	signoff run $(CHECK_CONFIG) --early $(GPL_DB) --out build/signoff/early
 
 bench:
-	signoff run $(CHECK_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(CHECK_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
 
 # OWN TESTS
 model-test:
