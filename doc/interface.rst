@@ -152,6 +152,8 @@ Latency
 
 Without contention, a frame's record is written to its FIFO at most 8 cycles after the cycle in which the stop bit is in the input register, and the header of a packet granted to an idle link is on the link at most 5 cycles after its grant.
 
+While every hit FIFO has room, a group extends its frames in the order of their stop bits. A frame whose stop bit is on its drain line in cycle s is extended no later than cycle s + 7, or 5 cycles after the latest extension cycle allowed for the frame of its group before it, whichever is later. Table contention between the four groups of a table is included in this bound.
+
 Backpressure
 ^^^^^^^^^^^^
 

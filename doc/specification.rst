@@ -250,6 +250,8 @@ Cycles are numbered as in the unit ports. The stop bit is on the drain line in c
 
 The record reaches the FIFO in cycle 6, six cycles after the stop bit is in the input register. The budget is eight, so up to two registers can still be added, for example on the table's read data to the far groups, if placement needs them. Under contention a frame waits in its skid buffer (cycle 2) or in the request stage (cycle 3), and nowhere else.
 
+The bound on the time extension under table contention follows from the same steps. A frame is queued in cycle 1, popped in cycle 2 and requests the table in cycle 3. The round robin over four groups grants a request that stays high within three cycles, so the extension comes by cycle 6, which is cycle s + 7 when the stop bit is on the line in cycle s. After a grant in cycle c the request stage is empty in cycle c + 1, takes the next frame of the order queue in that cycle and requests again in cycle c + 2, so the group's next grant comes by cycle c + 5. Only a FIFO below eight free places holds a request back, which is why the rule applies while every FIFO has room. The order run of the testbench checks the bound with probes on aligned lines, where all four groups of a table contend.
+
 From grant to link, the allocator decides in cycle g from registered state and registers the grant. For a link that is idle at the grant, the framer forms the header in cycle g+1 and the header byte is in the port register in cycle g+2, against a budget of five cycles. A link granted before its current packet ends sends the header directly after the check byte.
 
 Order and ownership

@@ -14,6 +14,8 @@ module coyote_rdo_tb;
     localparam int TIME_PACKET_DEADLINE = 72;
     localparam int SKID_DEPTH = 1;         // as the interface note states for this build
     localparam int SKID_WAIT [1:3] = '{698, 1034, 1202};   // W of the specification for each depth
+    localparam int EXTEND_FIRST = 7;       // stop bit on the line to time extension, group and table waits included
+    localparam int EXTEND_NEXT = 5;        // time extensions of one group at most this far apart while frames wait
 
     // ADDRESS MAP
     localparam bit [12:0] ADDR_ID = 13'h0000;
@@ -339,6 +341,7 @@ module coyote_rdo_tb;
         longint    stop_cycle;
         bit        optional;
         bit        droppable;
+        longint    extend_bound;       // latest time count of the extension
     } expect_t;
 
     expect_t expected [GROUPS][$];
@@ -355,6 +358,9 @@ module coyote_rdo_tb;
     int      probe_early_min = 1 << 30;
     int      probes_late = 0;
     int      probes_early = 0;
+    bit      extend_check = 1'b0;
+    longint  extend_last [GROUPS];
+    int      extend_checked = 0;       // probes past their bound that came out in time
     longint  figure_from = -1;
     longint  figure_to = -1;
     int      figure_records = 0;
@@ -435,9 +441,13 @@ module coyote_rdo_tb;
             if (longint'(record[32:14]) == ((entry.stop_count + entry.probe_delay) & (RECORD_WRAP - 1))) begin
                 probes_late++;
                 if (entry.probe_delay > probe_late_max) probe_late_max = entry.probe_delay;
+                if (extend_check && entry.stop_count + entry.probe_delay > entry.extend_bound)
+                    fail($sformatf("line %0d: time extended %0d cycles or more after the stop bit, bound %0d (%s)",
+                                   entry.line, entry.probe_delay, entry.extend_bound - entry.stop_count, describe(entry)));
             end else begin
                 probes_early++;
                 if (entry.probe_delay < probe_early_min) probe_early_min = entry.probe_delay;
+                if (extend_check && entry.probe_delay > entry.extend_bound - entry.stop_count) extend_checked++;
             end
         end
     endfunction
@@ -484,6 +494,11 @@ module coyote_rdo_tb;
         entry.probe = 1'b0;
         entry.probe_delay = 0;
         entry.stamp = 0;
+
+        // Frames of a group are extended in queue order, the next one at most EXTEND_NEXT after the one before.
+        entry.extend_bound = stop_count + EXTEND_FIRST;
+        if (extend_last[line / 4] + EXTEND_NEXT > entry.extend_bound) entry.extend_bound = extend_last[line / 4] + EXTEND_NEXT;
+        extend_last[line / 4] = entry.extend_bound;
 
         while (sent[line].size() > 0 && sent[line][0].stop_cycle < stop_cycle) void'(sent[line].pop_front());
         if (sent[line].size() > 0 && sent[line][0].stop_cycle == stop_cycle && sent[line][0].frame == frame) begin
@@ -649,6 +664,7 @@ module coyote_rdo_tb;
         end
         acq_model = 1'b0;
         window_open = 1'b0;
+        for (int g = 0; g < GROUPS; g++) extend_last[g] = 0;
         mask_model = 8'hFF;
         mask_settled = 8'hFF;
         mask_window = 1'b0;

@@ -56,6 +56,7 @@
     // ONE LINK
     // R8: one link in service under full load, overflow counted, longest wait before time extension.
     task automatic test_one_link();
+        int delays [LINES];
         watchdog_cycles = 80000;
         power_up();
         load_tables(128, 1'b0);
@@ -69,7 +70,10 @@
         probe_delay_max = SKID_WAIT[SKID_DEPTH] + 300;
         age_max = 200;
         start_idle_lock();
-        lines_busy(ALL_LINES, 0, 0);
+
+        // Lines 4g+1 to 4g+3 stop one cycle apart and line 4g last, so that its frame can join three queued ones.
+        for (int l = 0; l < LINES; l++) delays[l] = (l + 3) % 4;
+        lines_start_at(delays, 0, 0);
         core_cycles(8000);
         lines_idle();
         avoid_time_tick();
@@ -313,6 +317,58 @@
         core_cycles(4);
         read_expect(ADDR_LINK_MASK, 32'h0000_00FF, OKAY);
         write_expect(ADDR_LINK_MASK, 32'h0000_00FF, OKAY);
+        read_beside_address();
+    endtask
+
+    // A read is served while a write address waits for its data, and the write follows once the data come.
+    task automatic read_beside_address();
+        bit read_seen = 1'b0;
+        bit write_seen = 1'b0;
+        bit write_sent = 1'b0;
+        int waited = 0;
+        ctrl_edge();
+        ctrl_awaddr = ADDR_LINK_MASK;
+        ctrl_awvalid = 1'b1;
+        ctrl_araddr = ADDR_ID;
+        ctrl_arvalid = 1'b1;
+        while (!(read_seen && write_seen) && waited < 400) begin
+            #(period_ns / 4.0);
+            if (ctrl_arvalid && ctrl_arready) begin
+                ctrl_edge();
+                ctrl_arvalid = 1'b0;
+                continue;
+            end
+            if (ctrl_awvalid && ctrl_awready && ctrl_wready) begin
+                if (!ctrl_wvalid) fail("write address accepted without its data");
+                ctrl_edge();
+                ctrl_awvalid = 1'b0;
+                ctrl_wvalid = 1'b0;
+                continue;
+            end
+            if (ctrl_bvalid) begin
+                if (!read_seen) fail("write response while the write data were held back");
+                if (ctrl_bresp != 2'd0) fail($sformatf("write after a read: response %0d", ctrl_bresp));
+                write_seen = 1'b1;
+            end
+            if (ctrl_rvalid) begin
+                if (ctrl_rresp != 2'd0 || ctrl_rdata != ID_VALUE)
+                    fail($sformatf("read beside a waiting write address: %08h response %0d", ctrl_rdata, ctrl_rresp));
+                read_seen = 1'b1;
+            end
+            ctrl_edge();
+            if (read_seen && !write_sent) begin
+                ctrl_wdata = 32'h0000_00FF;
+                ctrl_wvalid = 1'b1;
+                write_sent = 1'b1;
+            end
+            waited++;
+        end
+        if (!read_seen) fail("no read response while a write address waited");
+        if (!write_seen) fail("no write response once the write data came");
+        ctrl_awvalid = 1'b0;
+        ctrl_wvalid = 1'b0;
+        ctrl_arvalid = 1'b0;
+        read_expect(ADDR_LINK_MASK, 32'h0000_00FF, OKAY);
     endtask
 
     task automatic held_responses();
@@ -457,6 +513,7 @@
 
     // ORDER
     // R1: aligned line phases with table contention, stop-bit order per group. R4: a 14-bit wrap.
+    // Probes bound the time extension of every group under table contention.
     task automatic test_order();
         int delays [LINES];
         watchdog_cycles = 60000;
@@ -464,6 +521,9 @@
         load_tables(128, 1'b0);
         age_max = 3000;
         far_age_percent = 5;
+        probe_percent = 30;
+        probe_delay_max = 24;
+        extend_check = 1'b1;
         start_idle_lock();
         for (int pattern = 0; pattern < 6 || time_count < TIME_WRAP + 3200; pattern++) begin
             for (int l = 0; l < LINES; l++) begin
@@ -484,6 +544,8 @@
         wait_delivered(10000);
         if (wrap_crossings == 0) fail("no hit was stamped before a 14-bit wrap and extended after it");
         $display("hits stamped before a 14-bit wrap and sent after it: %0d", wrap_crossings);
+        $display("probes past their extension bound and extended before it: %0d", extend_checked);
+        if (extend_checked < 100) fail("too few probes tested the extension bound");
         finish_run(10000);
     endtask
 
@@ -790,6 +852,14 @@
         core_cycles(600);
         lines_idle();
         core_cycles(300);
+
+        // link free at the last record: four groups behind full packets on link 6
+        avoid_time_tick();
+        set_link_mask(8'h40, OKAY);
+        lines_busy(32'h0000_FFFF, 0, 0);
+        core_cycles(400);
+        lines_idle();
+        core_cycles(800);
 
         // release at the check byte: a second hit of group 1 d cycles after the first
         avoid_time_tick();
