@@ -417,7 +417,7 @@ proc register {inst} {
     return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GATE] eq "NULL"}]
 }
 
-# Scan inputs and output ports that a net reaches, through buffers, inverters and delay cells.
+# Scan inputs and scan output ports that a net reaches, through buffers, inverters and delay cells.
 proc chain_targets {net} {
     set targets {}
     set pending [list $net]
@@ -428,8 +428,9 @@ proc chain_targets {net} {
             continue
         }
         dict set seen [$net getName] 1
+        # A flop that also drives a functional output is not a fork, so only scan outputs end a chain.
         foreach term [$net getBTerms] {
-            if {[$term getIoType] eq "OUTPUT"} {
+            if {[$term getIoType] eq "OUTPUT" && [string match {scan_out*} [$term getName]]} {
                 lappend targets [list port [$term getName]]
             }
         }
