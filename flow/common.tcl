@@ -70,6 +70,32 @@ proc set_kit_rc {} {
     set_wire_rc -clock -layers {Metal4 Metal5}
 }
 
+# The clock port that a net reaches back through buffers, and through clock
+# gates unless through_gates is 0.
+proc clock_port {net {through_gates 1}} {
+    while 1 {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input ne "NULL" && !$through_gates} {
+            return ""
+        }
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+}
+
 proc macro_instances {master} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {

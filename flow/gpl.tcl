@@ -61,6 +61,34 @@ foreach inst [concat [macro_instances $fifo_macro] [macro_instances $table_macro
 }
 utl::report "fixed $fixed SRAM capture registers"
 
+# FIFO CHANNELS
+# The channel under each FIFO is closed at the stack's outer side and at the
+# FIFO below, so it can only be left at its inner end. Logic that the placer
+# spreads into it pulls nets across the FIFOs, which no vertical layer can
+# cross. The channel is therefore kept for the capture registers and two
+# spare rows above a hard blockage, and its routing tracks stay free.
+set halo [ord::microns_to_dbu $macro_halo]
+set channels 0
+foreach inst [macro_instances $fifo_macro] {
+    set outline [$inst getBBox]
+    set floor [$core yMin]
+    foreach other [macro_instances $fifo_macro] {
+        set box [$other getBBox]
+        if {[$box xMin] == [$outline xMin] && [$box yMax] < [$outline yMin] && [$box yMax] + $halo > $floor} {
+            set floor [expr {[$box yMax] + $halo}]
+        }
+    }
+    set first_row [expr {[$core yMin] + ([$outline yMin] - $halo - [$core yMin]) / $row_height * $row_height - $row_height}]
+    set ceiling [expr {$first_row - 3 * $row_height}]
+    if {$ceiling > $floor} {
+        create_blockage -region [list \
+            [ord::dbu_to_microns [expr {[$outline xMin] - $halo}]] [ord::dbu_to_microns $floor] \
+            [ord::dbu_to_microns [expr {[$outline xMax] + $halo}]] [ord::dbu_to_microns $ceiling]]
+        incr channels
+    }
+}
+utl::report "blocked $channels FIFO channels below their capture rows"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 

@@ -25,8 +25,8 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # FLOORPLAN
-set die_width 3228.0                 ;# 56% for the trial placement's cell area, 3:1
-set die_height 1076.0
+set die_width 3078.0                 ;# 56% at SKID_DEPTH 1, 3:1
+set die_height 1026.0
 set core_margin_x 10.08              ;# 21 sites
 set core_margin_y 11.34              ;# 3 rows
 set fifo_channel 60.0                ;# controller and DOUT capture rows under each FIFO
@@ -56,3 +56,26 @@ set macro_strap_offset 10.0          ;# first VSS strap, with VDD 20 um higher o
 set signal_layers Metal2-Metal5      ;# TopMetal1 carries the grid, TopMetal2 is the chip's
 set clock_layers Metal2-Metal5
 set place_density 0.60
+
+# CLOCK TREE
+set cts_root_buffer sg13g2_buf_8
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size 8               ;# the kit's fanout limit
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set sram_clock_buffer sg13g2_buf_4
+set fifo_clock_advance 0.5
+set table_clock_advance 1.0
+set ctrl_delay_cell sg13g2_dlygate4sd3_1
+set ctrl_trim_cell sg13g2_buf_2
+
+# TIMING REPAIR
+set setup_margin 0.05
+set hold_margin 0.05
+set max_utilization 75
+
+# ROUTING
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

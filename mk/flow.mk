@@ -10,7 +10,7 @@ FLOW_ENV := BUILD=$(BUILD) SDC=$(SDC) TMPDIR=/tmp
 
 export RTL_FILES SKID_DEPTH
 
-.PHONY: cells synth floorplan scan pdn gpl place FORCE
+.PHONY: cells synth floorplan scan pdn gpl place stitch cts grt route final gds signoff FORCE
 FORCE:
 
 cells: $(BUILD)/cells/dont_use.txt
@@ -20,6 +20,12 @@ scan: $(BUILD)/scan/scan.odb
 pdn: $(BUILD)/pdn/pdn.odb
 gpl: $(BUILD)/gpl/gpl.odb
 place: $(BUILD)/place/place.odb
+stitch: $(BUILD)/stitch/stitch.odb
+cts: $(BUILD)/cts/cts.odb
+grt: $(BUILD)/grt/grt.odb
+route: $(BUILD)/route/route.odb
+final: $(BUILD)/final/final.odb
+gds: $(BUILD)/final/final.gds
 
 # $(call inputs_hash,files,values)
 define inputs_hash
@@ -90,3 +96,53 @@ $(BUILD)/place/inputs.hash: $(BUILD)/gpl/gpl.odb FORCE
 
 $(BUILD)/place/place.odb: $(BUILD)/place/inputs.hash
 	$(call run_stage,place,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/place.tcl)
+
+# SCAN CHAINS
+$(BUILD)/stitch/inputs.hash: $(BUILD)/place/place.odb FORCE
+	$(call inputs_hash,flow/stitch.tcl flow/common.tcl flow/settings.tcl $(SDC) $<)
+
+$(BUILD)/stitch/stitch.odb: $(BUILD)/stitch/inputs.hash
+	$(call run_stage,stitch,$(OPENROAD) flow/stitch.tcl)
+
+# CLOCK TREE AND TIMING REPAIR
+$(BUILD)/cts/inputs.hash: $(BUILD)/stitch/stitch.odb FORCE
+	$(call inputs_hash,flow/cts.tcl flow/common.tcl flow/settings.tcl $(SDC) $<)
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.hash
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+
+# GLOBAL ROUTE AND ANTENNAS
+$(BUILD)/grt/inputs.hash: $(BUILD)/cts/cts.odb FORCE
+	$(call inputs_hash,flow/grt.tcl flow/common.tcl flow/settings.tcl $(SDC) $<)
+
+$(BUILD)/grt/grt.odb: $(BUILD)/grt/inputs.hash
+	$(call run_stage,grt,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/grt.tcl)
+
+# DETAILED ROUTE
+$(BUILD)/route/inputs.hash: $(BUILD)/grt/grt.odb FORCE
+	$(call inputs_hash,flow/route.tcl flow/common.tcl flow/settings.tcl $(SDC) $<)
+
+$(BUILD)/route/route.odb: $(BUILD)/route/inputs.hash
+	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+
+# FILL AND FINAL VIEWS
+$(BUILD)/final/inputs.hash: $(BUILD)/route/route.odb FORCE
+	$(call inputs_hash,flow/final.tcl flow/common.tcl flow/settings.tcl $(SDC) $<)
+
+$(BUILD)/final/final.odb: $(BUILD)/final/inputs.hash
+	$(call run_stage,final,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl)
+
+# GDS
+$(BUILD)/final/final.gds: $(BUILD)/final/final.odb flow/gds.py
+	@echo "[gds] started"
+	@BUILD=$(BUILD) $$PYTHON_EXE flow/gds.py > $(BUILD)/final/gds.log 2>&1 || { tail -30 $(BUILD)/final/gds.log; exit 1; }
+	@echo "[gds] done, log $(BUILD)/final/gds.log"
+
+# SIGN-OFF
+# The whole run, from a clean build of every stage. It takes hours.
+STAGES := cells synth floorplan scan pdn gpl place stitch cts grt route final
+
+signoff:
+	rm -rf $(addprefix $(BUILD)/,$(STAGES))
+	$(MAKE) --no-print-directory gds
+	signoff run signoff/coyote_rdo.toml --out build/signoff/coyote_rdo

@@ -1,0 +1,210 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+set out $build/cts
+file mkdir $out
+
+load_checkpoint $build/stitch/stitch.odb
+set_kit_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The SRAMs are taken off the clock net while the register tree is built,
+# and joined to it again below at an earlier point of the tree.
+set sram_clocks {}
+foreach inst [concat [macro_instances $fifo_macro] [macro_instances $table_macro]] {
+    set pin [$inst findITerm A_CLK]
+    lappend sram_clocks [list $inst [$pin getNet]]
+    $pin disconnect
+}
+
+# TREE
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters
+# have 8 sinks at most.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance \
+    -repair_clock_nets -apply_ndr none
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+
+proc pin_arrival {pin corner} {
+    set vertex [lindex [[lindex [get_pins $pin] 0] vertices] 0]
+    set worst ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp "^\\S+ $corner " [$path tag]]} {
+            set arrival [expr {[$path arrival] * 1e9}]
+            if {$worst eq "" || $arrival > $worst} {
+                set worst $arrival
+            }
+        }
+    }
+    $paths finish
+    return $worst
+}
+
+# SRAM EARLY CLOCKS
+# Each SRAM's clock pin is driven by a buffer of its own, fed from the
+# ungated tree net whose arrival lies its type's advance ahead of the registers' mean.
+# The read path gains the advance, and the SRAM inputs, whose hold needs
+# reach about 1 ns at the slow corner, gain it in hold.
+set core_mean [mean_clock_arrival clk_core slow]
+set tree_nets {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {[clock_port $net 0] ne "clk_core"} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    lappend tree_nets [list $net [$inst getName] [pin_arrival [$inst getName]/X slow] $x $y]
+}
+
+# A clock cell on a new net ahead of the given loads, placed at x y. The net
+# must not share the cell's name, which a Verilog reader refuses.
+proc add_clock_cell {net loads master name x y} {
+    set block [ord::get_db_block]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    foreach load $loads {
+        $load disconnect
+        $load connect $output
+    }
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $output
+    $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+    $cell setPlacementStatus PLACED
+}
+
+set sram_buffer_delay 0.15           ;# estimated, buffer and its short net
+set index 0
+foreach entry $sram_clocks {
+    lassign $entry inst root_net
+    set advance [expr {[[$inst getMaster] getName] eq $fifo_macro ? $fifo_clock_advance : $table_clock_advance}]
+    set target [expr {$core_mean - $advance - $sram_buffer_delay}]
+    set clock_pin [$inst findITerm A_CLK]
+    set pin_box [$clock_pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {[$pin_box yMin] - [ord::microns_to_dbu [expr {$macro_halo + 2.0}]]}]
+    set best ""
+    foreach candidate $tree_nets {
+        lassign $candidate net driver arrival x y
+        if {[llength [$net getITerms]] > $cts_cluster_size || $arrival > $target} {
+            continue
+        }
+        # 1 ns of arrival weighs as much as 200 um of wire
+        set cost [expr {($target - $arrival) + 5e-3 * [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $net $driver]
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 61 "no tree net arrives [format %.2f $advance] ns ahead of the registers for [$inst getName]"
+    }
+    lassign $best cost net driver
+    add_clock_cell $net [list $clock_pin] $sram_clock_buffer sram_clock_$index $pin_x $pin_y
+    utl::report "[$inst getName] clocked from $driver"
+    incr index
+}
+foreach net [lsort -unique [lmap entry $sram_clocks {lindex $entry 1}]] {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# CLK_CTRL DELAY
+# The clk_ctrl tree is small and early. Delay cells at its root bring its
+# registers' mean arrival to that of clk_core, for hold at the crossings.
+set ctrl_port_net [[$block findBTerm clk_ctrl] getNet]
+for {set step 0} {$step < 12} {incr step} {
+    set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_ctrl slow]}]
+    utl::report [format "clk_ctrl %.3f ns ahead of clk_core" $gap]
+    if {$gap < 0.1} {
+        break
+    }
+    set cell [expr {$gap > 0.5 ? $ctrl_delay_cell : $ctrl_trim_cell}]
+    set loads [$ctrl_port_net getITerms]
+    lassign [[[lindex $loads 0] getInst] getLocation] x y
+    add_clock_cell $ctrl_port_net $loads $cell clk_ctrl_delay_$step $x $y
+    estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+
+# TREE REPORT
+proc report_tree {path} {
+    set channel [open $path w]
+    foreach clock {clk_core clk_ctrl} {
+        foreach corner $::corner_names {
+            puts $channel [format "%-9s %-5s mean register arrival %.3f ns" $clock $corner [mean_clock_arrival $clock $corner]]
+        }
+    }
+    foreach entry $::sram_clocks {
+        set name [[lindex $entry 0] getName]
+        foreach corner $::corner_names {
+            puts $channel [format "%-40s %-5s clock pin arrival %.3f ns" $name $corner [pin_arrival $name/A_CLK $corner]]
+        }
+    }
+    close $channel
+    utl::redirectFileAppendBegin $path
+    report_clock_latency
+    report_clock_skew
+    utl::redirectFileEnd
+}
+report_tree $out/tree.rpt
+puts [exec cat $out/tree.rpt]
+
+# TIMING REPAIR
+# The case analysis on scan_en is lifted for the hold repair, so that the
+# links of the scan chains get their hold fixed as well.
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+set channel [open $out/cts.rpt w]
+foreach corner $corner_names {
+    puts $channel [format "setup WNS, TNS %-5s %8.3f %10.3f ns" $corner \
+        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner]]
+    puts $channel [format "hold  WNS, TNS %-5s %8.3f %10.3f ns" $corner \
+        [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+unset_case_analysis [get_ports scan_en]
+foreach corner $corner_names {
+    puts $channel [format "hold with scan_en free, %-5s %8.3f ns" $corner [sta::worst_slack -min -corner $corner]]
+}
+set_case_analysis 0 [get_ports scan_en]
+close $channel
+utl::redirectFileAppendBegin $out/cts.rpt
+report_design_area
+report_cell_usage
+utl::redirectFileEnd
+report_tree $out/tree_final.rpt
+puts [exec cat $out/cts.rpt]
+
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > $out/worst_paths.rpt
+report_checks -path_delay max -group_path_count 5 -fields {capacitance slew fanout} -digits 3 >> $out/worst_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack -format end > $out/hold_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 >> $out/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+
+write_db $out/cts.odb
