@@ -35,7 +35,7 @@ The check counts every output port that a chain net reaches through buffers as a
 
    PASS  scan_chains        8 chains of 1311 to 1312 flops, 10492 of 10492 registers
 
-The check script has still to be changed in that way.
+The check script now counts only ``scan_out`` ports, and gives that result.
 
 Clock tree
 ----------
