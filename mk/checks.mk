@@ -8,7 +8,7 @@ OUTLINE_FROZEN ?= 0
 # checkpoints after synthesis that the cell list check also reads, when the flow has made them
 CELL_CHECKPOINTS = $(wildcard $(foreach stage,scan gpl place cts route final,$(BUILD)/$(stage)/$(stage).odb))
 
-.PHONY: check-cells check-floorplan early bench model-test upset reset-xcheck ci
+.PHONY: check-cells check-floorplan early bench model-test upset reset-xcheck own-checks ci
 
 check-cells:
 	APPROVED=$(APPROVED_CELLS) DESIGN=$(BUILD)/synth/synth.v $(CHECK_OPENROAD) scripts/check_cells.tcl
@@ -35,6 +35,9 @@ upset:
 
 reset-xcheck:
 	bash tests/run_reset_xcheck.sh
+
+# The own scripts of a whole sign-off run, on the final database
+own-checks: check-cells check-floorplan scan-shift model-test reset-xcheck upset
 
 # Every step runs even after a failure, so that one CI log shows all of them.
 CI_STEPS := bench model-test reset-xcheck upset gpl check-cells check-floorplan early

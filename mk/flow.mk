@@ -142,7 +142,11 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb flow/gds.py
 # The whole run, from a clean build of every stage. It takes hours.
 STAGES := cells synth floorplan scan pdn gpl place stitch cts grt route final
 
+# The project's own scripts run after the command, whatever its verdict, and the target fails if either failed.
 signoff:
 	rm -rf $(addprefix $(BUILD)/,$(STAGES))
 	$(MAKE) --no-print-directory gds
-	signoff run signoff/coyote_rdo.toml --out build/signoff/coyote_rdo
+	@status=0; \
+	signoff run signoff/coyote_rdo.toml --out build/signoff/coyote_rdo || status=1; \
+	$(MAKE) --no-print-directory own-checks SCAN_DB=$(BUILD)/final/final.odb || status=1; \
+	exit $$status
