@@ -391,11 +391,15 @@ An upset elsewhere costs at most one hit or one frame, except in the table words
    * - FIFO word, crossbar queue entry, framer record, link port register
      - one record with bad parity, or one packet with a bad check byte
    * - receiver deserializer, lock state, zero counter
-     - the frame in progress, or a new lock (about 15 frames in back-to-back traffic)
+     - the frame in progress, or a new lock (about 19 frames in back-to-back traffic)
    * - table word in the macro
      - the count 1023 for every read of that entry until the word is written again
    * - status counters
      - a wrong count
+   * - credit or record valid pulse between a hit FIFO and its crossbar queue
+     - one credit fewer for that FIFO until the next core reset, or one record lost; three credits still carry full packets, but a FIFO that loses all four stops
+
+The last row is a known weakness. The pulses are single registers, and nothing puts a lost credit back before a reset.
 
 Clocks and resets
 -----------------
