@@ -209,5 +209,5 @@ Not checked yet
 
 - The scan shift simulation through the chains has not been run on layout-1.
 - The chain check now counts only ``scan_out`` ports as chain ends, and passes on the stitched database of layout-1.
-- drc and lvs have not been run.
+- ``signoff run --only drc,lvs`` on layout-1: lvs passed (11 of 11 items, the SRAMs as the kit's black boxes) in 540 s. drc had not finished when this record was written.
 - The route and final stages and the GDS of layout-1 were run by hand with the make environment, on the database that ``make grt`` wrote before its congestion picture failed (``GUI-0019``, now fixed). The next ``make gds`` will run global routing again.
