@@ -209,5 +209,5 @@ Not checked yet
 
 - The scan shift simulation through the chains has not been run on layout-1.
 - The chain check now counts only ``scan_out`` ports as chain ends, and passes on the stitched database of layout-1.
-- ``signoff run --only drc,lvs`` on layout-1: lvs passed (11 of 11 items, the SRAMs as the kit's black boxes) in 540 s. drc had not finished when this record was written.
+- ``signoff run --only drc,lvs`` on layout-1: lvs passed (11 of 11 items, the SRAMs as the kit's black boxes) in 540 s. drc had not given its verdict when this record was written. Its logs showed the front-end, back-end and well decks and five of the six extra-rule parts complete with no marker, and the sixth still running.
 - The route and final stages and the GDS of layout-1 were run by hand with the make environment, on the database that ``make grt`` wrote before its congestion picture failed (``GUI-0019``, now fixed). The next ``make gds`` will run global routing again.

@@ -25,7 +25,7 @@ Figures come from the runs named in the last column (see `runs/runs.rst`). Run l
 | Stop bit to FIFO write | at most 8 cycles without contention | 6 cycles by the pipeline; the bench bounds the time extension at the stop bit plus 7 cycles under table contention | bench `+test=order` |
 | Grant to first link byte | at most 5 cycles | 2 cycles to an idle link by the framer's design; not measured at the ports | |
 | Placed cells | about 31,000 | 45,706 at placement, 51,996 after tree and repair | outline-3078, layout-1 |
-| DRC and LVS | no marker, no waiver | LVS passes (11 of 11 items, SRAMs as the kit's black boxes); DRC not finished in this record | layout-1 |
+| DRC and LVS | no marker, no waiver | LVS passes (11 of 11 items, SRAMs as the kit's black boxes); DRC had not given its verdict, though its front-end, back-end and well decks and five of six extra-rule parts had ended with no marker | layout-1 |
 
 
 ## Status
@@ -34,7 +34,7 @@ The design is **not signed off**. No whole run of `signoff` has been made yet. T
 
 - lock, design, bench (11 runs, 5.7 s), coverage (99.0% of lines, 98.4% of branches) and mutants (26 of 30 caught over all modules, 18 of 20 in control logic) pass.
 - On layout-1, placement, antenna, grid, macros, routing, corners, sdc, constrained and exceptions pass. Slack, clocks, electrical and parasitics fail, and power and IR could not run. Each miss stands in `signoff/pending` with its figure.
-- lvs passes on layout-1. drc was started on it and had not finished when this was written. gatesim, size, equiv, rtl, structure and crossings have not been run on the final layout.
+- lvs passes on layout-1. drc was started on it and had not given its verdict when this was written (its logs show the front-end, back-end and well decks and five of six extra-rule parts ended with no marker). gatesim, size, equiv, rtl, structure and crossings have not been run on the final layout.
 - Own scripts: the model self-test, the four-state reset simulation, the upset injection (30 upsets over every triplicated register class), the scan shift simulation, the cell-list check and the floorplan check pass.
 - The Murphi models pass with `make model`, but they differ from the crossbar RTL in three choices (queue depth, when a pending time packet stops blocking grants, and a masked link's time packet), which *Crossbar protocol models* lists. They have not been run again with the RTL's choices.
 
