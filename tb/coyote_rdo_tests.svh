@@ -119,7 +119,8 @@
     endtask
 
     // REGISTERS
-    // Every register and error response (R8: SLVERR for a zero mask), and a write and a read in one cycle.
+    // Every register and error response (R8: SLVERR for a zero mask), a write and a read in one cycle,
+    // and writes that leave the register read just before them alone.
     task automatic test_registers();
         bit [31:0] value;
         int response;
@@ -250,7 +251,32 @@
         read_expect(ADDR_STATUS, 32'h0000_0001, OKAY);
         check_table_word(0, 3);
         read_expect(ADDR_LOCKED, 32'd0, OKAY);
+
+        // a read leaves nothing for the next write
+        read_then_write();
         finish_run(5000);
+    endtask
+
+    // Each write follows a read of another register, which must keep its value through the write.
+    task automatic read_then_write();
+        bit [31:0] first;
+        bit [31:0] second;
+        int counting_lines = 0;
+        for (int l = 1; l < LINES; l += 5) begin
+            read_okay(ADDR_LINE_STAT + 13'(4 * l), first);
+            write_expect(ADDR_LINK_MASK, 32'h0000_00FF, OKAY);
+            read_okay(ADDR_LINE_STAT + 13'(4 * l), second);
+            if (second != first)
+                fail($sformatf("line %0d: LINE_STAT went from %06h to %06h over a write of LINK_MASK", l, first, second));
+            if (first != 32'd0) counting_lines++;
+        end
+        if (counting_lines == 0) fail("no line counter was left to hold through a write");
+
+        // The LINK_MASK writes carry bit 0 at 1, so a write that strayed to ACQ would start acquisition.
+        read_expect(ADDR_ACQ, 32'd0, OKAY);
+        write_expect(ADDR_LINK_MASK, 32'h0000_00FF, OKAY);
+        read_expect(ADDR_ACQ, 32'd0, OKAY);
+        read_expect(ADDR_STATUS, 32'h0000_0001, OKAY);
     endtask
 
     // Write and read valid in one cycle: the write is served first.
