@@ -1,11 +1,11 @@
 # PROTOCOL MODELS
 MODEL_DIR := build/model
 MODEL_SRC := model/murphi
-MODEL_SECONDS := 300
+MODEL_SECONDS := 900
 
-# Full packets in the message model need a queue of three, which only
-# fits in the time limit without time ticks, so that case is a second run.
-MODEL_FULL_PACKETS := -e 's/QUEUE_DEPTH: 2; /QUEUE_DEPTH: 3; /' \
+# The message model fits full packets and the RTL's queue of four only
+# without time ticks, so that case is a second run.
+MODEL_FULL_PACKETS := -e 's/QUEUE_DEPTH: 2; /QUEUE_DEPTH: 4; /' \
                       -e 's/MAX_RECORDS: 2; /MAX_RECORDS: 3; /' \
                       -e 's/TIME_TICKS: true;/TIME_TICKS: false;/'
 

@@ -6,6 +6,8 @@ const
   HIT_DEPTH: 1;               -- records a hit FIFO holds here
   MAX_RECORDS: 2;             -- records per hit packet
   TIME_TICKS: true;
+  TIME_CLEAR_AT_HEADER: true;
+  MASK_DROPS_TIME: true;
   SEQ_LIMIT: 8;
   GRANT_SLOTS: 2;
 
@@ -52,7 +54,7 @@ type
     last_taken: boolean;
     release: array [fifo_t] of boolean;
     header_sent: array [fifo_t] of boolean;
-    time_sent: boolean;
+    time_cleared: boolean;
   end;
 
   framer_t: record
@@ -88,7 +90,7 @@ var
   port_open: array [fifo_t] of boolean;   -- header on a port, check byte not yet
 
 -- HELPERS
-function min(a: records_t; b: records_t): records_t;
+function min(a: records_t; b: 0..QUEUE_DEPTH): records_t;
 begin
   if a < b then
     return a;
@@ -165,6 +167,15 @@ begin
   report[l].release[f] := true;
 end;
 
+procedure clear_time_request(l: link_t);
+begin
+  framer[l].time_request := false;
+  if report[l].time_cleared then
+    error "second time packet report before the first was taken";
+  endif;
+  report[l].time_cleared := true;
+end;
+
 procedure clear_packet(var frame: framer_t);
 begin
   frame.kind := NO_PACKET;
@@ -190,7 +201,7 @@ end;
 
 -- The allocator reads the queue occupancy. Records still on their way
 -- from the hit FIFO are not ready, which seeded error 2 ignores.
-function ready(f: fifo_t): records_t;
+function ready(f: fifo_t): 0..QUEUE_DEPTH;
 begin
   if FAULT = 2 then
     return min(MAX_RECORDS, queue[f].length + record_channel[f].length);
@@ -232,7 +243,7 @@ begin
     grant_channel[l].length := 0;
     undefine grant_channel[l].entry;
     report[l].last_taken := false;
-    report[l].time_sent := false;
+    report[l].time_cleared := false;
     for f: fifo_t do
       report[l].release[f] := false;
       report[l].header_sent[f] := false;
@@ -345,10 +356,10 @@ ruleset l: link_t do
   end;
 
   rule "allocator takes a time packet report"
-    report[l].time_sent
+    report[l].time_cleared
   ==>
   begin
-    report[l].time_sent := false;
+    report[l].time_cleared := false;
     if !time_pending[l] then
       error "time packet report without a request";
     endif;
@@ -358,7 +369,7 @@ ruleset l: link_t do
   -- Ticks are 16,384 cycles apart, far longer than any packet, so a tick
   -- is only allowed once every earlier time packet has been sent.
   rule "time tick"
-    TIME_TICKS & forall k: link_t do !time_pending[k] end
+    TIME_TICKS & forall k: link_t do !time_pending[k] & framer[k].kind != TIME_PACKET end
   ==>
   begin
     for k: link_t do
@@ -414,7 +425,7 @@ ruleset l: link_t do
       if framer[l].next_valid then
         error "grant to a link with a pending grant";
       endif;
-      if framer[l].kind = TIME_PACKET then
+      if framer[l].kind = TIME_PACKET & !TIME_CLEAR_AT_HEADER then
         error "grant during a time packet";
       endif;
       if framer[l].kind = HIT_PACKET & framer[l].taken < framer[l].count then
@@ -427,7 +438,8 @@ ruleset l: link_t do
   end;
 
   rule "framer starts a packet with its header"
-    framer[l].kind = NO_PACKET & (framer[l].next_valid | framer[l].time_request)
+    framer[l].kind = NO_PACKET
+    & (framer[l].next_valid | framer[l].time_request & (in_service[l] | !MASK_DROPS_TIME))
   ==>
   begin
     if framer[l].next_valid then
@@ -448,7 +460,17 @@ ruleset l: link_t do
       undefine framer[l].next_count;
     else
       framer[l].kind := TIME_PACKET;
+      if TIME_CLEAR_AT_HEADER then
+        clear_time_request(l);
+      endif;
     endif;
+  end;
+
+  rule "framer drops a time packet out of service"
+    MASK_DROPS_TIME & framer[l].time_request & !in_service[l] & framer[l].kind != TIME_PACKET
+  ==>
+  begin
+    clear_time_request(l);
   end;
 
   -- The queue sits beside the framers, so a pop and its record are one step.
@@ -499,15 +521,13 @@ ruleset l: link_t do
     clear_packet(framer[l]);
   end;
 
-  rule "time packet on the port"
+  rule "time packet check byte on the port"
     framer[l].kind = TIME_PACKET
   ==>
   begin
-    framer[l].time_request := false;
-    if report[l].time_sent then
-      error "second time packet report before the first was taken";
+    if !TIME_CLEAR_AT_HEADER then
+      clear_time_request(l);
     endif;
-    report[l].time_sent := true;
     clear_packet(framer[l]);
   end;
 
@@ -551,7 +571,7 @@ liveness "every record leaves and every link goes idle"
   end
   & forall l: link_t do
     framer[l].kind = NO_PACKET & !framer[l].next_valid & !framer[l].time_request
-    & grant_channel[l].length = 0 & !report[l].last_taken & !report[l].time_sent
+    & grant_channel[l].length = 0 & !report[l].last_taken & !report[l].time_cleared
     & forall f: fifo_t do !report[l].release[f] end
   end;
 
@@ -570,3 +590,10 @@ cover "both links send hit packets"
 
 cover "link out of service finishes a pending grant"
   exists l: link_t do !in_service[l] & framer[l].next_valid end;
+
+cover "grant taken during a time packet"
+  !TIME_TICKS | !TIME_CLEAR_AT_HEADER
+  | exists l: link_t do framer[l].kind = TIME_PACKET & framer[l].next_valid end;
+
+cover "time request on a link out of service"
+  !TIME_TICKS | exists l: link_t do !in_service[l] & framer[l].time_request end;

@@ -2,14 +2,26 @@
 const
   FIFO_COUNT: 2;
   LINK_COUNT: 2;
-  QUEUE_DEPTH: 3;             -- crossbar queue entries per FIFO
+  QUEUE_DEPTH: 4;             -- crossbar queue entries per FIFO
   HIT_DEPTH: 1;               -- records a hit FIFO holds here
   MAX_RECORDS: 3;             -- records per hit packet
   RECORD_BYTES: 6;
   TIME_BYTES: 5;              -- 0xC0, three epoch bytes, check
   LAST_POSITION: 1 + MAX_RECORDS * RECORD_BYTES;
   SEQ_LIMIT: 7;
-  STALL_LIMIT: 5;             -- cycles with records waiting and none moving
+  STALL_LIMIT: 3;             -- cycles with records waiting and none moving
+
+  -- The RTL has three registers from a FIFO read to the queue and two
+  -- from a pop back to the credit counter. Two of the record registers
+  -- are moved to the credit path here. The round trip stays at seven
+  -- cycles, and since a group may write at any time the crossbar sees the
+  -- same arrivals, with far fewer states.
+  RECORD_STAGES: 1;
+  CREDIT_STAGES: 4;
+
+  -- Time packets
+  TIME_CLEAR_AT_HEADER: true;
+  MASK_DROPS_TIME: true;
 
   -- Seeded errors for the make target that shows each check failing.
   -- 0 is the design, 1 to 4 each break one rule of the protocol.
@@ -20,6 +32,8 @@ type
   fifo_t: 0..FIFO_COUNT - 1;
   link_t: 0..LINK_COUNT - 1;
   count_t: 1..MAX_RECORDS;
+  record_stage_t: 0..RECORD_STAGES - 1;
+  credit_stage_t: 0..CREDIT_STAGES - 1;
   records_t: 0..MAX_RECORDS;
   position_t: 0..LAST_POSITION;
   seq_t: 0..SEQ_LIMIT - 1;    -- records of the FIFO ahead of this one
@@ -29,8 +43,8 @@ type
   fifo_state_t: record
     hit_count: 0..HIT_DEPTH;        -- records in the hit FIFO
     credit: 0..QUEUE_DEPTH;         -- credit counter at the hit FIFO
-    out_valid: boolean;             -- out_record register at the hit FIFO
-    credit_pulse: 0..LINK_COUNT;    -- fifo_credit register at the crossbar
+    in_flight: array [record_stage_t] of boolean;
+    returning: array [credit_stage_t] of 0..LINK_COUNT;
     queue_count: 0..QUEUE_DEPTH;
     owner: link_t;                  -- undefined while free
     held: 0..LINK_COUNT;            -- popped, first byte not yet on a port
@@ -64,7 +78,7 @@ var
   now: state_t;
 
 -- HELPERS
-function min(a: records_t; b: records_t): records_t;
+function min(a: records_t; b: 0..QUEUE_DEPTH): records_t;
 begin
   if a < b then
     return a;
@@ -75,6 +89,28 @@ end;
 function in_service(mask: mask_t; l: link_t): boolean;
 begin
   return ((mask >> l) & 1) = 1;
+end;
+
+function flying(f: fifo_t): 0..RECORD_STAGES;
+var total: 0..RECORD_STAGES;
+begin
+  total := 0;
+  for s: record_stage_t do
+    if now.fifo[f].in_flight[s] then
+      total := total + 1;
+    endif;
+  end;
+  return total;
+end;
+
+function credits_returning(f: fifo_t): 0..CREDIT_STAGES * LINK_COUNT;
+var total: 0..CREDIT_STAGES * LINK_COUNT;
+begin
+  total := 0;
+  for s: credit_stage_t do
+    total := total + now.fifo[f].returning[s];
+  end;
+  return total;
 end;
 
 function check_position(count: count_t): position_t;
@@ -118,22 +154,26 @@ begin
   return now.fifo[f].hit_count < HIT_DEPTH | now.fifo[f].credit > 0;
 end;
 
--- Inputs that lead to the same next state are explored once: the mask
--- is only read when a grant or a tick can happen.
-function mask_matters(tick: boolean): boolean;
+-- Inputs that lead to the same next state are explored once. A link is
+-- only taken out of service in a cycle in which that can change the next
+-- state, through a tick, a grant to it or a time packet it drops.
+function mask_matters(l: link_t; tick: boolean): boolean;
 begin
   if tick then
     return true;
   endif;
-  for f: fifo_t do
-    if isundefined(now.fifo[f].owner) & now.fifo[f].queue_count > 0 then
-      return true;
-    endif;
-  end;
-  if FAULT = 3 then
-    return exists l: link_t do now.link[l].grant_valid end;
+  if MASK_DROPS_TIME & now.link[l].time_pending then
+    return true;
   endif;
-  return false;
+  if FAULT = 3 & now.link[l].grant_valid then
+    return true;
+  endif;
+  if now.link[l].busy | now.link[l].time_pending then
+    return false;
+  endif;
+  return exists f: fifo_t do
+    isundefined(now.fifo[f].owner) & now.fifo[f].queue_count > 0
+  end;
 end;
 
 procedure clear_packet(var port: link_state_t);
@@ -163,7 +203,7 @@ begin
   endif;
   next.fifo[f].queue_count := next.fifo[f].queue_count - 1;
   if FAULT != 2 then
-    next.fifo[f].credit_pulse := next.fifo[f].credit_pulse + 1;
+    next.fifo[f].returning[0] := next.fifo[f].returning[0] + 1;
   endif;
   next.link[l].record_valid := true;
   next.link[l].record_seq := next.fifo[f].held;
@@ -184,8 +224,12 @@ begin
   for f: fifo_t do
     now.fifo[f].hit_count := 0;
     now.fifo[f].credit := QUEUE_DEPTH;
-    now.fifo[f].out_valid := false;
-    now.fifo[f].credit_pulse := 0;
+    for s: record_stage_t do
+      now.fifo[f].in_flight[s] := false;
+    end;
+    for s: credit_stage_t do
+      now.fifo[f].returning[s] := 0;
+    end;
     now.fifo[f].queue_count := 0;
     now.fifo[f].held := 0;
     now.fifo[f].written := 0;
@@ -208,10 +252,12 @@ end;
 -- (before) and writes the registers of the next cycle (now).
 ruleset write_0: boolean; write_1: boolean; mask: mask_t; tick: boolean do
 rule "cycle"
-  (!tick | forall l: link_t do !now.link[l].time_pending end)
+  (!tick | forall l: link_t do
+             !now.link[l].time_pending & now.link[l].kind != TIME_PACKET
+           end)
   & (!write_0 | has_room(0))
   & (!write_1 | has_room(1))
-  & (mask = (1 << LINK_COUNT) - 1 | mask_matters(tick))
+  & (forall l: link_t do in_service(mask, l) | mask_matters(l, tick) end)
 ==>
 var
   before: state_t;
@@ -226,6 +272,27 @@ var
 begin
   before := now;
   moved := false;
+
+  -- RECORD AND CREDIT REGISTERS
+  for f: fifo_t do
+    for s: record_stage_t do
+      if before.fifo[f].in_flight[s] then
+        moved := true;
+      endif;
+      if s = 0 then
+        now.fifo[f].in_flight[s] := false;
+      else
+        now.fifo[f].in_flight[s] := before.fifo[f].in_flight[s - 1];
+      endif;
+    end;
+    for s: credit_stage_t do
+      if s = 0 then
+        now.fifo[f].returning[s] := 0;
+      else
+        now.fifo[f].returning[s] := before.fifo[f].returning[s - 1];
+      endif;
+    end;
+  end;
 
   -- PORT CHECKS
   for l: link_t do
@@ -281,7 +348,7 @@ begin
 
     elsif before.link[l].kind = TIME_PACKET & before.link[l].position != TIME_BYTES - 1 then
       now.link[l].position := before.link[l].position + 1;
-      if before.link[l].position = TIME_BYTES - 2 then
+      if before.link[l].position = TIME_BYTES - 2 & !TIME_CLEAR_AT_HEADER then
         now.link[l].time_pending := false;
       endif;
 
@@ -298,11 +365,14 @@ begin
       pop(now, l, f, before.link[l].grant_count = 1);
       moved := true;
 
-    elsif before.link[l].time_pending then
+    elsif before.link[l].time_pending & (in_service(mask, l) | !MASK_DROPS_TIME) then
       now.link[l].kind := TIME_PACKET;
       undefine now.link[l].fifo;
       undefine now.link[l].count;
       now.link[l].position := 0;
+      if TIME_CLEAR_AT_HEADER then
+        now.link[l].time_pending := false;
+      endif;
 
     else
       clear_packet(now.link[l]);
@@ -343,6 +413,9 @@ begin
 
   -- TIME TICK AND LINK MASK
   for l: link_t do
+    if MASK_DROPS_TIME & !in_service(mask, l) then
+      now.link[l].time_pending := false;
+    endif;
     if tick & in_service(mask, l) then
       now.link[l].time_pending := true;
     endif;
@@ -356,35 +429,31 @@ begin
   -- HIT FIFOS AND QUEUES
   for f: fifo_t do
     sent := before.fifo[f].hit_count > 0 & before.fifo[f].credit > 0;
-    now.fifo[f].out_valid := sent;
     if sent then
       moved := true;
+      now.fifo[f].in_flight[0] := true;
       now.fifo[f].hit_count := now.fifo[f].hit_count - 1;
       now.fifo[f].credit := now.fifo[f].credit - 1;
     endif;
 
-    if before.fifo[f].credit_pulse > 0 then
-      if now.fifo[f].credit + before.fifo[f].credit_pulse > QUEUE_DEPTH then
+    if before.fifo[f].returning[CREDIT_STAGES - 1] > 0 then
+      if now.fifo[f].credit + before.fifo[f].returning[CREDIT_STAGES - 1] > QUEUE_DEPTH then
         error "credit beyond the queue depth";
       endif;
-      now.fifo[f].credit := now.fifo[f].credit + before.fifo[f].credit_pulse;
+      now.fifo[f].credit := now.fifo[f].credit + before.fifo[f].returning[CREDIT_STAGES - 1];
     endif;
 
-    if before.fifo[f].out_valid then
-      moved := true;
-      if now.fifo[f].queue_count = QUEUE_DEPTH then
+    -- Test the count registered before this cycle's pops. The RTL queue
+    -- drops a record that finds it full even when a pop frees a place.
+    if before.fifo[f].in_flight[RECORD_STAGES - 1] then
+      if before.fifo[f].queue_count = QUEUE_DEPTH then
         error "record arrives at a full queue";
       endif;
       now.fifo[f].queue_count := now.fifo[f].queue_count + 1;
       if FAULT = 2 then
-        now.fifo[f].credit_pulse := now.fifo[f].credit_pulse + 1;
+        now.fifo[f].returning[0] := now.fifo[f].returning[0] + 1;
       endif;
     endif;
-  end;
-
-  -- Credit pulses last one cycle
-  for f: fifo_t do
-    now.fifo[f].credit_pulse := now.fifo[f].credit_pulse - before.fifo[f].credit_pulse;
   end;
 
   -- PROGRESS COUNTER
@@ -430,14 +499,14 @@ invariant "a link is busy exactly while a granted packet has records to take"
 -- DATA
 invariant "every written record is somewhere until it leaves"
   forall f: fifo_t do
-    now.fifo[f].written = now.fifo[f].hit_count + (now.fifo[f].out_valid ? 1 : 0)
+    now.fifo[f].written = now.fifo[f].hit_count + flying(f)
                           + now.fifo[f].queue_count + now.fifo[f].held
   end;
 
 invariant "credits and queue places agree"
   forall f: fifo_t do
-    now.fifo[f].credit + (now.fifo[f].out_valid ? 1 : 0) + now.fifo[f].queue_count
-      + now.fifo[f].credit_pulse = QUEUE_DEPTH
+    now.fifo[f].credit + flying(f) + now.fifo[f].queue_count
+      + credits_returning(f) = QUEUE_DEPTH
   end;
 
 -- PROGRESS
@@ -460,6 +529,10 @@ cover "time packet behind a granted packet"
   exists l: link_t do
     now.link[l].time_pending & now.link[l].grant_valid & now.link[l].kind = HIT_PACKET
   end;
+
+cover "grant made during a time packet"
+  !TIME_CLEAR_AT_HEADER
+  | exists l: link_t do now.link[l].kind = TIME_PACKET & now.link[l].grant_valid end;
 
 cover "queue full"
   exists f: fifo_t do now.fifo[f].queue_count = QUEUE_DEPTH end;
