@@ -1,11 +1,12 @@
 source flow/settings.tcl
 source flow/common.tcl
+source flow/parasitics.tcl
 
 set out $build/final
 file mkdir $out
 
 set ::clock_tree_built 1
-load_checkpoint $build/route/route.odb
+load_checkpoint $build/eco/eco.odb
 set_kit_rc
 
 # CHECKS
@@ -30,8 +31,8 @@ write_verilog -include_pwr_gnd $out/final_pg.v
 write_sdc $out/final.sdc
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $out/final.spef
+write_corner_spefs $out
+read_corner_spefs $out
 set channel [open $out/final.rpt w]
 foreach corner $corner_names {
     puts $channel [format "setup WNS, TNS %-5s %8.3f %10.3f ns" $corner \

@@ -6,7 +6,7 @@ GPL_DB := $(BUILD)/gpl/gpl.odb
 OUTLINE_FROZEN ?= 0
 
 # checkpoints after synthesis that the cell list check also reads, when the flow has made them
-CELL_CHECKPOINTS = $(wildcard $(foreach stage,scan gpl place cts route final,$(BUILD)/$(stage)/$(stage).odb))
+CELL_CHECKPOINTS = $(wildcard $(foreach stage,scan gpl place cts route eco final,$(BUILD)/$(stage)/$(stage).odb))
 
 .PHONY: check-cells check-floorplan early bench model-test upset reset-xcheck own-checks ci
 

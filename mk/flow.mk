@@ -10,7 +10,7 @@ FLOW_ENV := BUILD=$(BUILD) SDC=$(SDC) TMPDIR=/tmp
 
 export RTL_FILES SKID_DEPTH
 
-.PHONY: cells synth floorplan scan pdn gpl place stitch cts grt route final gds signoff FORCE
+.PHONY: cells synth floorplan scan pdn gpl place stitch cts grt route extract eco final gds signoff FORCE
 FORCE:
 
 cells: $(BUILD)/cells/dont_use.txt
@@ -24,6 +24,8 @@ stitch: $(BUILD)/stitch/stitch.odb
 cts: $(BUILD)/cts/cts.odb
 grt: $(BUILD)/grt/grt.odb
 route: $(BUILD)/route/route.odb
+extract: $(BUILD)/extract/clock_slew.txt
+eco: $(BUILD)/eco/eco.odb
 final: $(BUILD)/final/final.odb
 gds: $(BUILD)/final/final.gds
 
@@ -125,9 +127,23 @@ $(BUILD)/route/inputs.hash: $(BUILD)/grt/grt.odb FORCE
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.hash
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 
-# FILL AND FINAL VIEWS
-$(BUILD)/final/inputs.hash: $(BUILD)/route/route.odb FORCE
-	$(call inputs_hash,flow/final.tcl flow/common.tcl flow/settings.tcl $(SDC) $<)
+# EXTRACTION OF THE ROUTED DATABASE
+$(BUILD)/extract/inputs.hash: $(BUILD)/route/route.odb FORCE
+	$(call inputs_hash,flow/extract.tcl flow/parasitics.tcl flow/common.tcl flow/settings.tcl $(SDC) $<)
+
+$(BUILD)/extract/clock_slew.txt: $(BUILD)/extract/inputs.hash
+	$(call run_stage,extract,$(OPENROAD) flow/extract.tcl)
+
+# ECO ON EXTRACTED PARASITICS
+$(BUILD)/eco/inputs.hash: $(BUILD)/route/route.odb $(BUILD)/extract/clock_slew.txt FORCE
+	$(call inputs_hash,flow/eco.tcl flow/parasitics.tcl flow/common.tcl flow/settings.tcl $(SDC) $(BUILD)/route/route.odb $(BUILD)/extract/clock_slew.txt $(BUILD)/extract/max.spef $(BUILD)/extract/min.spef)
+
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.hash
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+
+# FINAL VIEWS
+$(BUILD)/final/inputs.hash: $(BUILD)/eco/eco.odb FORCE
+	$(call inputs_hash,flow/final.tcl flow/parasitics.tcl flow/common.tcl flow/settings.tcl $(SDC) $<)
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.hash
 	$(call run_stage,final,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final.tcl)
@@ -138,15 +154,39 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb flow/gds.py
 	@BUILD=$(BUILD) $$PYTHON_EXE flow/gds.py > $(BUILD)/final/gds.log 2>&1 || { tail -30 $(BUILD)/final/gds.log; exit 1; }
 	@echo "[gds] done, log $(BUILD)/final/gds.log"
 
+# HAND-OFF VIEWS
+# Abstract, timing views at each corner, netlist, parasitics and constraints.
+VIEW_CORNERS := slow typ fast
+.PHONY: views
+views: $(BUILD)/final/final.gds
+	@mkdir -p $(BUILD)/views
+	@set -e; for corner in $(VIEW_CORNERS); do \
+	    echo "[views] $$corner"; \
+	    CORNER=$$corner $(FLOW_ENV) $(OPENROAD) flow/views.tcl > $(BUILD)/views/views_$$corner.log 2>&1 || \
+	        { tail -30 $(BUILD)/views/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/final/final.gds $(BUILD)/views/coyote_rdo.gds
+	cp $(SDC) $(BUILD)/views/coyote_rdo_func.sdc
+	cp constraints/coyote_rdo_shift.sdc $(BUILD)/views/coyote_rdo_shift.sdc
+	for rc in max nom min; do cp $(BUILD)/final/$$rc.spef $(BUILD)/views/coyote_rdo_$$rc.spef; done
+	@ls -l $(BUILD)/views
+
+# IR FEED POINTS
+# The committed file is written from the power grid, which follows the settings.
+.PHONY: power-sources
+power-sources: $(BUILD)/pdn/pdn.odb
+	DATABASE=$< OUTPUT=signoff/coyote_rdo.power.toml $(OPENROAD) scripts/power_sources.tcl
+
 # SIGN-OFF
 # The whole run, from a clean build of every stage. It takes hours.
-STAGES := cells synth floorplan scan pdn gpl place stitch cts grt route final
+STAGES := cells synth floorplan scan pdn gpl place stitch cts grt route extract eco final
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 # The project's own scripts run after the command, whatever its verdict, and the target fails if either failed.
 signoff:
 	rm -rf $(addprefix $(BUILD)/,$(STAGES))
 	$(MAKE) --no-print-directory gds
 	@status=0; \
-	signoff run signoff/coyote_rdo.toml --out build/signoff/coyote_rdo || status=1; \
+	signoff run signoff/coyote_rdo.toml --out build/signoff/coyote_rdo $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_DB=$(BUILD)/final/final.odb || status=1; \
 	exit $$status

@@ -1,5 +1,7 @@
-include = "signoff/coyote_rdo.limits.toml"
+include = ["signoff/coyote_rdo.limits.toml", "signoff/coyote_rdo.power.toml"]
 design = "design.json"
+# three times the default time-outs, for gate-level runs and decks at 52,000 cells
+patience = 3
 related_clocks = [["clk_core", "clk_ctrl"]]
 
 [files]

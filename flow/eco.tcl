@@ -1,0 +1,311 @@
+source flow/settings.tcl
+source flow/common.tcl
+source flow/parasitics.tcl
+
+set out $build/eco
+file mkdir $out
+
+set ::clock_tree_built 1
+load_checkpoint $build/route/route.odb
+set_kit_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# The extract stage wrote them from the same database. Nets that the repairs
+# change are estimated from the global route until the final stage extracts.
+remove_fillers
+read_corner_spefs $build/extract
+
+proc report_state {channel label} {
+    puts $channel "$label"
+    foreach corner $::corner_names {
+        puts $channel [format "  setup WNS, TNS %-5s %8.3f %10.3f ns" $corner \
+            [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner]]
+        puts $channel [format "  hold  WNS, TNS %-5s %8.3f %10.3f ns" $corner \
+            [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+    }
+    # sta::max_fanout_violation_count crashes in this build, so fanout is left to the final reports
+    puts $channel [format "  slew, capacitance violations %d %d" [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count]]
+}
+set report [open $out/eco.rpt w]
+report_state $report "routed, extracted"
+
+# Pins, masters and places of every net, to find the nets whose wires the
+# ECO invalidates.
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                {*}[$inst getLocation] [$inst getOrient]]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+set nets_before [net_signatures]
+set cell_count [llength [$block getInsts]]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+        dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
+    }
+}
+global_route -start_incremental
+
+# CLOCK GATE OUTPUTS
+# The tree builder puts a gated subtree's root at its registers, and a
+# clock gate placed near its enable logic then drives the wire to it with
+# its one size. The slow edge makes that subtree late, which breaks hold
+# into it. A buffer at the gate's output takes the wire.
+set gate_slew_limit 0.2
+set clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set inserted 0
+set buffered_gates {}
+foreach pin [get_pins */GCLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $gate_slew_limit} {
+        continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    insert_buffer -buffer_cell [lindex $clock_buffer_sizes end] -net $net \
+        -buffer_name eco_clock_$inserted -net_name eco_clock_${inserted}_out
+    puts $report [format "clock gate output %s buffered by eco_clock_%d, %.3f ns" [get_full_name $pin] $inserted $slew]
+    lappend buffered_gates [get_full_name [get_cells -of_objects $pin]]
+    incr inserted
+}
+
+# CLOCK PIN SLEW
+# A tree buffer over the typical-corner target steps up one size. A clock
+# gate, whose cell has one size, gets a buffer after it.
+set channel [open $build/extract/clock_slew.txt r]
+set clock_drivers [split [string trim [read $channel]] \n]
+close $channel
+foreach line $clock_drivers {
+    lassign $line name slew
+    if {$name in $buffered_gates} {
+        continue
+    }
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    set size [lsearch $clock_buffer_sizes $master]
+    if {$size >= 0 && $size < [llength $clock_buffer_sizes] - 1} {
+        set larger [lindex $clock_buffer_sizes [expr {$size + 1}]]
+        replace_cell $name $larger
+        puts $report "clock driver $name $master to $larger, $slew ns"
+    } elseif {$size < 0} {
+        set net [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+        insert_buffer -buffer_cell [lindex $clock_buffer_sizes end] -net $net \
+            -buffer_name eco_clock_$inserted -net_name eco_clock_${inserted}_out
+        puts $report "clock driver $name $master buffered by eco_clock_$inserted, $slew ns"
+        incr inserted
+    } else {
+        # A largest buffer far from its registers moves to their centre,
+        # which shortens the wire that slows their edges.
+        set inst [sta::sta_to_db_inst $cell]
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isOutputSignal] || [string match clkload* [$load getName]]} {
+                continue
+            }
+            lassign [$load getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+        if {$count == 0} {
+            puts $report "clock driver $name $master drives no register, $slew ns"
+            continue
+        }
+        lassign [$inst getLocation] old_x old_y
+        set new_x [expr {$sum_x / $count}]
+        set new_y [expr {$sum_y / $count}]
+        $inst setLocation $new_x $new_y
+        puts $report [format "clock driver %s %s moved by %.1f um to its %d registers, %s ns" $name $master \
+            [ord::dbu_to_microns [expr {abs($new_x - $old_x) + abs($new_y - $old_y)}]] $count $slew]
+    }
+}
+
+# The timer's pin of a database pin. Database names escape the brackets.
+proc sta_pin {iterm} {
+    return [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+}
+
+# CLOCK NET FANOUT
+# The kit's fanout limit of 8 holds on clock nets too. A tree net over it
+# gives its farther half to a new buffer beside those loads.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] <= 9} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+    }
+    set farther [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $farther {
+        lassign $load distance iterm x y
+        lappend pins [sta_pin $iterm]
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $farther]}]] \
+        [ord::dbu_to_microns [expr {$sum_y / [llength $farther]}]]]
+    insert_buffer -buffer_cell [lindex $clock_buffer_sizes end] -load_pins $pins -location $location \
+        -buffer_name eco_clock_$inserted -net_name eco_clock_${inserted}_out
+    puts $report "clock net [$net getName] with [llength $loads] loads split by eco_clock_$inserted"
+    incr inserted
+}
+
+# LONG NETS
+# Global placement leaves some single-drive gates far from their loads,
+# mostly between the group and table bands. A net whose driver edge is
+# slow, or whose load is near the limit, gets a buffer beside its driver.
+set driver_slew_limit 1.5
+set driver_cap_limit 0.27
+set net_buffers 0
+foreach pin [get_pins -filter "direction == output" */*] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] in {CLOCK POWER GROUND}} {
+        continue
+    }
+    set slew [get_property $pin slew_max]
+    set load [sta::Net_capacitance $net [sta::cmd_scene] max]
+    if {$slew <= $driver_slew_limit && $load <= $driver_cap_limit * 1e-12} {
+        continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set location [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -location $location \
+        -buffer_name eco_net_$net_buffers -net_name eco_net_${net_buffers}_out
+    puts $report [format "%s buffered by eco_net_%d, %.3f ns, %.3f pF" [get_full_name $pin] $net_buffers $slew [expr {$load * 1e12}]]
+    incr net_buffers
+}
+
+# SRAM INPUT SLEW
+# The SRAM inputs allow 0.6 ns of slew. A pin whose long wire slows its edge
+# gets a buffer beside it, below the macro's halo.
+set macro_slew_limit 0.45
+set pin_buffers 0
+foreach inst [concat [macro_instances $fifo_macro] [macro_instances $table_macro]] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+            continue
+        }
+        set pin [sta_pin $iterm]
+        set slew [get_property $pin slew_max]
+        if {$slew <= $macro_slew_limit} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo - 2.0}]]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location $location \
+            -buffer_name eco_pin_$pin_buffers -net_name eco_pin_${pin_buffers}_out
+        puts $report [format "%s buffered by eco_pin_%d, %.3f ns" [get_full_name $pin] $pin_buffers $slew]
+        incr pin_buffers
+    }
+}
+
+# REPAIR
+# The margins cover nets that are estimated after their change.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+report_state $report "after repair, changed nets estimated"
+
+# PLACEMENT
+# Unchanged cells are locked, so that only new, resized and moved cells are
+# legalized. A changed cell that was firm (the FIFO capture registers and the
+# tree buffers) is set free.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        continue
+    }
+    lassign [dict get $cells_before $name] master status location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked [list $inst $status]
+    } else {
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+# ROUTING
+set changed 0
+set nets_after [net_signatures]
+dict for {name pins} $nets_after {
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} {
+        continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr changed
+}
+puts $report "cells added [expr {[llength [$block getInsts]] - $cell_count}], nets rerouted $changed"
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+
+set route_options [list -output_drc $out/drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_options
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_margin
+    detailed_route {*}$route_options
+}
+check_antennas -report_file $out/antennas.rpt
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+    utl::error FLW 93 "the ECO left unrouted nets"
+}
+close $report
+puts [exec cat $out/eco.rpt]
+
+write_db $out/eco.odb
