@@ -6,7 +6,7 @@ Coyote-RDO is handed to the chip top as one hard block, ``coyote_rdo``, on IHP S
 Views
 -----
 
-Every view is built by make from a clean checkout. Until sign-off passes, the views come from the best routed database, and the README says that the block is not signed off.
+Every view is built by ``make views`` from a clean checkout, into ``build/coyote_rdo/views``. Each timing view is written in an OpenROAD session of its own, with only its corner loaded and the final parasitics of that corner, and without the SDC's driving cells, so that no port arc carries our assumed driver. Until sign-off passes, the views come from the best routed database, and the README says that the block is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +24,9 @@ Every view is built by make from a clean checkout. Until sign-off passes, the vi
    * - SPEF
      - parasitics of the routed block at each corner
    * - SDC
-     - the block's constraints for the ``func`` and ``shift`` modes
+     - the block's constraints for the ``func`` and ``shift`` modes; they source ``/opt/signoff/sdc.tcl`` of the sign-off installation for ``at_mean_arrival``, so the chip reads them where that script is installed
    * - pin order
-     - every pin with its edge, layer and position
+     - every pin with its direction, edge, layer and position (``coyote_rdo_pins.csv``)
    * - cell-list script
      - builds the approved cell list from the installed kit, for the chip's own check and for any cell that the chip adds around the block
 
@@ -59,7 +59,7 @@ Supply
 
 VDD and VSS are TopMetal1 straps across the whole height of the block, 5.0 um wide, with VDD every 75.6 um and VSS between. They are the block's only supply pins. Both SRAM supplies (``VDD!`` and ``VDDARRAY!``) are on VDD inside the block. TopMetal2 over the block is left to the chip.
 
-We assume that the chip's TopMetal2 straps cross the block horizontally, one VDD and one VSS strap in every 150 um of height, with vias at every crossing of a TopMetal1 pin of the same net. Our IR analysis feeds each net only at those crossings, six or seven rows of crossings on each of the 40 straps of a net. A chip grid with a coarser pitch, or without vias at some crossings, needs our analysis repeated with its own pitch.
+We assume that the chip's TopMetal2 straps cross the block horizontally, one VDD and one VSS strap in every 150 um of height, with vias at every crossing of a TopMetal1 pin of the same net. Counted from the block's lower edge, the VDD straps are taken at 37.5 um plus multiples of 150 um and the VSS straps at 112.5 um plus multiples of 150 um. ``make power-sources`` writes these crossings from the power grid into the sign-off configuration (280 VDD and 287 VSS points). Our IR analysis feeds each net only at those crossings, six or seven rows of crossings on each of the 40 straps of a net. A chip grid with a coarser pitch, or without vias at some crossings, needs our analysis repeated with its own pitch.
 
 Our limit is 3% per rail (36 mV at 1.2 V), measured from the crossings. In a hierarchy the IR-drop limit is divided between the levels, because their drops add, so the chip must hold its own drop from the pads to the crossings within the rest of its budget. The block's power is to be measured at sign-off on the sustained workload and is not yet known.
 

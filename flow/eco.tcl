@@ -2,20 +2,24 @@ source flow/settings.tcl
 source flow/common.tcl
 source flow/parasitics.tcl
 
-set out $build/eco
+# One round on the routed database and a second on the first round's, each
+# with the extraction of its input.
+set stage $::env(STAGE)
+set out $build/$stage
+set extraction $::env(EXTRACTION)
 file mkdir $out
 
 set ::clock_tree_built 1
-load_checkpoint $build/route/route.odb
+load_checkpoint $::env(SOURCE_DB)
 set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-# The extract stage wrote them from the same database. Nets that the repairs
+# The extraction stage wrote them from the same database. Nets that the repairs
 # change are estimated from the global route until the final stage extracts.
 remove_fillers
-read_corner_spefs $build/extract
+read_corner_spefs $extraction
 
 proc report_state {channel label} {
     puts $channel "$label"
@@ -63,6 +67,11 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# The timer's pin of a database pin. Database names escape the brackets.
+proc sta_pin {iterm} {
+    return [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+}
+
 # CLOCK GATE OUTPUTS
 # The tree builder puts a gated subtree's root at its registers, and a
 # clock gate placed near its enable logic then drives the wire to it with
@@ -79,8 +88,8 @@ foreach pin [get_pins */GCLK] {
     }
     set net [get_full_name [get_nets -of_objects $pin]]
     insert_buffer -buffer_cell [lindex $clock_buffer_sizes end] -net $net \
-        -buffer_name eco_clock_$inserted -net_name eco_clock_${inserted}_out
-    puts $report [format "clock gate output %s buffered by eco_clock_%d, %.3f ns" [get_full_name $pin] $inserted $slew]
+        -buffer_name ${stage}_clock_$inserted -net_name ${stage}_clock_${inserted}_out
+    puts $report [format "clock gate output %s buffered by ${stage}_clock_%d, %.3f ns" [get_full_name $pin] $inserted $slew]
     lappend buffered_gates [get_full_name [get_cells -of_objects $pin]]
     incr inserted
 }
@@ -88,7 +97,7 @@ foreach pin [get_pins */GCLK] {
 # CLOCK PIN SLEW
 # A tree buffer over the typical-corner target steps up one size. A clock
 # gate, whose cell has one size, gets a buffer after it.
-set channel [open $build/extract/clock_slew.txt r]
+set channel [open $extraction/clock_slew.txt r]
 set clock_drivers [split [string trim [read $channel]] \n]
 close $channel
 foreach line $clock_drivers {
@@ -106,16 +115,16 @@ foreach line $clock_drivers {
     } elseif {$size < 0} {
         set net [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
         insert_buffer -buffer_cell [lindex $clock_buffer_sizes end] -net $net \
-            -buffer_name eco_clock_$inserted -net_name eco_clock_${inserted}_out
-        puts $report "clock driver $name $master buffered by eco_clock_$inserted, $slew ns"
+            -buffer_name ${stage}_clock_$inserted -net_name ${stage}_clock_${inserted}_out
+        puts $report "clock driver $name $master buffered by ${stage}_clock_$inserted, $slew ns"
         incr inserted
     } else {
-        # A largest buffer far from its registers moves to their centre,
-        # which shortens the wire that slows their edges.
+        # A largest buffer far from its registers gets a second one at their
+        # centre, which drives the short wires to them.
         set inst [sta::sta_to_db_inst $cell]
+        set pins {}
         set sum_x 0
         set sum_y 0
-        set count 0
         foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
             set load [$iterm getInst]
             if {[$iterm isOutputSignal] || [string match clkload* [$load getName]]} {
@@ -124,24 +133,19 @@ foreach line $clock_drivers {
             lassign [$load getLocation] x y
             incr sum_x $x
             incr sum_y $y
-            incr count
+            lappend pins [sta_pin $iterm]
         }
-        if {$count == 0} {
+        if {[llength $pins] == 0} {
             puts $report "clock driver $name $master drives no register, $slew ns"
             continue
         }
-        lassign [$inst getLocation] old_x old_y
-        set new_x [expr {$sum_x / $count}]
-        set new_y [expr {$sum_y / $count}]
-        $inst setLocation $new_x $new_y
-        puts $report [format "clock driver %s %s moved by %.1f um to its %d registers, %s ns" $name $master \
-            [ord::dbu_to_microns [expr {abs($new_x - $old_x) + abs($new_y - $old_y)}]] $count $slew]
+        set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] \
+            [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]]
+        insert_buffer -buffer_cell [lindex $clock_buffer_sizes end] -load_pins $pins -location $location \
+            -buffer_name ${stage}_clock_$inserted -net_name ${stage}_clock_${inserted}_out
+        puts $report "clock driver $name $master relieved by ${stage}_clock_$inserted at its [llength $pins] registers, $slew ns"
+        incr inserted
     }
-}
-
-# The timer's pin of a database pin. Database names escape the brackets.
-proc sta_pin {iterm} {
-    return [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
 }
 
 # CLOCK NET FANOUT
@@ -177,8 +181,8 @@ foreach net [$block getNets] {
     set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $farther]}]] \
         [ord::dbu_to_microns [expr {$sum_y / [llength $farther]}]]]
     insert_buffer -buffer_cell [lindex $clock_buffer_sizes end] -load_pins $pins -location $location \
-        -buffer_name eco_clock_$inserted -net_name eco_clock_${inserted}_out
-    puts $report "clock net [$net getName] with [llength $loads] loads split by eco_clock_$inserted"
+        -buffer_name ${stage}_clock_$inserted -net_name ${stage}_clock_${inserted}_out
+    puts $report "clock net [$net getName] with [llength $loads] loads split by ${stage}_clock_$inserted"
     incr inserted
 }
 
@@ -209,8 +213,8 @@ foreach pin [get_pins -filter "direction == output" */*] {
     }
     set location [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -location $location \
-        -buffer_name eco_net_$net_buffers -net_name eco_net_${net_buffers}_out
-    puts $report [format "%s buffered by eco_net_%d, %.3f ns, %.3f pF" [get_full_name $pin] $net_buffers $slew [expr {$load * 1e12}]]
+        -buffer_name ${stage}_net_$net_buffers -net_name ${stage}_net_${net_buffers}_out
+    puts $report [format "%s buffered by ${stage}_net_%d, %.3f ns, %.3f pF" [get_full_name $pin] $net_buffers $slew [expr {$load * 1e12}]]
     incr net_buffers
 }
 
@@ -233,15 +237,15 @@ foreach inst [concat [macro_instances $fifo_macro] [macro_instances $table_macro
         set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
             [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo - 2.0}]]
         insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location $location \
-            -buffer_name eco_pin_$pin_buffers -net_name eco_pin_${pin_buffers}_out
-        puts $report [format "%s buffered by eco_pin_%d, %.3f ns" [get_full_name $pin] $pin_buffers $slew]
+            -buffer_name ${stage}_pin_$pin_buffers -net_name ${stage}_pin_${pin_buffers}_out
+        puts $report [format "%s buffered by ${stage}_pin_%d, %.3f ns" [get_full_name $pin] $pin_buffers $slew]
         incr pin_buffers
     }
 }
 
 # REPAIR
-# The margins cover nets that are estimated after their change.
-repair_design -slew_margin 10 -cap_margin 10
+# repair_design is left out: it sees the nets that it changes with no wire,
+# and rebuilt long nets with its smallest buffers.
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization

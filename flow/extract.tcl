@@ -7,11 +7,12 @@ foreach macro [list $fifo_macro $table_macro] {
 source flow/common.tcl
 source flow/parasitics.tcl
 
-set out $build/extract
+# The extraction of the routed database, or of the first ECO's.
+set out $build/$::env(STAGE)
 file mkdir $out
 
 set ::clock_tree_built 1
-load_checkpoint $build/route/route.odb
+load_checkpoint $::env(SOURCE_DB)
 set_kit_rc
 
 # PARASITICS

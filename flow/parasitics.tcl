@@ -1,10 +1,9 @@
 # EXTRACTION
-# OpenRCX extracts at the kit's nominal RC. The slow corner is timed with
-# R and C 10% higher and the fast corner 10% lower, to stand in for the
-# maximum and minimum RC of sign-off.
+# OpenRCX extracts at the kit's nominal RC. As at sign-off, the slow corner
+# is timed with 12% more capacitance and the fast corner with 12% less.
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 array set corner_rc {slow max typ nom fast min}
-array set rc_scale {max 1.10 nom 1.00 min 0.90}
+array set rc_scale {max 1.12 nom 1.00 min 0.88}
 
 # Sum of the first nets' total capacitance in a SPEF file.
 proc spef_capacitance {path {nets 2000}} {
@@ -34,7 +33,7 @@ proc write_corner_spefs {out} {
     # Each adjust_rc scales the extracted values, not the last adjusted ones.
     foreach rc {max min} {
         set factor $rc_scale($rc)
-        adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+        adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
         write_spef $out/$rc.spef
     }
 

@@ -34,4 +34,25 @@ write_timing_model -library_name coyote_rdo_$corner -cell_name coyote_rdo $out/c
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/coyote_rdo.lef
     write_verilog $out/coyote_rdo.v
+
+    # PIN ORDER
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set channel [open $out/coyote_rdo_pins.csv w]
+    puts $channel "pin,direction,edge,layer,x_um,y_um"
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+        set distances [list [expr {$x - [$die xMin]}] left [expr {[$die xMax] - $x}] right \
+            [expr {$y - [$die yMin]}] bottom [expr {[$die yMax] - $y}] top]
+        set edge [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
+        puts $channel [format "%s,%s,%s,%s,%.3f,%.3f" [$bterm getName] [string tolower [$bterm getIoType]] \
+            $edge $layer [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    close $channel
 }

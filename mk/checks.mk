@@ -3,10 +3,10 @@ CHECK_OPENROAD := openroad -exit -no_init -no_splash -threads 2
 CHECK_CONFIG := signoff/coyote_rdo.toml
 APPROVED_CELLS := $(BUILD)/cells/approved.txt
 GPL_DB := $(BUILD)/gpl/gpl.odb
-OUTLINE_FROZEN ?= 0
+OUTLINE_FROZEN ?= 1
 
 # checkpoints after synthesis that the cell list check also reads, when the flow has made them
-CELL_CHECKPOINTS = $(wildcard $(foreach stage,scan gpl place cts route eco final,$(BUILD)/$(stage)/$(stage).odb))
+CELL_CHECKPOINTS = $(wildcard $(foreach stage,scan gpl place cts route eco eco2 final,$(BUILD)/$(stage)/$(stage).odb))
 
 .PHONY: check-cells check-floorplan early bench model-test upset reset-xcheck own-checks ci
 
@@ -24,7 +24,7 @@ early:
 	signoff run $(CHECK_CONFIG) --early $(GPL_DB) --out build/signoff/early
 
 bench:
-	signoff run $(CHECK_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(CHECK_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # OWN TESTS
 model-test:

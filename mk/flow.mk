@@ -10,7 +10,7 @@ FLOW_ENV := BUILD=$(BUILD) SDC=$(SDC) TMPDIR=/tmp
 
 export RTL_FILES SKID_DEPTH
 
-.PHONY: cells synth floorplan scan pdn gpl place stitch cts grt route extract eco final gds signoff FORCE
+.PHONY: cells synth floorplan scan pdn gpl place stitch cts grt route extract eco extract2 eco2 final gds signoff FORCE
 FORCE:
 
 cells: $(BUILD)/cells/dont_use.txt
@@ -26,6 +26,8 @@ grt: $(BUILD)/grt/grt.odb
 route: $(BUILD)/route/route.odb
 extract: $(BUILD)/extract/clock_slew.txt
 eco: $(BUILD)/eco/eco.odb
+extract2: $(BUILD)/extract2/clock_slew.txt
+eco2: $(BUILD)/eco2/eco.odb
 final: $(BUILD)/final/final.odb
 gds: $(BUILD)/final/final.gds
 
@@ -127,22 +129,26 @@ $(BUILD)/route/inputs.hash: $(BUILD)/grt/grt.odb FORCE
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.hash
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 
-# EXTRACTION OF THE ROUTED DATABASE
-$(BUILD)/extract/inputs.hash: $(BUILD)/route/route.odb FORCE
-	$(call inputs_hash,flow/extract.tcl flow/parasitics.tcl flow/common.tcl flow/settings.tcl $(SDC) $<)
+# EXTRACTION AND ECO ROUNDS
+# $(call eco_round,extraction stage,eco stage,source database)
+define eco_round
+$(BUILD)/$(1)/inputs.hash: $(3) FORCE
+	$$(call inputs_hash,flow/extract.tcl flow/parasitics.tcl flow/common.tcl flow/settings.tcl $(SDC) $(3))
 
-$(BUILD)/extract/clock_slew.txt: $(BUILD)/extract/inputs.hash
-	$(call run_stage,extract,$(OPENROAD) flow/extract.tcl)
+$(BUILD)/$(1)/clock_slew.txt: $(BUILD)/$(1)/inputs.hash
+	$$(call run_stage,$(1),STAGE=$(1) SOURCE_DB=$(3) $(OPENROAD) flow/extract.tcl)
 
-# ECO ON EXTRACTED PARASITICS
-$(BUILD)/eco/inputs.hash: $(BUILD)/route/route.odb $(BUILD)/extract/clock_slew.txt FORCE
-	$(call inputs_hash,flow/eco.tcl flow/parasitics.tcl flow/common.tcl flow/settings.tcl $(SDC) $(BUILD)/route/route.odb $(BUILD)/extract/clock_slew.txt $(BUILD)/extract/max.spef $(BUILD)/extract/min.spef)
+$(BUILD)/$(2)/inputs.hash: $(BUILD)/$(1)/clock_slew.txt FORCE
+	$$(call inputs_hash,flow/eco.tcl flow/parasitics.tcl flow/common.tcl flow/settings.tcl $(SDC) $(3) $(BUILD)/$(1)/clock_slew.txt $(BUILD)/$(1)/max.spef $(BUILD)/$(1)/min.spef)
 
-$(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.hash
-	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+$(BUILD)/$(2)/eco.odb: $(BUILD)/$(2)/inputs.hash
+	$$(call run_stage,$(2),STAGE=$(2) SOURCE_DB=$(3) EXTRACTION=$(BUILD)/$(1) $(OPENROAD) flow/eco.tcl)
+endef
+$(eval $(call eco_round,extract,eco,$(BUILD)/route/route.odb))
+$(eval $(call eco_round,extract2,eco2,$(BUILD)/eco/eco.odb))
 
 # FINAL VIEWS
-$(BUILD)/final/inputs.hash: $(BUILD)/eco/eco.odb FORCE
+$(BUILD)/final/inputs.hash: $(BUILD)/eco2/eco.odb FORCE
 	$(call inputs_hash,flow/final.tcl flow/parasitics.tcl flow/common.tcl flow/settings.tcl $(SDC) $<)
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.hash
@@ -179,7 +185,7 @@ power-sources: $(BUILD)/pdn/pdn.odb
 
 # SIGN-OFF
 # The whole run, from a clean build of every stage. It takes hours.
-STAGES := cells synth floorplan scan pdn gpl place stitch cts grt route extract eco final
+STAGES := cells synth floorplan scan pdn gpl place stitch cts grt route extract eco extract2 eco2 final
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 # The project's own scripts run after the command, whatever its verdict, and the target fails if either failed.

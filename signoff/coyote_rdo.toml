@@ -4,10 +4,14 @@ design = "design.json"
 patience = 3
 related_clocks = [["clk_core", "clk_ctrl"]]
 
+# build = "NAME" (signoff run ... -D build=NAME) judges another build folder of the flow
+[vars]
+build = "coyote_rdo"
+
 [files]
-synth = "build/coyote_rdo/synth/synth.v"
-odb = "build/coyote_rdo/final/final.odb"
-gds = "build/coyote_rdo/final/final.gds"
+synth = "build/$build/synth/synth.v"
+odb = "build/$build/final/final.odb"
+gds = "build/$build/final/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -41,3 +45,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis, while the chain ports stand in the RTL with outputs tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["ctrl_araddr[0]", "ctrl_araddr[1]", "ctrl_awaddr[0]", "ctrl_awaddr[1]", "ctrl_wstrb[0]", "ctrl_wstrb[1]", "ctrl_wstrb[2]", "ctrl_wstrb[3]", "ctrl_wdata[11]", "ctrl_wdata[12]", "ctrl_wdata[13]", "ctrl_wdata[14]", "ctrl_wdata[15]", "ctrl_wdata[27]", "ctrl_wdata[28]", "ctrl_wdata[29]", "ctrl_wdata[30]", "ctrl_wdata[31]"]
+reason = "every control access is a full aligned word, so address bits 1:0 and the write strobes are not used; a table write takes data bits 10:0 and 26:16 and sets the parity bits 11 and 27 itself, and no register stores bits 15:12 or 31:28"
