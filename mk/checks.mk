@@ -6,7 +6,8 @@ GPL_DB := $(BUILD)/gpl/gpl.odb
 OUTLINE_FROZEN ?= 1
 
 # checkpoints after synthesis that the cell list check also reads, when the flow has made them
-CELL_CHECKPOINTS = $(wildcard $(foreach stage,scan gpl place cts route eco eco2 final,$(BUILD)/$(stage)/$(stage).odb))
+CELL_CHECKPOINTS = $(wildcard $(foreach stage,scan gpl place cts route,$(BUILD)/$(stage)/$(stage).odb) \
+	$(BUILD)/eco/eco.odb $(BUILD)/eco2/eco.odb $(BUILD)/final/final.odb)
 
 .PHONY: check-cells check-floorplan early bench model-test upset reset-xcheck own-checks ci
 
