@@ -2,7 +2,8 @@ source flow/settings.tcl
 source flow/common.tcl
 source flow/parasitics.tcl
 
-# One round on the routed database and a second on the first round's, each
+# Two rounds of edits and repair, the first on the routed database and the
+# second on the first round's, and a third round of timing repair alone, each
 # with the extraction of its input.
 set stage $::env(STAGE)
 set out $build/$stage
@@ -72,174 +73,180 @@ proc sta_pin {iterm} {
     return [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
 }
 
-# CLOCK GATE OUTPUTS
-# The tree builder puts a gated subtree's root at its registers, and a
-# clock gate placed near its enable logic then drives the wire to it with
-# its one size. The slow edge makes that subtree late, which breaks hold
-# into it. A buffer at the gate's output takes the wire.
-set gate_slew_limit 0.2
-set clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set inserted 0
-set buffered_gates {}
-foreach pin [get_pins */GCLK] {
-    set slew [get_property $pin slew_max]
-    if {$slew <= $gate_slew_limit} {
-        continue
-    }
-    set net [get_full_name [get_nets -of_objects $pin]]
-    insert_buffer -buffer_cell [lindex $clock_buffer_sizes end] -net $net \
-        -buffer_name ${stage}_clock_$inserted -net_name ${stage}_clock_${inserted}_out
-    puts $report [format "clock gate output %s buffered by ${stage}_clock_%d, %.3f ns" [get_full_name $pin] $inserted $slew]
-    lappend buffered_gates [get_full_name [get_cells -of_objects $pin]]
-    incr inserted
-}
-
-# CLOCK PIN SLEW
-# A tree buffer over the typical-corner target steps up one size. A clock
-# gate, whose cell has one size, gets a buffer after it.
-set channel [open $extraction/clock_slew.txt r]
-set clock_drivers [split [string trim [read $channel]] \n]
-close $channel
-foreach line $clock_drivers {
-    lassign $line name slew
-    if {$name in $buffered_gates} {
-        continue
-    }
-    set cell [get_cells $name]
-    set master [get_property $cell ref_name]
-    set size [lsearch $clock_buffer_sizes $master]
-    if {$size >= 0 && $size < [llength $clock_buffer_sizes] - 1} {
-        set larger [lindex $clock_buffer_sizes [expr {$size + 1}]]
-        replace_cell $name $larger
-        puts $report "clock driver $name $master to $larger, $slew ns"
-    } elseif {$size < 0} {
-        set net [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+# CELL EDITS
+# The last round only repairs timing. It leaves the clock nets alone,
+# since a changed clock net is estimated with no wire until it is extracted.
+set timing_only [expr {[info exists ::env(TIMING_ONLY)] && $::env(TIMING_ONLY)}]
+if {!$timing_only} {
+    # CLOCK GATE OUTPUTS
+    # The tree builder puts a gated subtree's root at its registers, and a
+    # clock gate placed near its enable logic then drives the wire to it with
+    # its one size. The slow edge makes that subtree late, which breaks hold
+    # into it. A buffer at the gate's output takes the wire.
+    set gate_slew_limit 0.2
+    set clock_buffer_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+    set inserted 0
+    set buffered_gates {}
+    foreach pin [get_pins */GCLK] {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $gate_slew_limit} {
+            continue
+        }
+        set net [get_full_name [get_nets -of_objects $pin]]
         insert_buffer -buffer_cell [lindex $clock_buffer_sizes end] -net $net \
             -buffer_name ${stage}_clock_$inserted -net_name ${stage}_clock_${inserted}_out
-        puts $report "clock driver $name $master buffered by ${stage}_clock_$inserted, $slew ns"
+        puts $report [format "clock gate output %s buffered by ${stage}_clock_%d, %.3f ns" [get_full_name $pin] $inserted $slew]
+        lappend buffered_gates [get_full_name [get_cells -of_objects $pin]]
         incr inserted
-    } else {
-        # A largest buffer far from its registers gets a second one at their
-        # centre, which drives the short wires to them.
-        set inst [sta::sta_to_db_inst $cell]
+    }
+
+    # CLOCK PIN SLEW
+    # A tree buffer over the typical-corner target steps up one size. A clock
+    # gate, whose cell has one size, gets a buffer after it.
+    set channel [open $extraction/clock_slew.txt r]
+    set clock_drivers [split [string trim [read $channel]] \n]
+    close $channel
+    foreach line $clock_drivers {
+        lassign $line name slew
+        if {$name in $buffered_gates} {
+            continue
+        }
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        set size [lsearch $clock_buffer_sizes $master]
+        if {$size >= 0 && $size < [llength $clock_buffer_sizes] - 1} {
+            set larger [lindex $clock_buffer_sizes [expr {$size + 1}]]
+            replace_cell $name $larger
+            puts $report "clock driver $name $master to $larger, $slew ns"
+        } elseif {$size < 0} {
+            set net [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+            insert_buffer -buffer_cell [lindex $clock_buffer_sizes end] -net $net \
+                -buffer_name ${stage}_clock_$inserted -net_name ${stage}_clock_${inserted}_out
+            puts $report "clock driver $name $master buffered by ${stage}_clock_$inserted, $slew ns"
+            incr inserted
+        } else {
+            # A largest buffer far from its registers gets a second one at their
+            # centre, which drives the short wires to them.
+            set inst [sta::sta_to_db_inst $cell]
+            set pins {}
+            set sum_x 0
+            set sum_y 0
+            foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+                set load [$iterm getInst]
+                if {[$iterm isOutputSignal] || [string match clkload* [$load getName]]} {
+                    continue
+                }
+                lassign [$load getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                lappend pins [sta_pin $iterm]
+            }
+            if {[llength $pins] == 0} {
+                puts $report "clock driver $name $master drives no register, $slew ns"
+                continue
+            }
+            set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] \
+                [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]]
+            insert_buffer -buffer_cell [lindex $clock_buffer_sizes end] -load_pins $pins -location $location \
+                -buffer_name ${stage}_clock_$inserted -net_name ${stage}_clock_${inserted}_out
+            puts $report "clock driver $name $master relieved by ${stage}_clock_$inserted at its [llength $pins] registers, $slew ns"
+            incr inserted
+        }
+    }
+
+    # CLOCK NET FANOUT
+    # The kit's fanout limit of 8 holds on clock nets too. A tree net over it
+    # gives its farther half to a new buffer beside those loads.
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] <= 9} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+        }
+        set farther [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
         set pins {}
         set sum_x 0
         set sum_y 0
-        foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
-            set load [$iterm getInst]
-            if {[$iterm isOutputSignal] || [string match clkload* [$load getName]]} {
-                continue
-            }
-            lassign [$load getLocation] x y
+        foreach load $farther {
+            lassign $load distance iterm x y
+            lappend pins [sta_pin $iterm]
             incr sum_x $x
             incr sum_y $y
-            lappend pins [sta_pin $iterm]
         }
-        if {[llength $pins] == 0} {
-            puts $report "clock driver $name $master drives no register, $slew ns"
-            continue
-        }
-        set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] \
-            [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]]
+        set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $farther]}]] \
+            [ord::dbu_to_microns [expr {$sum_y / [llength $farther]}]]]
         insert_buffer -buffer_cell [lindex $clock_buffer_sizes end] -load_pins $pins -location $location \
             -buffer_name ${stage}_clock_$inserted -net_name ${stage}_clock_${inserted}_out
-        puts $report "clock driver $name $master relieved by ${stage}_clock_$inserted at its [llength $pins] registers, $slew ns"
+        puts $report "clock net [$net getName] with [llength $loads] loads split by ${stage}_clock_$inserted"
         incr inserted
     }
-}
 
-# CLOCK NET FANOUT
-# The kit's fanout limit of 8 holds on clock nets too. A tree net over it
-# gives its farther half to a new buffer beside those loads.
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] <= 9} {
-        continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        continue
-    }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
+    # LONG NETS
+    # Global placement leaves some single-drive gates far from their loads,
+    # mostly between the group and table bands. A net whose driver edge is
+    # slow, or whose load is near the limit, gets a buffer beside its driver.
+    set driver_slew_limit 1.5
+    set driver_cap_limit 0.27
+    set net_buffers 0
+    foreach pin [get_pins -filter "direction == output" */*] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
             continue
         }
-        lassign [[$iterm getInst] getLocation] x y
-        lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
-    }
-    set farther [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
-    set pins {}
-    set sum_x 0
-    set sum_y 0
-    foreach load $farther {
-        lassign $load distance iterm x y
-        lappend pins [sta_pin $iterm]
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $farther]}]] \
-        [ord::dbu_to_microns [expr {$sum_y / [llength $farther]}]]]
-    insert_buffer -buffer_cell [lindex $clock_buffer_sizes end] -load_pins $pins -location $location \
-        -buffer_name ${stage}_clock_$inserted -net_name ${stage}_clock_${inserted}_out
-    puts $report "clock net [$net getName] with [llength $loads] loads split by ${stage}_clock_$inserted"
-    incr inserted
-}
-
-# LONG NETS
-# Global placement leaves some single-drive gates far from their loads,
-# mostly between the group and table bands. A net whose driver edge is
-# slow, or whose load is near the limit, gets a buffer beside its driver.
-set driver_slew_limit 1.5
-set driver_cap_limit 0.27
-set net_buffers 0
-foreach pin [get_pins -filter "direction == output" */*] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-        continue
-    }
-    set db_net [sta::sta_to_db_net $net]
-    if {$db_net eq "NULL" || [$db_net getSigType] in {CLOCK POWER GROUND}} {
-        continue
-    }
-    set slew [get_property $pin slew_max]
-    set load [sta::Net_capacitance $net [sta::cmd_scene] max]
-    if {$slew <= $driver_slew_limit && $load <= $driver_cap_limit * 1e-12} {
-        continue
-    }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-        continue
-    }
-    set location [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -location $location \
-        -buffer_name ${stage}_net_$net_buffers -net_name ${stage}_net_${net_buffers}_out
-    puts $report [format "%s buffered by ${stage}_net_%d, %.3f ns, %.3f pF" [get_full_name $pin] $net_buffers $slew [expr {$load * 1e12}]]
-    incr net_buffers
-}
-
-# SRAM INPUT SLEW
-# The SRAM inputs allow 0.6 ns of slew. A pin whose long wire slows its edge
-# gets a buffer beside it, below the macro's halo.
-set macro_slew_limit 0.45
-set pin_buffers 0
-foreach inst [concat [macro_instances $fifo_macro] [macro_instances $table_macro]] {
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net eq "NULL" || [$db_net getSigType] in {CLOCK POWER GROUND}} {
             continue
         }
-        set pin [sta_pin $iterm]
         set slew [get_property $pin slew_max]
-        if {$slew <= $macro_slew_limit} {
+        set load [sta::Net_capacitance $net [sta::cmd_scene] max]
+        if {$slew <= $driver_slew_limit && $load <= $driver_cap_limit * 1e-12} {
             continue
         }
-        set box [$iterm getBBox]
-        set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-            [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo - 2.0}]]
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location $location \
-            -buffer_name ${stage}_pin_$pin_buffers -net_name ${stage}_pin_${pin_buffers}_out
-        puts $report [format "%s buffered by ${stage}_pin_%d, %.3f ns" [get_full_name $pin] $pin_buffers $slew]
-        incr pin_buffers
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set location [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -location $location \
+            -buffer_name ${stage}_net_$net_buffers -net_name ${stage}_net_${net_buffers}_out
+        puts $report [format "%s buffered by ${stage}_net_%d, %.3f ns, %.3f pF" [get_full_name $pin] $net_buffers $slew [expr {$load * 1e12}]]
+        incr net_buffers
+    }
+
+    # SRAM INPUT SLEW
+    # The SRAM inputs allow 0.6 ns of slew. A pin whose long wire slows its edge
+    # gets a buffer beside it, below the macro's halo.
+    set macro_slew_limit 0.45
+    set pin_buffers 0
+    foreach inst [concat [macro_instances $fifo_macro] [macro_instances $table_macro]] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+                continue
+            }
+            set pin [sta_pin $iterm]
+            set slew [get_property $pin slew_max]
+            if {$slew <= $macro_slew_limit} {
+                continue
+            }
+            set box [$iterm getBBox]
+            set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo - 2.0}]]
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location $location \
+                -buffer_name ${stage}_pin_$pin_buffers -net_name ${stage}_pin_${pin_buffers}_out
+            puts $report [format "%s buffered by ${stage}_pin_%d, %.3f ns" [get_full_name $pin] $pin_buffers $slew]
+            incr pin_buffers
+        }
     }
 }
 

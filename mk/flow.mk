@@ -10,7 +10,7 @@ FLOW_ENV := BUILD=$(BUILD) SDC=$(SDC) TMPDIR=/tmp
 
 export RTL_FILES SKID_DEPTH
 
-.PHONY: cells synth floorplan scan pdn gpl place stitch cts grt route extract eco extract2 eco2 final gds signoff FORCE
+.PHONY: cells synth floorplan scan pdn gpl place stitch cts grt route extract eco extract2 eco2 extract3 eco3 final gds signoff FORCE
 FORCE:
 
 cells: $(BUILD)/cells/dont_use.txt
@@ -28,6 +28,8 @@ extract: $(BUILD)/extract/clock_slew.txt
 eco: $(BUILD)/eco/eco.odb
 extract2: $(BUILD)/extract2/clock_slew.txt
 eco2: $(BUILD)/eco2/eco.odb
+extract3: $(BUILD)/extract3/clock_slew.txt
+eco3: $(BUILD)/eco3/eco.odb
 final: $(BUILD)/final/final.odb
 gds: $(BUILD)/final/final.gds
 
@@ -130,7 +132,7 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.hash
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 
 # EXTRACTION AND ECO ROUNDS
-# $(call eco_round,extraction stage,eco stage,source database)
+# $(call eco_round,extraction stage,eco stage,source database,settings)
 define eco_round
 $(BUILD)/$(1)/inputs.hash: $(3) FORCE
 	$$(call inputs_hash,flow/extract.tcl flow/parasitics.tcl flow/common.tcl flow/settings.tcl $(SDC) $(3))
@@ -139,16 +141,17 @@ $(BUILD)/$(1)/clock_slew.txt: $(BUILD)/$(1)/inputs.hash
 	$$(call run_stage,$(1),STAGE=$(1) SOURCE_DB=$(3) $(OPENROAD) flow/extract.tcl)
 
 $(BUILD)/$(2)/inputs.hash: $(BUILD)/$(1)/clock_slew.txt FORCE
-	$$(call inputs_hash,flow/eco.tcl flow/parasitics.tcl flow/common.tcl flow/settings.tcl $(SDC) $(3) $(BUILD)/$(1)/clock_slew.txt $(BUILD)/$(1)/max.spef $(BUILD)/$(1)/min.spef)
+	$$(call inputs_hash,flow/eco.tcl flow/parasitics.tcl flow/common.tcl flow/settings.tcl $(SDC) $(3) $(BUILD)/$(1)/clock_slew.txt $(BUILD)/$(1)/max.spef $(BUILD)/$(1)/min.spef,$(4))
 
 $(BUILD)/$(2)/eco.odb: $(BUILD)/$(2)/inputs.hash
-	$$(call run_stage,$(2),STAGE=$(2) SOURCE_DB=$(3) EXTRACTION=$(BUILD)/$(1) $(OPENROAD) flow/eco.tcl)
+	$$(call run_stage,$(2),STAGE=$(2) SOURCE_DB=$(3) EXTRACTION=$(BUILD)/$(1) $(4) $(OPENROAD) flow/eco.tcl)
 endef
 $(eval $(call eco_round,extract,eco,$(BUILD)/route/route.odb))
 $(eval $(call eco_round,extract2,eco2,$(BUILD)/eco/eco.odb))
+$(eval $(call eco_round,extract3,eco3,$(BUILD)/eco2/eco.odb,TIMING_ONLY=1))
 
 # FINAL VIEWS
-$(BUILD)/final/inputs.hash: $(BUILD)/eco2/eco.odb FORCE
+$(BUILD)/final/inputs.hash: $(BUILD)/eco3/eco.odb FORCE
 	$(call inputs_hash,flow/final.tcl flow/parasitics.tcl flow/common.tcl flow/settings.tcl $(SDC) $<)
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.hash
@@ -185,7 +188,7 @@ power-sources: $(BUILD)/pdn/pdn.odb
 
 # SIGN-OFF
 # The whole run, from a clean build of every stage. It takes hours.
-STAGES := cells synth floorplan scan pdn gpl place stitch cts grt route extract eco extract2 eco2 final
+STAGES := cells synth floorplan scan pdn gpl place stitch cts grt route extract eco extract2 eco2 extract3 eco3 final
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 # The project's own scripts run after the command, whatever its verdict, and the target fails if either failed.
