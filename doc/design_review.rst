@@ -24,7 +24,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - high
      - Tables centred near x = 900 and 2,100 um, with a corridor of at least 60 um to each stack.
      - CI floorplan check, congestion map of the trial placement
-     - CI floorplan check passes (narrowest corridor 85.0 um on trial-3000); global route congestion still open
+     - CI floorplan check passes (narrowest corridor 108.0 um on the frozen outline); global route of grt-2 without overflow after the FIFO channel blockages, detailed route of layout-5 with no violation
    * - R3
      - A control write to a table after a stop met the group reads of frames still in the skid buffers on the single port, so a read or the write was lost, or late hits used a half-written table.
      - medium
@@ -48,7 +48,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - high
      - Registers that launch into the other domain change only on their own clock edge. SLVERR is decided from the other domain's in-reset flag, and the minimum reset length covers the synchronizer and two ``clk_ctrl`` cycles.
      - ``+test=reset_core``, ``+test=reset_ctrl``, sign-off timing and crossings checks
-     - ``+test=reset_core`` and ``+test=reset_ctrl`` pass; sign-off timing and crossings not run on a routed layout yet
+     - ``+test=reset_core`` and ``+test=reset_ctrl`` pass; sign-off crossings and constrained pass on layout-2, layout-3 and layout-5
    * - R7
      - An upset in the global time counter stamped every later hit 16,384 cycles early until reset. An upset in a reset synchronizer cleared its domain.
      - high
@@ -66,7 +66,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - medium
      - One voter per copy, a mismatch flag on every ``tmr_register``, sticky mismatch counters checked by every run.
      - mutants, upset injection (tests/)
-     - upset injection passes, every MISMATCH byte counted its own upsets; mutants not yet run to completion
+     - upset injection passes, every MISMATCH byte counted its own upsets; mutants caught 26 of 30 and 19 of 20 (layout-5 sign-off run)
    * - R10
      - The top-left corner could not hold ``ctrl`` beside receivers 0 to 6 and parts of groups 0 and 1 (80% locally before pin buffers), and ``SKID_DEPTH`` 3 did not fit above the stacks.
      - medium
@@ -78,7 +78,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - medium
      - Capture registers directly below the table's DOUT pins with nothing in between, and an early clock for each macro type.
      - placed and routed timing reports of both read paths
-     - placed slack of the FIFO read +2.392 ns and the table read +1.209 ns (trial runs, ideal clocks); routed reports open
+     - placed slack of the FIFO read +2.392 ns and the table read +1.209 ns (trial runs, ideal clocks); on layout-5 every setup path meets, worst +0.655 ns at the slow corner (sign-off)
    * - R12
      - Growth from synthesis to placement was underestimated. Clock tree, scan enable, reset and tie fanout under the limit of 8, and repeaters, bring the placed count near 34,000.
      - medium
@@ -120,7 +120,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - high
      - Reset synchronizers without asynchronous clear, so both assertion and release happen on a clock edge. The test bypass is kept, and the minimum reset length includes the synchronizer stages.
      - ``+test=reset_core``, ``+test=reset_ctrl``, ``+test=reset_both``, sign-off crossings and timing checks
-     - ``+test=reset_core``, ``+test=reset_ctrl`` and ``+test=reset_both`` pass; sign-off crossings and timing open
+     - ``+test=reset_core``, ``+test=reset_ctrl`` and ``+test=reset_both`` pass; sign-off crossings pass on layout-2, layout-3 and layout-5, and the reset paths meet their bound
    * - L1
      - Found while the lock rule was worked through back-to-back traffic. With a stop bit of 1, the window one bit early passes both checks whenever the parity bit is 1, so about one line in eight locked a bit early at each start and forwarded false hits.
      - high

@@ -204,10 +204,174 @@ power and ir could not run:
 
 The nets without parasitics are the ones that the tree stage creates itself, for the SRAM clock buffers and the ``clk_ctrl`` delay cells, and each of them had the name of its driving cell. The stage now names them with the suffix ``_out``. This cures the netlist; whether it also cures the parasitics check is to be seen on the next run. The setup miss is the slew of the table address register, on the same nets that break the slew and capacitance limits. The flow's own reports with the kit's extraction show neither, so the repair after routing has still to be run on sign-off's parasitics.
 
-Not checked yet
----------------
+ECO after routing
+-----------------
 
-- The scan shift simulation through the chains has not been run on layout-1.
-- The chain check now counts only ``scan_out`` ports as chain ends, and passes on the stitched database of layout-1.
-- ``signoff run --only drc,lvs`` on layout-1: lvs passed (11 of 11 items, the SRAMs as the kit's black boxes) in 540 s. drc had not given its verdict when this record was written. Its logs showed the front-end, back-end and well decks and five of the six extra-rule parts complete with no marker, and the sixth still running.
-- The route and final stages and the GDS of layout-1 were run by hand with the make environment, on the database that ``make grt`` wrote before its congestion picture failed (``GUI-0019``, now fixed). The next ``make gds`` will run global routing again.
+The flow's own extraction of layout-1 wrote a SPEF but never read it back, so its timing after routing had no wire parasitics. That is why it reported +1.844 ns of setup and an early clock where sign-off found -0.567 ns, and why the record above blamed the ``clk_ctrl`` root delay. The extraction now writes a nominal SPEF with OpenRCX and two scaled copies (capacitance 12% higher for the slow corner and 12% lower for the fast one, as sign-off scales the kit's nominal rules), and reads each into its corner. On the routed database of layout-1 it then gives what sign-off gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - layout-1, sign-off
+     - route of this flow, own extraction
+   * - setup WNS, slow (ns)
+     - -0.567
+     - -0.644
+   * - hold WNS, slow (ns)
+     - -0.303
+     - -0.328
+   * - hold WNS, fast (ns)
+     - -0.076
+     - -0.089
+   * - clock pins over 150 ps, typical
+     - 45, worst 258 ps
+     - 45, worst 259 ps
+   * - slew and capacitance violations, slow
+     - 89 and 63
+     - 90 and 65
+
+The worst hold paths end at the input registers of FIFO 3. Their gated subtree is fed by the FIFO's clock gate (``sg13g2_slgcp_1``, one size in the kit), which sits by its enable logic and drives 132 fF of wire to the subtree's root buffer:
+
+::
+
+   0.132    0.348    0.273    1.531 ^ u_fifo[3].hfifo.u_input_gate.u_cell/GCLK (sg13g2_slgcp_1)
+   0.037    0.034    0.206    1.737 ^ clkbuf_0_u_fifo[3].hfifo.input_clock/X (sg13g2_buf_8)
+
+At the slow corner that edge is 1.2 ns long. The setup miss and the slew and capacitance misses come from gates of size 1 that global placement left far from their loads (a ``nand3_1`` with 0.24 pF to the table address register, a ``buf_1`` with 0.6 pF on the time bus to all eight groups), and from SRAM inputs with long wires (0.6 ns allowed).
+
+The ``eco`` stage is a scripted round on the routed database with the extracted parasitics: a ``buf_8`` after every clock gate whose output edge exceeds 0.2 ns, a ``buf_8`` at the registers of every leaf whose clock pins exceed 135 ps at the typical corner, a split of every clock net with more than 8 loads, a ``buf_4`` beside the driver of every net whose driver edge exceeds 1.5 ns or whose load exceeds 0.27 pF, a ``buf_4`` beside every SRAM input whose edge exceeds 0.45 ns, then setup and hold repair (``scan_en`` free for hold). Unchanged cells are locked during legalization, the wires of every net whose pins changed or moved are removed, and the nets are routed again incrementally, with antenna repair and fill. The ``extract`` stage ahead of it writes the three SPEFs and the typical-corner clock pin list from a session of its own, because extraction drops the router's patches from the database in memory.
+
+The runs that led to it:
+
+- eco-1 (one round, ``repair_design`` with a margin of 10%, R and C both scaled by 10%): setup -0.026 ns and hold +0.028 ns by the flow's extraction, but 127 lines of slew, capacitance and fanout violations. ``repair_design`` sees every net that it changes with no wire (``EST-0027``, wire load models), so it rebuilt the long nets with ``buf_1`` cells.
+- eco-2 (eco-1 with ``-max_wire_length 800``): setup -1.027 ns on the table address path, whose net grew to 0.29 pF. Rejected.
+- layout-2 (driver and SRAM pin buffers added ahead of ``repair_design``, and the slow leaf buffers moved to their registers): whole sign-off run, see below. The moved leaf buffers made their input wires long, and one register clock pin reached 482 ps.
+- layout-3 (two rounds, the second on the extraction of the first; leaf buffers relieved by a new buffer instead of moved; no ``repair_design``): hold -0.034 ns at the fast corner on 6 endpoints at sign-off, the ``u_grp[5]`` body field registers behind a relieved leaf.
+- layout-4 (a third full round on layout-3): hold fell to -0.275 ns at the slow corner and -0.149 ns at the fast one. The third round put a second relief buffer at the centre of the same spread leaf, and split two clock nets whose load count included antenna diodes, and the hold repair estimated those new clock nets with no wire. Rejected.
+- layout-5 (layout-3 and a third round of timing repair alone, ``TIMING_ONLY=1``, which leaves every clock net as it is): 18 hold buffers, 36 nets routed again. The final database.
+
+The rounds of layout-3, by the flow's extraction (round 1's report was lost when its stage was started again by mistake and stopped; its figures are from the console log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - round 1 in
+     - round 1 out, estimated
+     - round 2 in
+     - round 2 out, estimated
+     - final
+   * - setup WNS, slow (ns)
+     - -0.644
+     - 0.050
+     - 0.426
+     - 0.426
+     - 0.408
+   * - hold WNS, slow (ns)
+     - -0.328
+     - 0.063
+     - 0.049
+     - 0.161
+     - 0.005
+   * - hold WNS, fast (ns)
+     - -0.089
+     - 0.050
+     - -0.048
+     - 0.050
+     - -0.057
+   * - slew and capacitance violations
+     - 90 and 65
+     - 18 and 64
+     - 0 and 1
+     - 0 and 1
+     -
+   * - cells added, nets routed again
+     -
+     - 749, 1,474
+     -
+     - 255, 510
+     -
+
+Round 2 added 153 driver buffers, 6 SRAM pin buffers and 93 hold buffers. Round 3 of layout-5 started from hold -0.057 ns at the fast corner (own extraction) and ended at +0.051 ns, with setup unchanged at +0.408 ns. Each detailed route of a round ended with no violation and no antenna violation.
+
+Sign-off runs
+-------------
+
+layout-2 had a whole ``signoff run`` (``--record``). It passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, crossings, placement, macros, grid, routing, antenna, drc (0 markers, 2,391 s), lvs (11 of 11, 553 s), corners, sdc, constrained, exceptions and goals. power (62.4 mW on the workload) and ir (1.95 mV, 0.16%, fed at the 567 assumed TopMetal2 crossings) passed too and failed only on their stale pending rows, as did parasitics. structure failed on 18 unread control inputs, which are now listed under ``[[allow]]`` with their reason. The misses:
+
+::
+
+   hold/func/fast_1p32V_m40C: -0.054856 ns, u_rx[7].rx_line.single_entry.entry[5]$_DFF_PN0_/Q to u_rx[6].rx_line.single_entry.entry[5]$_DFF_PN0_/SCD; 6 of 21738 endpoints miss
+   slew/func/typ_1p20V_25C: 482.38 ps (at most 150), u_grp[5].grp.body_fields[28]$_DFF_PN0_/CLK; 11 of 10492 pins over
+   slew/func/slow_1p08V_125C: 38 pins over; worst u_grp[7].grp.lookup_time[9]$_DFF_PN0_/D 4.025 ns (at most 2.507)
+   capacitance/func/slow_1p08V_125C: 7 pins over; worst fanout19133/X 639.4 fF (at most 300)
+
+layout-3 had a whole run as well, which was stopped in drc once layout-5 was built. Every other check had ended: slack and clocks were open on the figures below, structure passed with the listed inputs, and power, ir, parasitics and electrical passed and failed only on their stale pending rows. layout-5 then had a whole run (``--record``, which renewed ``runs/signoff.csv``), see *Final database*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - layout-1
+     - layout-2
+     - layout-3
+     - layout-5
+   * - setup WNS, slow (ns)
+     - -0.567
+     - 0.543
+     - 0.655
+     - 0.655
+   * - hold WNS, worst corner (ns)
+     - -0.303
+     - -0.055
+     - -0.034
+     - 0.006
+   * - clock pins over 150 ps, typical
+     - 45 (258 ps)
+     - 11 (482 ps)
+     - 4 (181 ps)
+     - 4 (181 ps)
+   * - slew and capacitance pins over, slow
+     - 89 and 63
+     - 38 and 7
+     - 0 and 0
+     - 0 and 0
+   * - placed cells
+     - 51,996
+     - 52,972
+     - 53,339
+     - 53,358
+   * - utilization
+     - 60.0%
+     - 60.4%
+     - 60.5%
+     - 60.5%
+
+Final database
+--------------
+
+layout-5 is ``make gds`` on commit 53cb448, in a build folder of its own, judged with ``signoff run signoff/coyote_rdo.toml -D build=coyote_rdo_b --record``. The verdict was SIGNOFF FAIL (27 checks passed, slack failed only on its stale pending row, clocks open). The run's lines for what did not pass:
+
+::
+
+   FAIL  slack        39 of 40 items passed
+           fail pending/*: nothing fails under the pending row coyote_rdo:slack: remove the row
+   OPEN  clocks       14 of 16 items passed
+           fail slew/func/typ_1p20V_25C: 180.85 ps (at most 150), u_grp[5].grp.body_fields[28]$_DFF_PN0_/CLK; 4 of 10492 pins over
+           fail slew/shift/typ_1p20V_25C: 180.85 ps (at most 150), u_grp[5].grp.body_fields[28]$_DFF_PN0_/CLK; 4 of 10492 pins over
+   SIGNOFF FAIL coyote_rdo (not signed off): 27 passed; failed: slack; open: clocks
+
+The slack failure was only its pending row, which the run found with nothing under it; the row was then removed. The clock pins over 150 ps are the four ``u_grp[5]`` body field registers of one leaf whose registers lie far apart, so a buffer at their centre leaves long wires to each. A split of that leaf into two clusters, each with a buffer of its own, is the next fix.
+
+Main figures of the run: setup slack +0.655 ns (slow), hold slack +0.006 ns (fast; +0.061 typical, +0.158 slow), clock pin slew 181 ps, power 62.5 mW, IR drop 1.95 mV (0.16%), 53,358 placed cells, 1.128 mm2 of cells, 60.5% utilization, 3,599 mm of wire, DRC 0 markers (2,175 s), LVS 11 of 11 (563 s).
+
+The own scripts on layout-5 (``make own-checks`` with the run's build folder): the cell-list check passed on the synthesized netlist and on the scan, placement, tree, route, all three ECO rounds' and final databases; the floorplan check passed (utilization 55.7% on the global placement); the scan shift simulation passed on every chain of the final database (1,311 to 1,312 flops, 5,252 bits compared each); the four-state reset simulation, the model self-test and the upset injection passed.
+
+Not checked
+-----------
+
+- ``make signoff`` itself, which rebuilds every stage from a clean build folder, was not run in one piece. layout-5 comes from ``make gds`` through the same rules and scripts, resumed from the routed database of the same flow, with the stage hashes of the ECO stages carried over by hand where only a comment or a default-off option of ``flow/eco.tcl`` had changed.
+- The utilization check judges the global placement (55.7%) against 56%. The final layout is at 60.5% with the tree, repair and ECO buffers, and nothing judges that figure against 56%.
+- The hand-off views (``make views``) were built from layout-5, and only their file list and the difference between the slow and fast Liberty tables were looked at. No tool of the chip top has read them.
+- The flow's own timing of layout-5 reads setup 0.25 ns worse than sign-off's (+0.408 against +0.655 ns) and fast-corner hold 45 ps better (+0.051 against +0.006 ns). The hold margin of the repair (50 ps) covered that gap here, with 6 ps left.

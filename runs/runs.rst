@@ -102,5 +102,79 @@ The trial runs are ``make place`` from a clean build folder, at 8 OpenROAD threa
      - -0.303
      - 0
      - 0
+   * - eco-1
+     - ECO on extracted parasitics, one round, GDS
+     - 3,078 x 1,026
+     - 1
+     - not counted
+     - not counted
+     - 60%
+     - -0.026
+     - -0.116
+     - 0.028
+     - 0
+     - not run
+   * - eco-2
+     - ECO, one round, with a wire length limit, GDS
+     - 3,078 x 1,026
+     - 1
+     - not counted
+     - not counted
+     - 60%
+     - -1.027
+     - -8.392
+     - -0.033
+     - 0
+     - not run
+   * - layout-2
+     - ECO, one round, GDS, whole sign-off
+     - 3,078 x 1,026
+     - 1
+     - 52,972
+     - 1.123
+     - 60.4%
+     - 0.543
+     - 0
+     - -0.055
+     - 0
+     - 0
+   * - layout-3
+     - ECO, two rounds, GDS, whole sign-off
+     - 3,078 x 1,026
+     - 1
+     - 53,339
+     - 1.128
+     - 60.5%
+     - 0.655
+     - 0
+     - -0.034
+     - 0
+     - stopped
+   * - layout-4
+     - ECO, three full rounds, GDS, rejected
+     - 3,078 x 1,026
+     - 1
+     - not counted
+     - not counted
+     - 60%
+     - 0.439
+     - 0
+     - -0.275
+     - 0
+     - not run
+   * - layout-5
+     - ECO, two rounds and a timing round, GDS, whole sign-off
+     - 3,078 x 1,026
+     - 1
+     - 53,358
+     - 1.128
+     - 60.5%
+     - 0.655
+     - 0
+     - 0.006
+     - 0
+     - 0
 
-The records of the runs are in *Trial placement* and *Layout*. The figures of layout-1 are sign-off's, with its own extraction, and its hold is the worst over all corners (slow).
+The records of the runs are in *Trial placement* and *Layout*. The figures of layout-1, layout-2, layout-3 and layout-5 are sign-off's, with its own extraction, and their hold is the worst over all corners. Those of eco-1, eco-2 and layout-4 are the flow's own extraction of the final database (setup at the slow corner, hold at the fast one, except layout-4's, which is its worse slow-corner hold), since those databases were not taken to sign-off. The route stage of every ECO run is the same database, rebuilt by ``make route`` with the same figures as layout-1.
+
+``runs/signoff.csv`` holds the main figures of the layout-5 sign-off run, written by ``signoff run --record``. The command's ``record`` check compares later runs with it.

@@ -4,42 +4,39 @@ Coyote-RDO is the digital readout periphery of a hybrid photon-counting pixel ch
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of run layout-3 (3,078 x 1,026 um), written by `flow/final.tcl` and reduced to 64 colours for this page. The eight hit FIFOs stand in two stacks at the ends, the two decode tables hang below the receiver and group bands, and the crossbar and framers sit at the bottom centre over the link pins.
+The routed layout of run layout-5 (3,078 x 1,026 um), written by `flow/final.tcl` and reduced to 64 colours for this page. The eight hit FIFOs stand in two stacks at the ends, the two decode tables hang below the receiver and group bands, and the crossbar and framers sit at the bottom centre over the link pins.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (see `runs/runs.rst`). Run layout-3 is built by `make gds` from commit ab13dc6, whose RTL is that of the freeze (below). Timing figures are sign-off's, with its own extraction; the SRAMs are timed by the kit's Liberty, whose fast view is at -55 C.
+Figures come from the runs named in the last column (see `runs/runs.rst`). Run layout-5 is built by `make gds` from commit 53cb448, whose RTL is that of the freeze (below), and judged by a whole `signoff run`. Timing figures are sign-off's, with its own extraction; the SRAMs are timed by the kit's Liberty, whose fast view is at -55 C.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 8.51 ns (117.5 MHz) with 250 ps uncertainty and 5% OCV | +0.655 ns, every endpoint met | layout-3 |
-| Control clock | 17.02 ns, synchronous with the core clock | timed with the core paths above, no exception between them | layout-3 |
-| Scan shift | 40 ns (25 MHz), both clocks | setup met; hold misses on the same 6 endpoints as in `func` | layout-3 |
-| Hold | 50 ps uncertainty, every corner | -0.034 ns at the fast corner on 6 of 21,738 endpoints; met at the slow and typical corners | layout-3 |
-| Port budgets | drain 3.0 ns in, time bus 3.0 ns out, links 3.4 ns out, control 8.5 ns each way | SDC written through mean clock arrival; sign-off `sdc`, `constrained`, `exceptions` and the port skew of `clocks` pass | layout-3 |
-| Clock pin slew | 150 ps at the typical corner | 181 ps on 4 of 10,492 pins, the rest within 150 ps | layout-3 |
-| Modes | functional and scan shift, full scan in eight chains, clock gating | 8 chains of 1,311 to 1,312 flops (all 10,492 registers); 237 clock gates | layout-3 |
-| Utilization | 56% | 56.1% after placement, 60.5% on the final layout (tree, repair and ECO buffers) | outline-3078, layout-3 |
-| Static IR drop | 3% per rail | 0.16% (1.95 mV) at 62.4 mW, fed at the assumed TopMetal2 crossings | layout-2 |
-| Cells outside the approved list | zero | zero after synthesis, scan, placement, tree and on the final database (`scripts/check_cells.tcl`) | layout-3 |
+| Core clock, setup at the slow corner | 8.51 ns (117.5 MHz) with 250 ps uncertainty and 5% OCV | +0.655 ns, every endpoint met | layout-5 |
+| Control clock | 17.02 ns, synchronous with the core clock | timed with the core paths above, no exception between them | layout-5 |
+| Scan shift | 40 ns (25 MHz), both clocks | setup and hold met at every corner | layout-5 |
+| Hold | 50 ps uncertainty, every corner | met at every corner, worst +0.006 ns | layout-5 |
+| Port budgets | drain 3.0 ns in, time bus 3.0 ns out, links 3.4 ns out, control 8.5 ns each way | SDC written through mean clock arrival; sign-off `sdc`, `constrained`, `exceptions` and the port skew of `clocks` pass | layout-5 |
+| Clock pin slew | 150 ps at the typical corner | 181 ps on 4 of 10,492 pins, the rest within 150 ps | layout-5 |
+| Modes | functional and scan shift, full scan in eight chains, clock gating | 8 chains of 1,311 to 1,312 flops (all 10,492 registers), scan shift simulation passes on the final database; 237 clock gates | layout-5 |
+| Utilization | 56% | 55.7% at global placement, 56.1% after detailed placement, 60.5% on the final layout (tree, repair and ECO buffers) | layout-5, outline-3078 |
+| Static IR drop | 3% per rail | 0.16% (1.95 mV) at 62.5 mW, fed at the assumed TopMetal2 crossings | layout-5 |
+| Cells outside the approved list | zero | zero after synthesis, scan, placement, tree, routing, both ECO rounds and on the final database (`scripts/check_cells.tcl`) | layout-5 |
 | Throughput | 0.8 hits per cycle at the links | 0.8000 (`FIGURE link_hits_per_cycle`, every line busy) | bench `+test=workload` |
 | Stop bit to FIFO write | at most 8 cycles without contention | 6 cycles by the pipeline; the bench bounds the time extension at the stop bit plus 7 cycles under table contention | bench `+test=order` |
 | Grant to first link byte | at most 5 cycles | 2 cycles to an idle link by the framer's design; not measured at the ports | |
-| Placed cells | about 31,000 | 45,706 at placement, 53,339 on the final layout | outline-3078, layout-3 |
-| DRC and LVS | no marker, no waiver | DRC 0 markers and LVS 11 of 11 on layout-2 | layout-2 |
+| Placed cells | about 31,000 | 45,706 at placement, 53,358 on the final layout | outline-3078, layout-5 |
+| DRC and LVS | no marker, no waiver | DRC 0 markers (2,175 s), LVS 11 of 11 items, SRAMs as the kit's black boxes | layout-5 |
 
 ## Status
 
-The design is **not signed off**. The last whole `signoff run` (layout-3, SIGNOFF_L3_VERDICT) leaves two misses open, both listed in `signoff/pending` with their figures:
+The design is **not signed off**. The whole `signoff run` of layout-5 ended in SIGNOFF FAIL, with 27 checks passed, slack failed only on its stale pending row, and clocks open. With that row removed, `--only slack,clocks` gave slack PASS (39 of 39) and clocks OPEN. One miss is open, listed in `signoff/pending` with its figure:
 
-- slack: hold -0.034 ns at the fast corner on 6 endpoints, the `u_grp[5]` body field registers, whose leaf clock the ECO delayed.
-- clocks: 181 ps of clock pin slew at the typical corner on 4 pins of one spread leaf of the same registers.
+- clocks: 181 ps of clock pin slew at the typical corner on 4 of 10,492 pins (150 ps allowed), the `u_grp[5]` body field registers of one leaf whose registers lie far apart. The ECO's relief buffer at their centre still leaves long wires to each; a split of the leaf into two clusters is the next fix.
 
-Every other check passed on layout-3 SIGNOFF_L3_OTHERS. The own scripts (scan shift simulation on the final database, four-state reset simulation, upset injection, model self-test, cell-list and floorplan checks) OWN_CHECKS_STATE. The Murphi protocol models follow the crossbar RTL's choices and pass with `make model`.
+`make signoff` has not yet been run in one piece from a clean build folder. layout-5 was built by `make gds` through the same rules, resumed from the routed database, in a build folder of its own (`signoff run ... -D build=coyote_rdo_b` judges such a folder). The own scripts pass on layout-5: the scan shift simulation through every chain of the final database, the four-state reset simulation, the upset injection, the model self-test, and the cell-list and floorplan checks. The Murphi protocol models follow the crossbar RTL's choices and pass with `make model`.
 
-The RTL is frozen at commit 78e8345 (the last change under `rtl/`), at `SKID_DEPTH` 1, with the outline of 3,078 x 1,026 um and 1.128 mm2 of placed cells on the final layout (layout-3). CI runs coverage from the freeze on, and the floorplan check judges utilization against 56%.
-
-The next work is the last hold and clock-slew misses. They come from the ECO's own clock edits, which the hold repair sees with no wire. A leaf relief buffer that splits its registers into two clusters, and a fanout split that leaves antenna diodes out of the count, would remove the cause; see *Layout* in `runs/`.
+The RTL is frozen at commit 78e8345 (the last change under `rtl/`), at `SKID_DEPTH` 1, with the outline of 3,078 x 1,026 um and 1.128 mm2 of placed cells on the final layout (layout-5). CI runs coverage from the freeze on, and the floorplan check judges utilization against 56%.
 
 The locked planned size (`cells = 62000`) is twice the specification's 31,000 placed cells. This is listed in `signoff/pending` under a key of our own. The design places 45,706 cells because the RTL maps to 38,255 cells at `SKID_DEPTH` 1, against the plan's estimate of 27,700.
 
