@@ -73,6 +73,68 @@ proc sta_pin {iterm} {
     return [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
 }
 
+# Antenna diodes hang on nets as loads, but count for no fanout or place.
+proc is_diode {inst} {
+    return [string match sg13g2_antenna* [[$inst getMaster] getName]]
+}
+
+# Register clusters of a clock leaf: a set of loads {iterm x y} whose bounding
+# box is wider and taller together than span (in database units) is split in
+# two by two-means, seeded at its extremes along its longer side, and each part
+# again, until every cluster fits the span.
+proc cluster_centre {loads} {
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+        lassign $load iterm x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+proc nearest_centre {centres x y} {
+    set best 0
+    set best_distance -1
+    for {set i 0} {$i < [llength $centres]} {incr i} {
+        lassign [lindex $centres $i] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $i
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+proc split_clusters {loads span} {
+    set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $loads] < 2 || $width + $height <= $span} {
+        return [list $loads]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set centres [list [lrange [lindex $sorted 0] 1 2] [lrange [lindex $sorted end] 1 2]]
+    set parts {}
+    for {set round 0} {$round < 20} {incr round} {
+        set parts [list {} {}]
+        foreach load $sorted {
+            lassign $load iterm x y
+            lset parts [nearest_centre $centres $x $y] end+1 $load
+        }
+        set moved [list [cluster_centre [lindex $parts 0]] [cluster_centre [lindex $parts 1]]]
+        if {$moved eq $centres} {
+            break
+        }
+        set centres $moved
+    }
+    return [concat [split_clusters [lindex $parts 0] $span] [split_clusters [lindex $parts 1] $span]]
+}
+# The widest register spread, width and height together, that one leaf buffer
+# drives: 6 registers over it gave 0.182 ns at typical (run layout-5).
+set cluster_span 100
+
 # CELL EDITS
 # The last round only repairs timing. It leaves the clock nets alone,
 # since a changed clock net is estimated with no wire until it is extracted.
@@ -125,32 +187,55 @@ if {!$timing_only} {
             puts $report "clock driver $name $master buffered by ${stage}_clock_$inserted, $slew ns"
             incr inserted
         } else {
-            # A largest buffer far from its registers gets a second one at their
-            # centre, which drives the short wires to them.
+            # A largest buffer far from its registers gets a buffer at the
+            # centre of each cluster of them, which drives the short wires
+            # there. Registers spread wider than the cluster span are split
+            # first, since one buffer between them would still drive long
+            # wires. Antenna diodes count for no place and go with the
+            # nearest cluster.
             set inst [sta::sta_to_db_inst $cell]
-            set pins {}
-            set sum_x 0
-            set sum_y 0
+            set registers {}
+            set diodes {}
             foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
                 set load [$iterm getInst]
                 if {[$iterm isOutputSignal] || [string match clkload* [$load getName]]} {
                     continue
                 }
                 lassign [$load getLocation] x y
-                incr sum_x $x
-                incr sum_y $y
-                lappend pins [sta_pin $iterm]
+                if {[is_diode $load]} {
+                    lappend diodes [list $iterm $x $y]
+                } else {
+                    lappend registers [list $iterm $x $y]
+                }
             }
-            if {[llength $pins] == 0} {
+            if {[llength $registers] == 0} {
                 puts $report "clock driver $name $master drives no register, $slew ns"
                 continue
             }
-            set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] \
-                [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]]
-            insert_buffer -buffer_cell [lindex $clock_buffer_sizes end] -load_pins $pins -location $location \
-                -buffer_name ${stage}_clock_$inserted -net_name ${stage}_clock_${inserted}_out
-            puts $report "clock driver $name $master relieved by ${stage}_clock_$inserted at its [llength $pins] registers, $slew ns"
-            incr inserted
+            set clusters [split_clusters $registers [ord::microns_to_dbu $cluster_span]]
+            set centres {}
+            foreach cluster $clusters {
+                lappend centres [cluster_centre $cluster]
+            }
+            set members [lrepeat [llength $clusters] {}]
+            for {set i 0} {$i < [llength $clusters]} {incr i} {
+                foreach load [lindex $clusters $i] {
+                    lset members $i end+1 [sta_pin [lindex $load 0]]
+                }
+            }
+            foreach diode $diodes {
+                lassign $diode iterm x y
+                set nearest [nearest_centre $centres $x $y]
+                lset members $nearest end+1 [sta_pin $iterm]
+            }
+            for {set i 0} {$i < [llength $clusters]} {incr i} {
+                lassign [lindex $centres $i] x y
+                set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+                insert_buffer -buffer_cell [lindex $clock_buffer_sizes end] -load_pins [lindex $members $i] \
+                    -location $location -buffer_name ${stage}_clock_$inserted -net_name ${stage}_clock_${inserted}_out
+                puts $report "clock driver $name $master relieved by ${stage}_clock_$inserted at [llength [lindex $clusters $i]] of its [llength $registers] registers, $slew ns"
+                incr inserted
+            }
         }
     }
 
@@ -158,7 +243,16 @@ if {!$timing_only} {
     # The kit's fanout limit of 8 holds on clock nets too. A tree net over it
     # gives its farther half to a new buffer beside those loads.
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] <= 9} {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && ![is_diode [$iterm getInst]]} {
+                incr sinks
+            }
+        }
+        if {$sinks <= 8} {
             continue
         }
         set driver [$net getFirstOutput]
@@ -168,7 +262,7 @@ if {!$timing_only} {
         lassign [[$driver getInst] getLocation] driver_x driver_y
         set loads {}
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
+            if {[$iterm isOutputSignal] || [is_diode [$iterm getInst]]} {
                 continue
             }
             lassign [[$iterm getInst] getLocation] x y

@@ -9,7 +9,7 @@ OUTLINE_FROZEN ?= 1
 CELL_CHECKPOINTS = $(wildcard $(foreach stage,scan gpl place cts route,$(BUILD)/$(stage)/$(stage).odb) \
 	$(BUILD)/eco/eco.odb $(BUILD)/eco2/eco.odb $(BUILD)/eco3/eco.odb $(BUILD)/final/final.odb)
 
-.PHONY: check-cells check-floorplan early bench model-test upset reset-xcheck own-checks ci
+.PHONY: check-cells check-floorplan check-final-layout early bench model-test upset reset-xcheck own-checks ci
 
 check-cells:
 	APPROVED=$(APPROVED_CELLS) DESIGN=$(BUILD)/synth/synth.v $(CHECK_OPENROAD) scripts/check_cells.tcl
@@ -37,8 +37,24 @@ upset:
 reset-xcheck:
 	bash tests/run_reset_xcheck.sh
 
-# The own scripts of a whole sign-off run, on the final database
-own-checks: check-cells check-floorplan scan-shift model-test reset-xcheck upset
+# The floorplan check on the final database: utilization there includes the
+# tree, repair and ECO buffers, and is judged against the same 56%.
+FINAL_DB := $(BUILD)/final/final.odb
+check-final-layout:
+	DATABASE=$(FINAL_DB) OUTLINE_FROZEN=1 $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+# The own scripts of a whole sign-off run, on the final database. Every one
+# runs even after a failure, and the target fails if any failed.
+OWN_CHECKS := check-cells check-floorplan check-final-layout scan-shift model-test reset-xcheck upset
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    echo "=== $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then echo "PASS $$check"; \
+	    else echo "FAIL $$check"; failed="$$failed $$check"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed"
 
 # Every step runs even after a failure, so that one CI log shows all of them.
 CI_STEPS := bench model-test reset-xcheck upset gpl check-cells check-floorplan early
