@@ -347,9 +347,14 @@ if {!$timing_only} {
 # REPAIR
 # repair_design is left out: it sees the nets that it changes with no wire,
 # and rebuilt long nets with its smallest buffers.
+# Hold repaired to 0.05 ns with the changed nets estimated read -0.05 to
+# -0.06 ns at the fast corner once they were routed and extracted, and +0.006 ns
+# at sign-off after the last round (run layout-5): an ECO round repairs hold to
+# a margin of its own, twice the flow's.
+set eco_hold_margin [expr {2 * $hold_margin}]
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 report_state $report "after repair, changed nets estimated"
