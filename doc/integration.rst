@@ -61,7 +61,7 @@ VDD and VSS are TopMetal1 straps across the whole height of the block, 5.0 um wi
 
 We assume that the chip's TopMetal2 straps cross the block horizontally, one VDD and one VSS strap in every 150 um of height, with vias at every crossing of a TopMetal1 pin of the same net. Counted from the block's lower edge, the VDD straps are taken at 37.5 um plus multiples of 150 um and the VSS straps at 112.5 um plus multiples of 150 um. ``make power-sources`` writes these crossings from the power grid into the sign-off configuration (280 VDD and 287 VSS points). Our IR analysis feeds each net only at those crossings, six or seven rows of crossings on each of the 40 straps of a net. A chip grid with a coarser pitch, or without vias at some crossings, needs our analysis repeated with its own pitch.
 
-Our limit is 3% per rail (36 mV at 1.2 V), measured from the crossings. In a hierarchy the IR-drop limit is divided between the levels, because their drops add, so the chip must hold its own drop from the pads to the crossings within the rest of its budget. On the sustained workload the block draws 62.5 mW at the typical corner (19.7 mW of it in the clock network and 8.6 mW in the SRAMs), and its own drop from the crossings is 1.95 mV (0.16%), by the sign-off run of layout-5.
+Our limit is 3% per rail (36 mV at 1.2 V), measured from the crossings. In a hierarchy the IR-drop limit is divided between the levels, because their drops add, so the chip must hold its own drop from the pads to the crossings within the rest of its budget. On the sustained workload the block draws 62.6 mW at the typical corner (19.7 mW of it in the clock network and 8.6 mW in the SRAMs), and its own drop from the crossings is 2.01 mV (0.17%) on VDD and 0.54 mV on VSS, by the sign-off run of layout-7.
 
 Clocks and resets
 -----------------

@@ -505,7 +505,7 @@ The grid has Metal1 followpin rails (0.44 um) on every row and TopMetal1 straps 
 
 The IR budget at this level is 3% per rail, 36 mV at the 1.2 V of the typical corner at which the drop is analysed. The block is fed only where the chip's TopMetal2 straps cross our TopMetal1 pins, at the pitch assumed in the integration notes. In a hierarchy the IR-drop limit is divided between the levels, because their drops add. Our 3% is measured from those crossings, and the chip must keep its own drop down to them within the rest of its budget.
 
-The rails are not the limit. A Metal1 rail has 0.135 / 0.44 = 0.31 ohm/um, and a VDD point is at most 37.8 um from a strap, so a 75.6 um segment (23 ohm, drop I R / 8 when fed from both ends) would need more than 1 mA to use a tenth of the budget, far more than its cells draw. The drop will come from the via stacks and the SRAM feeds. On the routed database of layout-5, with the workload's activity (62.5 mW), sign-off measured 1.95 mV (0.16%).
+The rails are not the limit. A Metal1 rail has 0.135 / 0.44 = 0.31 ohm/um, and a VDD point is at most 37.8 um from a strap, so a 75.6 um segment (23 ohm, drop I R / 8 when fed from both ends) would need more than 1 mA to use a tenth of the budget, far more than its cells draw. The drop will come from the via stacks and the SRAM feeds. On the routed database of layout-7, with the workload's activity (62.6 mW), sign-off measured 2.01 mV (0.17%) on VDD.
 
 Timing budget
 -------------

@@ -240,7 +240,7 @@ The worst hold paths end at the input registers of FIFO 3. Their gated subtree i
 
 At the slow corner that edge is 1.2 ns long. The setup miss and the slew and capacitance misses come from gates of size 1 that global placement left far from their loads (a ``nand3_1`` with 0.24 pF to the table address register, a ``buf_1`` with 0.6 pF on the time bus to all eight groups), and from SRAM inputs with long wires (0.6 ns allowed).
 
-The ``eco`` stage is a scripted round on the routed database with the extracted parasitics: a ``buf_8`` after every clock gate whose output edge exceeds 0.2 ns, a ``buf_8`` at the registers of every leaf whose clock pins exceed 135 ps at the typical corner, a split of every clock net with more than 8 loads, a ``buf_4`` beside the driver of every net whose driver edge exceeds 1.5 ns or whose load exceeds 0.27 pF, a ``buf_4`` beside every SRAM input whose edge exceeds 0.45 ns, then setup and hold repair (``scan_en`` free for hold). Unchanged cells are locked during legalization, the wires of every net whose pins changed or moved are removed, and the nets are routed again incrementally, with antenna repair and fill. The ``extract`` stage ahead of it writes the three SPEFs and the typical-corner clock pin list from a session of its own, because extraction drops the router's patches from the database in memory.
+The ``eco`` stage is a scripted round on the routed database with the extracted parasitics: a ``buf_8`` after every clock gate whose output edge exceeds 0.2 ns, a ``buf_8`` at each cluster of registers of every leaf whose clock pins exceed 135 ps at the typical corner (registers spread over more than 100 um, width and height together, split in two by two-means until each cluster fits), a split of every clock net with more than 8 loads (antenna diodes aside), a ``buf_4`` beside the driver of every net whose driver edge exceeds 1.5 ns or whose load exceeds 0.27 pF, a ``buf_4`` beside every SRAM input whose edge exceeds 0.45 ns, then setup and hold repair (``scan_en`` free for hold, to a margin of 0.1 ns, twice the flow's). Unchanged cells are locked during legalization, the wires of every net whose pins changed or moved are removed, and the nets are routed again incrementally, with antenna repair and fill. The ``extract`` stage ahead of it writes the three SPEFs and the typical-corner clock pin list from a session of its own, because extraction drops the router's patches from the database in memory.
 
 The runs that led to it:
 
@@ -249,7 +249,9 @@ The runs that led to it:
 - layout-2 (driver and SRAM pin buffers added ahead of ``repair_design``, and the slow leaf buffers moved to their registers): whole sign-off run, see below. The moved leaf buffers made their input wires long, and one register clock pin reached 482 ps.
 - layout-3 (two rounds, the second on the extraction of the first; leaf buffers relieved by a new buffer instead of moved; no ``repair_design``): hold -0.034 ns at the fast corner on 6 endpoints at sign-off, the ``u_grp[5]`` body field registers behind a relieved leaf.
 - layout-4 (a third full round on layout-3): hold fell to -0.275 ns at the slow corner and -0.149 ns at the fast one. The third round put a second relief buffer at the centre of the same spread leaf, and split two clock nets whose load count included antenna diodes, and the hold repair estimated those new clock nets with no wire. Rejected.
-- layout-5 (layout-3 and a third round of timing repair alone, ``TIMING_ONLY=1``, which leaves every clock net as it is): 18 hold buffers, 36 nets routed again. The final database.
+- layout-5 (layout-3 and a third round of timing repair alone, ``TIMING_ONLY=1``, which leaves every clock net as it is): 18 hold buffers, 36 nets routed again. Whole sign-off: 4 clock pins at 181 ps, see *Sign-off runs*.
+- layout-6 (commits fccd32d and 43c4811: the leaf split into clusters, diodes out of the fanout count, hold repaired to 0.1 ns; all three rounds again from the routed database of layout-5): no clock pin over 150 ps, hold +0.069 ns at sign-off. See *Leaf split*.
+- layout-7 (``make signoff`` on a clean checkout of 43c4811): the same netlist as layout-6, rebuilt from nothing. The final database.
 
 The rounds of layout-3, by the flow's extraction (round 1's report was lost when its stage was started again by mistake and stopped; its figures are from the console log):
 
@@ -295,6 +297,56 @@ The rounds of layout-3, by the flow's extraction (round 1's report was lost when
 
 Round 2 added 153 driver buffers, 6 SRAM pin buffers and 93 hold buffers. Round 3 of layout-5 started from hold -0.057 ns at the fast corner (own extraction) and ended at +0.051 ns, with setup unchanged at +0.408 ns. Each detailed route of a round ended with no violation and no antenna violation.
 
+Leaf split
+----------
+
+The four clock pins over 150 ps on layout-5 hang on one leaf of ``u_grp[5].grp.body_clk``: ``body_fields[34]`` at (2909.8, 408.2) um and ``body_fields[27]`` to ``[29]`` at (2664.0 to 2698.1, 733.3 to 737.1) um, about 330 um apart. Round 1 had relieved the leaf by ``eco_clock_4``, and round 2 relieved that buffer again by ``eco2_clock_1`` at the centre of its loads, antenna diodes included, at (2802.7, 585.9) um, which left about 250 um of wire to every register: 0.182 ns by the flow's extraction, 180.85 ps at sign-off.
+
+The relief now splits a leaf's registers into clusters first. A set wider and taller together than 100 um is split in two by two-means, seeded at its extremes along its longer side, and each part again, and each cluster gets its own ``buf_8`` at its centre. Antenna diodes take no part in the centres and go with the nearest cluster, and they no longer count as loads in the fanout split (sign-off counts them as capacitance, not fanout). The ECO's hold repair margin went from 0.05 to 0.1 ns, since in both rounds of layout-3 the fast-corner hold lost about 0.1 ns between the estimate and the routed extraction, and layout-5 kept only 6 ps at sign-off.
+
+layout-6 ran the three rounds again on the routed database of layout-5, in a build folder of its own. Round 1 relieved 13 leaves, 5 of them in two clusters, among them the leaf above (``eco_clock_6`` at ``body_fields[34]``, ``eco_clock_7`` at the other three), and no clock net was split for fanout. By the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - round 1 in
+     - round 1 out, estimated
+     - round 2 in
+     - round 2 out, estimated
+     - round 3 in
+     - final
+   * - setup WNS, slow (ns)
+     - -0.644
+     - 0.050
+     - 0.290
+     - 0.290
+     - 0.310
+     - 0.310
+   * - hold WNS, fast (ns)
+     - -0.089
+     - 0.100
+     - -0.042
+     - 0.100
+     - 0.002
+     - 0.100
+   * - worst clock pin slew, typical (ns)
+     - 0.259
+     -
+     - 0.123
+     -
+     - 0.132
+     -
+   * - cells added, nets routed again
+     -
+     - 1,459, 2,888
+     -
+     - 338, 674
+     -
+     - 11, 22
+
+Round 1 added 19 clock buffers, 369 driver buffers, 145 SRAM pin buffers and 926 hold buffers; round 2 172 driver, 7 pin and 159 hold buffers; round 3 11 hold buffers. ``signoff run --only clocks,slack,electrical`` then passed all three (clock pin slew 131.1 ps, setup +0.588 ns, hold +0.069 ns), and a whole run passed every check that does not read the synthesized netlist, which that folder did not hold (DRC 0 markers in 2,268 s, LVS 11 of 11).
+
 Sign-off runs
 -------------
 
@@ -317,24 +369,29 @@ layout-3 had a whole run as well, which was stopped in drc once layout-5 was bui
      - layout-2
      - layout-3
      - layout-5
+     - layout-7
    * - setup WNS, slow (ns)
      - -0.567
      - 0.543
      - 0.655
      - 0.655
+     - 0.588
    * - hold WNS, worst corner (ns)
      - -0.303
      - -0.055
      - -0.034
      - 0.006
+     - 0.069
    * - clock pins over 150 ps, typical
      - 45 (258 ps)
      - 11 (482 ps)
      - 4 (181 ps)
      - 4 (181 ps)
+     - 0 (131 ps)
    * - slew and capacitance pins over, slow
      - 89 and 63
      - 38 and 7
+     - 0 and 0
      - 0 and 0
      - 0 and 0
    * - placed cells
@@ -342,16 +399,18 @@ layout-3 had a whole run as well, which was stopped in drc once layout-5 was bui
      - 52,972
      - 53,339
      - 53,358
+     - 54,200
    * - utilization
      - 60.0%
      - 60.4%
      - 60.5%
      - 60.5%
+     - 61.0%
 
 Final database
 --------------
 
-layout-5 is ``make gds`` on commit 53cb448, in a build folder of its own, judged with ``signoff run signoff/coyote_rdo.toml -D build=coyote_rdo_b --record``. The verdict was SIGNOFF FAIL (27 checks passed, slack failed only on its stale pending row, clocks open). The run's lines for what did not pass:
+layout-5 was ``make gds`` on commit 53cb448, in a build folder of its own, judged with ``signoff run signoff/coyote_rdo.toml -D build=coyote_rdo_b --record``. The verdict was SIGNOFF FAIL (27 checks passed, slack failed only on its stale pending row, clocks open):
 
 ::
 
@@ -362,16 +421,35 @@ layout-5 is ``make gds`` on commit 53cb448, in a build folder of its own, judged
            fail slew/shift/typ_1p20V_25C: 180.85 ps (at most 150), u_grp[5].grp.body_fields[28]$_DFF_PN0_/CLK; 4 of 10492 pins over
    SIGNOFF FAIL coyote_rdo (not signed off): 27 passed; failed: slack; open: clocks
 
-The slack failure was only its pending row, which the run found with nothing under it; the row was then removed. The clock pins over 150 ps are the four ``u_grp[5]`` body field registers of one leaf whose registers lie far apart, so a buffer at their centre leaves long wires to each. A split of that leaf into two clusters, each with a buffer of its own, is the next fix.
+Its figures: setup +0.655 ns (slow), hold +0.006 ns (fast), clock pin slew 181 ps, power 62.5 mW, IR drop 1.95 mV (0.16%), 53,358 placed cells, 1.128 mm2 of cells, 60.5%, 3,599 mm of wire, DRC 0 markers (2,175 s), LVS 11 of 11 (563 s). The clock miss led to the leaf split (*Leaf split*).
 
-Main figures of the run: setup slack +0.655 ns (slow), hold slack +0.006 ns (fast; +0.061 typical, +0.158 slow), clock pin slew 181 ps, power 62.5 mW, IR drop 1.95 mV (0.16%), 53,358 placed cells, 1.128 mm2 of cells, 60.5% utilization, 3,599 mm of wire, DRC 0 markers (2,175 s), LVS 11 of 11 (563 s).
+layout-7 is the final database: ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit 43c4811 (``git clone``, an empty build folder, an empty HOME), in 154 minutes at 8 threads: 112 for the rebuild to GDS (global route 2,052 s, detailed route 895 s, the three ECO rounds 1,065, 1,121 and 837 s), 39 for the sign-off command and 3 for the own scripts. The command's last lines:
 
-The own scripts on layout-5 (``make own-checks`` with the run's build folder): the cell-list check passed on the synthesized netlist and on the scan, placement, tree, route, all three ECO rounds' and final databases; the floorplan check passed (utilization 55.7% on the global placement); the scan shift simulation passed on every chain of the final database (1,311 to 1,312 flops, 5,252 bits compared each); the four-state reset simulation, the model self-test and the upset injection passed.
+::
+
+   PASS  drc          3 of 3 items passed, 2346 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS coyote_rdo: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its lock check read ``there is no ../shared/lock, so nothing was compared``: the clean checkout had no copy of the locked limits beside it. The lock check of the working checkout, on the same limits file, passed (2 of 2). ``signoff/pending`` held only the planned-size row, which names no check.
+
+Main figures of the run: setup slack +0.588 ns (slow), hold slack +0.069 ns (fast; +0.169 typical, +0.307 slow; the worst path is ``drain[25]`` into its line register), shift mode setup +4.066 ns and hold +0.069 ns, clock pin slew 131.1 ps, port skew 0.162 ns, power 62.6 mW (clock 19.7, macros 8.6), IR drop 2.01 mV (0.17%) on VDD and 0.54 mV on VSS, 54,200 placed cells, 1.141 mm2 of cells, 61.0% utilization, 3,651 mm of wire, DRC 0 markers (2,346 s), LVS 11 of 11 (551 s), line coverage 99.0% and branch coverage 98.4%, mutants 26 of 30 and 19 of 20.
+
+The own scripts of ``make signoff`` on layout-7: the cell-list check passed on the synthesized netlist and on the scan, placement, tree, route, all three ECO rounds' and final databases; the floorplan check passed on the global placement (55.7%); the scan shift simulation passed on every chain of the final database; the model self-test, the four-state reset simulation and the upset injection passed. The floorplan check on the final database failed:
+
+::
+
+   FAIL  utilization        61.0% (cells 1141327 um2, macros 726239 um2, core 3062798 um2), target 56% within 2 points
+   check_floorplan: 12 passed, 1 failed, 0 open
+
+The outline is sized for 56% at placement (the architecture's floorplan section), and the tree, repair and ECO buffers add 5.3 points after it, so no outline holds both the global placement and the final layout to 56% within 2 points: the first needs a core of at most 3.16 mm2, the second one of at least 3.22 mm2. The miss stays listed, and ``make signoff`` ends with an error on it.
 
 Not checked
 -----------
 
-- ``make signoff`` itself, which rebuilds every stage from a clean build folder, was not run in one piece. layout-5 comes from ``make gds`` through the same rules and scripts, resumed from the routed database of the same flow, with the stage hashes of the ECO stages carried over by hand where only a comment or a default-off option of ``flow/eco.tcl`` had changed.
-- The utilization check judges the global placement (55.7%) against 56%. The final layout is at 60.5% with the tree, repair and ECO buffers, and nothing judges that figure against 56%.
-- The hand-off views (``make views``) were built from layout-5, and only their file list and the difference between the slow and fast Liberty tables were looked at. No tool of the chip top has read them.
-- The flow's own timing of layout-5 reads setup 0.25 ns worse than sign-off's (+0.408 against +0.655 ns) and fast-corner hold 45 ps better (+0.051 against +0.006 ns). The hold margin of the repair (50 ps) covered that gap here, with 6 ps left.
+- The hand-off views were rebuilt from layout-7 by ``make views``; only their file list was looked at. No tool of the chip top has read them.
+- The flow's own timing of layout-7 reads setup 0.28 ns worse than sign-off's (+0.310 against +0.588 ns) and fast-corner hold 31 ps better (+0.100 against +0.069 ns). The ECO's hold margin of 0.1 ns covered that gap.
+- layout-6 and layout-7 were judged by the typical-corner clock list of the flow's own extraction and by sign-off; no other leaf was looked at by hand.
