@@ -100,7 +100,7 @@ No run found a violation of the protocol as specified, with the RTL's choices.
 - Counting only records already in the queue is needed in general. The message model fails (fault 2) when the allocator counts records on their way from the hit FIFO. In the pipeline, counting the record in the crossbar's input register at the grant also passes (4,425,568 states), because that record is in the queue one cycle later, before record 0 is popped. This depends on the delays of choice 9, so the RTL should count the queue only.
 - A time packet holds a waiting record for at most 3 cycles with nothing moving, when only one link is in service. With the time flag cleared at the check byte, as the model had it before, the same case took 5 cycles.
 
-Each seeded error and the time packet wait have a directed test described in ``tests/cases`` (``protocol_release_at_check.txt``, ``protocol_credit_at_pop.txt``, ``protocol_mask_keeps_grant.txt``, ``protocol_owner_at_grant.txt``, ``protocol_time_packet_wait.txt``). The time packet case still describes the earlier choice, with a wait of five cycles and one idle byte between the time packet's check byte and a hit header granted after the tick. With the RTL's choice that header follows the check byte at once.
+Each seeded error and the time packet wait have a directed test described in ``tests/cases`` (``protocol_release_at_check.txt``, ``protocol_credit_at_pop.txt``, ``protocol_mask_keeps_grant.txt``, ``protocol_owner_at_grant.txt``, ``protocol_time_packet_wait.txt``). The time packet case describes the RTL's choice: a wait of at most three cycles, and a hit header granted after the tick straight after the time packet's check byte.
 
 Differences from the crossbar RTL
 ---------------------------------
