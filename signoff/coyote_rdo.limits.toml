@@ -95,3 +95,7 @@ load_ff = 15
 [[goal]]
 figure = "bench_link_hits_per_cycle"
 min = 0.8
+
+[[goal]]
+figure = "die_area_um2"
+max = 3158100
