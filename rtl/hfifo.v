@@ -6,7 +6,7 @@ module hfifo (
     input  wire        write,
     input  wire [47:0] write_record,
     output reg         write_ready,
-    output reg         out_valid,
+    output wire        out_valid,
     output reg  [47:0] out_record,
     input  wire        out_credit,
     output reg         mismatch
@@ -23,6 +23,9 @@ module hfifo (
     wire       read_pointer_mismatch;
     wire       fill_mismatch;
     wire       credit_mismatch;
+    wire       credit_return_mismatch;
+    wire       read_pending_mismatch;
+    wire       out_valid_mismatch;
 
     // INPUT REGISTER
     reg         input_valid;
@@ -123,15 +126,19 @@ module hfifo (
     end
 
     // CREDITS
-    reg credit_return;
+    // The credit and valid pulses are counter state in flight, so they are triplicated like the counters.
+    wire credit_return;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            credit_return <= 1'b0;
-        end else begin
-            credit_return <= out_credit;
-        end
-    end
+    tmr_register #(
+        .WIDTH (1)
+    ) u_credit_return (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .en       (1'b1),
+        .d        (out_credit),
+        .q        (credit_return),
+        .mismatch (credit_return_mismatch)
+    );
 
     tmr_register #(
         .WIDTH       (3),
@@ -147,18 +154,30 @@ module hfifo (
 
     // CAPTURE AND OUTPUT
     // DOUT goes straight into the output register, which also drives the long wire to the crossbar.
-    reg  read_pending;
+    wire read_pending;
     wire output_clock;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            read_pending <= 1'b0;
-            out_valid <= 1'b0;
-        end else begin
-            read_pending <= read_fire;
-            out_valid <= read_pending;
-        end
-    end
+    tmr_register #(
+        .WIDTH (1)
+    ) u_read_pending (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .en       (1'b1),
+        .d        (read_fire),
+        .q        (read_pending),
+        .mismatch (read_pending_mismatch)
+    );
+
+    tmr_register #(
+        .WIDTH (1)
+    ) u_out_valid (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .en       (1'b1),
+        .d        (read_pending),
+        .q        (out_valid),
+        .mismatch (out_valid_mismatch)
+    );
 
     clock_gate u_output_gate (
         .clk         (clk),
@@ -180,7 +199,8 @@ module hfifo (
         if (!rst_n) begin
             mismatch <= 1'b0;
         end else begin
-            mismatch <= write_pointer_mismatch | read_pointer_mismatch | fill_mismatch | credit_mismatch;
+            mismatch <= write_pointer_mismatch | read_pointer_mismatch | fill_mismatch | credit_mismatch
+                        | credit_return_mismatch | read_pending_mismatch | out_valid_mismatch;
         end
     end
 

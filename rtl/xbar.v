@@ -5,7 +5,7 @@ module xbar (
     input  wire         test_enable,
     input  wire [7:0]   fifo_valid,
     input  wire [383:0] fifo_record,
-    output reg  [7:0]   fifo_credit,
+    output wire [7:0]   fifo_credit,
     input  wire [7:0]   link_mask,
     input  wire         time_tick,
     input  wire [17:0]  time_epoch,
@@ -35,7 +35,8 @@ module xbar (
 
     // INPUT REGISTERS
     // Records, mask and tick come over long wires and are registered here before any logic.
-    reg  [7:0]   arrival_valid;
+    wire [7:0]   arrival_valid;
+    wire [1:0]   pulse_flag;
     wire [383:0] arrival_record;
     reg  [7:0]   in_service;
     reg          tick;
@@ -45,15 +46,25 @@ module xbar (
     // The mask resets to every link in service, as LINK_MASK does, so that the first tick reaches every link.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            arrival_valid <= 8'd0;
             in_service <= 8'hFF;
             tick <= 1'b0;
         end else begin
-            arrival_valid <= fifo_valid;
             in_service <= link_mask;
             tick <= time_tick;
         end
     end
+
+    // The valid and credit pulses are queue count state in flight, so they are triplicated like the counts.
+    tmr_register #(
+        .WIDTH (8)
+    ) u_arrival_valid (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .en       (1'b1),
+        .d        (fifo_valid),
+        .q        (arrival_valid),
+        .mismatch (pulse_flag[0])
+    );
 
     generate
         for (fifo = 0; fifo < 8; fifo = fifo + 1) begin : arrival
@@ -104,8 +115,8 @@ module xbar (
             wire [191:0] entries;
             reg  [47:0] head;
 
-            // Credits keep a record from ever arriving at a full queue. One that does after an upset of a
-            // valid or credit pulse is dropped, which also takes the surplus credit out of the loop.
+            // Credits keep a record from ever arriving at a full queue. One that does after a double upset of
+            // a valid or credit pulse is dropped, which also takes the surplus credit out of the loop.
             assign push = arrival_valid[fifo] & ~count[2];
 
             for (slot = 0; slot < 4; slot = slot + 1) begin : store
@@ -195,13 +206,16 @@ module xbar (
         end
     endgenerate
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            fifo_credit <= 8'd0;
-        end else begin
-            fifo_credit <= pop;
-        end
-    end
+    tmr_register #(
+        .WIDTH (8)
+    ) u_fifo_credit (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .en       (1'b1),
+        .d        (pop),
+        .q        (fifo_credit),
+        .mismatch (pulse_flag[1])
+    );
 
     // ALLOCATOR STATE
     wire [7:0] owned;
@@ -384,7 +398,7 @@ module xbar (
             mismatch <= 1'b0;
             framer_mismatch <= 1'b0;
         end else begin
-            mismatch <= (queue_flag != 24'd0) | (allocator_flag != 4'd0);
+            mismatch <= (queue_flag != 24'd0) | (allocator_flag != 4'd0) | (pulse_flag != 2'd0);
             framer_mismatch <= framer_flag != 8'd0;
         end
     end
