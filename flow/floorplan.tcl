@@ -206,6 +206,45 @@ foreach tie [list $tie_low $tie_high] {
     repair_tie_fanout -separation 5 $library/$cell/$port
 }
 
+# The SRAMs' test, mask and delay pins take one tie cell for each run of
+# neighbouring pins of one value, up to the fanout limit, in place of one each.
+set tie_group_size 8
+set tie_cells [lmap tie [list $tie_low $tie_high] {lindex $tie 0}]
+set shared 0
+foreach inst [concat [macro_instances $fifo_macro] [macro_instances $table_macro]] {
+    foreach cell $tie_cells {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $cell} {
+                continue
+            }
+            set box [$iterm getBBox]
+            lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] $iterm [$driver getInst]]
+        }
+        set pins [lsort -integer -index 0 $pins]
+        for {set first 0} {$first < [llength $pins]} {incr first $tie_group_size} {
+            set group [lrange $pins $first [expr {$first + $tie_group_size - 1}]]
+            lassign [lindex $group 0] x keep_pin keep_tie
+            set keep_net [$keep_pin getNet]
+            foreach entry [lrange $group 1 end] {
+                lassign $entry x iterm tie
+                set net [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $keep_net
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $net
+                incr shared
+            }
+        }
+    }
+}
+utl::report "SRAM pins: $shared tie cells removed by sharing"
+
 # REPORT
 set channel [open $out/floorplan.rpt w]
 puts $channel "die [format %.2f $die_width] x [format %.2f $die_height] um, core from ($core_x0, $core_y0) to ($core_x1, $core_y1)"
