@@ -166,6 +166,184 @@ proc report_tree {path} {
 report_tree $out/tree.rpt
 puts [exec cat $out/tree.rpt]
 
+# CHAIN ORDER BY CLOCK LEAF
+# Each chain is stitched again now that the leaves are known, leaf by leaf,
+# so that links inside a leaf see no skew and only the links between leaves
+# can need hold buffers in shift. Leaves follow the stitch's serpentine by
+# their centres, and the flops of a leaf are taken nearest first.
+proc chain_flops {path} {
+    set channel [open $path r]
+    set chains {}
+    set names {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^chain } $line]} {
+            set header $line
+            set names {}
+        } elseif {$line eq ""} {
+            if {[info exists header]} {
+                lappend chains [list $header $names]
+                unset header
+            }
+        } else {
+            lappend names $line
+        }
+    }
+    close $channel
+    return $chains
+}
+
+proc flop_location {name} {
+    lmap value [[[ord::get_db_block] findInst $name] getLocation] {ord::dbu_to_microns $value}
+}
+
+proc leaf_order {names} {
+    set band_height 30.24            ;# as in the stitch
+    set members [dict create]
+    foreach name $names {
+        set leaf [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+        dict lappend members [$leaf getName] $name
+    }
+    set keyed {}
+    dict for {leaf flops} $members {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach name $flops {
+            lassign [flop_location $name] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {$sum_x / [llength $flops]}]
+        set y [expr {$sum_y / [llength $flops]}]
+        set band [expr {int(($::die_height - $y) / $band_height)}]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $flops]
+    }
+    set ordered {}
+    set here ""
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+        set left [lindex $entry 2]
+        while {[llength $left]} {
+            set best 0
+            if {$here ne ""} {
+                set best_distance ""
+                for {set position 0} {$position < [llength $left]} {incr position} {
+                    lassign [flop_location [lindex $left $position]] x y
+                    set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+                    if {$best_distance eq "" || $distance < $best_distance} {
+                        set best $position
+                        set best_distance $distance
+                    }
+                }
+            }
+            set name [lindex $left $best]
+            set left [lreplace $left $best $best]
+            lappend ordered $name
+            set here [flop_location $name]
+        }
+    }
+    return [list $ordered [dict size $members]]
+}
+
+proc synchronizer {name} {
+    string match {u_c*_reset/chain_*} $name
+}
+
+# The pin that carries the chain's end toward scan_out, found back from the port through buffers.
+proc chain_end_load {port_name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port_name]
+    set load $bterm
+    set net [$bterm getNet]
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            utl::error FLW 62 "$port_name has no driver"
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm SCD] ne "NULL"} {
+            return [list $load $inst]
+        }
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            utl::error FLW 63 "$port_name is driven through [$inst getName], not a buffer"
+        }
+        set load [$inst findITerm A]
+        set net [$load getNet]
+    }
+}
+
+# Buffers whose output reaches nothing after the restitch are removed.
+proc remove_dangling {nets} {
+    set removed 0
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
+            continue
+        }
+        set driver [lindex [$net getITerms] 0]
+        set inst [$driver getInst]
+        if {![$driver isOutputSignal] || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        lappend nets $input
+        incr removed
+    }
+    return $removed
+}
+
+set chains [chain_flops $build/stitch/chains.txt]
+set channel [open $out/chains.txt w]
+set leaf_links 0
+set old_nets {}
+foreach entry $chains {
+    lassign $entry header names
+    set index [lindex $header 1]
+
+    # The clk_ctrl flops stay a segment of their own at the start of chain 0.
+    set ctrl_flops {}
+    set core_flops {}
+    foreach name $names {
+        if {[clock_port [[[$block findInst $name] findITerm CLK] getNet]] eq "clk_ctrl"} {
+            lappend ctrl_flops $name
+        } else {
+            lappend core_flops $name
+        }
+    }
+    lassign [leaf_order $ctrl_flops] ordered ctrl_leaves
+    lassign [leaf_order $core_flops] core_ordered core_leaves
+    lappend ordered {*}$core_ordered
+    set end [expr {[llength $ordered] - 1}]
+    while {[synchronizer [lindex $ordered $end]]} {
+        incr end -1
+    }
+    set ordered [concat [lreplace $ordered $end $end] [list [lindex $ordered $end]]]
+    incr leaf_links [expr {$ctrl_leaves + $core_leaves - 1}]
+
+    lassign [chain_end_load "scan_out\[$index\]"] end_load old_last
+    set previous [[[$block findInst [lindex $names 0]] findITerm SCD] getNet]
+    foreach name $ordered {
+        set scan_data [[$block findInst $name] findITerm SCD]
+        if {[$scan_data getNet] ne $previous} {
+            lappend old_nets [$scan_data getNet]
+        }
+        $scan_data disconnect
+        $scan_data connect $previous
+        set previous [[[$block findInst $name] findITerm Q] getNet]
+    }
+    lappend old_nets [$end_load getNet]
+    $end_load disconnect
+    $end_load connect $previous
+
+    puts $channel "chain $index scan_in\[$index\] scan_out\[$index\] [llength $ordered]"
+    puts $channel [join $ordered \n]
+    puts $channel ""
+}
+close $channel
+set removed [remove_dangling [lsort -unique $old_nets]]
+utl::report "chains restitched by clock leaf: $leaf_links links between leaves, $removed buffers left without loads removed"
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # The case analysis on scan_en is lifted for the hold repair, so that the
 # links of the scan chains get their hold fixed as well.
