@@ -262,6 +262,7 @@ These rules keep a group's hits in the order of their stop bits. The allocation 
 - A group's order queue takes one line number for every frame written to its skid buffers, in the cycle of ``frame_written``. Stop bits captured in one cycle are queued lowest line first. A dropped frame takes no entry.
 - The group serves its lines only in queue order and never reorders after that. Its records enter its own FIFO in that order.
 - The allocator keeps round-robin pointers over FIFOs and over links. In each cycle it grants at most one FIFO that has records in its crossbar queue and no owner, to one free link in service that has no time packet pending.
+- The order of the round robin is fixed. Both pointers reset to 0. The allocator takes the lowest-numbered eligible FIFO at or above the FIFO pointer, or the lowest-numbered eligible FIFO if there is none above it, and chooses the link from the link pointer in the same way. It grants when both exist, and then sets each pointer to the granted number plus one, modulo 8.
 - A packet takes only records that are in the FIFO's crossbar queue at the grant, three at most. No other link can take them.
 - The FIFO is owned until its packet's check byte is in the port register. A link is free again once the packet's last record has been taken, so its next packet can be granted early and its header follows the check byte directly.
 - Every link in service gets one time packet at each time tick. It is sent after the current packet and any packet already granted, and the link gets no grant while it is pending.
@@ -367,9 +368,9 @@ Control state whose upset would cost more than a few frames is triplicated in ``
    * - ``grp``
      - line order queue entries, pointers and count
    * - ``hfifo``
-     - read and write pointers, fill and credit counts
+     - read and write pointers, fill and credit counts, the read, record valid and credit return pulses
    * - ``xbar``
-     - crossbar queue pointers and counts, allocator state (owners, busy links, round-robin pointers)
+     - crossbar queue pointers and counts, the record arrival and credit pulses, allocator state (owners, busy links, round-robin pointers)
    * - ``framer``
      - packet state, byte counter, pending grant, pending time packet
    * - ``reset_sync``
@@ -396,10 +397,8 @@ An upset elsewhere costs at most one hit or one frame, except in the table words
      - the count 1023 for every read of that entry until the word is written again
    * - status counters
      - a wrong count
-   * - credit or record valid pulse between a hit FIFO and its crossbar queue
-     - one credit fewer for that FIFO until the next core reset, or one record lost; three credits still carry full packets, but a FIFO that loses all four stops
 
-The last row is a known weakness. The pulses are single registers, and nothing puts a lost credit back before a reset.
+The credit loop between a hit FIFO and its crossbar queue holds its count partly in flight, as the read, record valid and credit pulses on their way between the units. Those pulses are counter state like the credit count itself, so each of them is a ``tmr_register`` too. With single registers, one upset on a pulse lost a credit (or a record) until the next core reset, and a FIFO that lost all four credits stopped. The upset-injection test flips one copy of each pulse register while the pulse is high and checks that every credit count is back at 4 once traffic has drained.
 
 Clocks and resets
 -----------------
@@ -439,6 +438,7 @@ Scan
 The design has eight chains, ``scan_in[i]`` to ``scan_out[i]``, stitched after placement and balanced in length. About 11,000 scan flops give about 1,375 flops per chain and 55 us per load at the 25 MHz shift clock. These counts are estimates until scan insertion. In shift both clock pins run from one tester clock at 40 ns.
 
 - The approved list has no latch other than the clock gates, so chains have no lockup latches. A chain may change clock domain only once, at one link that is hold-fixed in shift mode.
+- After the clock tree is built, each chain is stitched again in the same flops, leaf by leaf: the leaves of a chain follow the placement serpentine by their centres, and the flops of one leaf are taken nearest first. A link inside one leaf has no skew, so only the links between leaves can need hold buffers in shift.
 - No chain ends on the first stage of a synchronizer. That stage can go metastable in operation, and as the last flop of a chain it would drive ``scan_out`` directly.
 - Copies of triplicated registers are scanned like other flops and stay in their kept hierarchy.
 - ``test_mode`` bypasses the reset synchronizers, so capture is not disturbed by the synchronizer stages.
