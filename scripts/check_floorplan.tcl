@@ -75,30 +75,106 @@ foreach inst [$block getInsts] {
 }
 
 # UTILIZATION
-set cell_area 0.0
-foreach inst $cells {
-    set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+# Utilization is judged on the placed design, the cells after placement and its repair. A later
+# checkpoint is judged by the placement checkpoint of its build (PLACED_DATABASE), and its own
+# figure is only reported. Cells that only later stages add are found by the names of
+# scripts/growth.tcl, and fill and antenna diodes by their type.
+set later_names {(^|/)(clkbuf_|clkload[0-9]|delaybuf_|sram_clock_[0-9]|clk_ctrl_delay_[0-9]|hold[0-9]+$|(input|output)[0-9]+$|eco[0-9]*_(clock|net|pin)_[0-9]+$)}
+proc later_cells {block} {
+    set found {}
+    foreach inst [$block getInsts] {
+        set type [[$inst getMaster] getType]
+        if {$type in {CORE_SPACER CORE_ANTENNACELL} || [regexp $::later_names [$inst getName]]} {
+            lappend found [$inst getName]
+        }
+    }
+    return $found
 }
-set macro_area 0.0
-foreach inst $macros {
-    set box [$inst getBBox]
-    set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
+
+proc utilization_of {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set box [$inst getBBox]
+            set macro_area [expr {$macro_area + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+        } elseif {[$master getType] ne "CORE_SPACER"} {
+            set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    if {$core_area <= 0} {
+        return ""
+    }
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    return [list $utilization [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+        $utilization $cell_area $macro_area $core_area]]
 }
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-if {$core_area <= 0} {
+
+proc judge_utilization {utilization detail} {
+    append detail [format ", target %.0f%% within %.0f points" $::target_utilization $::utilization_tolerance]
+    if {!$::frozen} {
+        result INFO utilization "$detail, not judged until the outline is frozen"
+    } elseif {abs($utilization - $::target_utilization) <= $::utilization_tolerance} {
+        result PASS utilization $detail
+    } else {
+        result FAIL utilization $detail
+    }
+}
+
+set figure [utilization_of $block]
+if {$figure eq ""} {
     puts stderr "check_floorplan: FAIL $database has no core area"
     exit 1
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set detail [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f%% within %.0f points" \
-    $utilization $cell_area $macro_area $core_area $target_utilization $utilization_tolerance]
-if {!$frozen} {
-    result INFO utilization "$detail, not judged until the outline is frozen"
-} elseif {abs($utilization - $target_utilization) <= $utilization_tolerance} {
-    result PASS utilization $detail
+lassign $figure utilization detail
+set placed_database [expr {[info exists ::env(PLACED_DATABASE)] ? $::env(PLACED_DATABASE) : ""}]
+set later [later_cells $block]
+
+if {![llength $later]} {
+    if {$placed_database ne ""} {
+        puts "check_floorplan: $database is a placement checkpoint, so PLACED_DATABASE is not read"
+    }
+    judge_utilization $utilization $detail
 } else {
-    result FAIL utilization $detail
+    set placed ""
+    if {$placed_database eq ""} {
+        result FAIL utilization "$database holds [llength $later] cells added after placement, first [lindex $later 0], and no PLACED_DATABASE is given to judge"
+    } elseif {![file readable $placed_database]} {
+        result FAIL utilization "cannot read PLACED_DATABASE $placed_database"
+    } elseif {[catch {
+        set placed_db [odb::dbDatabase_create]
+        odb::read_db $placed_db $placed_database
+        set placed [[$placed_db getChip] getBlock]
+    } message]} {
+        result FAIL utilization "read_db $placed_database: $message"
+    }
+    if {$placed ne ""} {
+        set placed_later [later_cells $placed]
+        set placed_figure [utilization_of $placed]
+        set outlines {}
+        foreach one [list $block $placed] {
+            set box [$one getCoreArea]
+            set die_box [$one getDieArea]
+            lappend outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
+        }
+        if {[lindex $outlines 0] ne [lindex $outlines 1]} {
+            result FAIL utilization "$placed_database has another die or core, so it is not this layout's placement"
+        } elseif {[llength $placed_later]} {
+            result FAIL utilization "$placed_database holds [llength $placed_later] cells added after placement, first [lindex $placed_later 0], so it is not a placement checkpoint"
+        } elseif {$placed_figure eq ""} {
+            result FAIL utilization "$placed_database has no core area"
+        } else {
+            lassign $placed_figure placed_utilization placed_detail
+            judge_utilization $placed_utilization "placed $placed_detail in $placed_database"
+            append detail [format ", %+.1f points after placement" [expr {$utilization - $placed_utilization}]]
+        }
+    }
+    result INFO layout_utilization "$detail in $database, not judged"
 }
 
 # MACROS

@@ -1,0 +1,121 @@
+Utilization
+===========
+
+The outline of 3,078 x 1,026 um was sized for 56% utilization of the placed design, that is the cells after placement and its repair, and the macros, over the core. The own floorplan check judges a placement checkpoint on its own figure. On a later checkpoint it judges the placement checkpoint of the same build (``PLACED_DATABASE``) and reports the later figure beside it, not judged. ``scripts/growth.tcl`` then breaks the growth after placement down by class, by the instance names and masters that the flow gives.
+
+Runs
+----
+
+Both targets ran on the databases of layout-7 as signed off, in ``build/layout7``, with OpenROAD at 2 threads:
+
+- ``make check-floorplan BUILD=build/layout7`` judges the global placement.
+- ``make check-final-layout BUILD=build/layout7`` runs the floorplan check on the final database and the growth breakdown, each in its own OpenROAD session, in 14 s. ``GROWTH_REPORT`` was pointed outside the layout-7 folder, which is kept as it was signed off.
+
+Both targets passed. The utilization lines of layout-7:
+
+::
+
+   PASS  utilization        55.7% (cells 978406 um2, macros 726239 um2, core 3062798 um2), target 56% within 2 points
+   PASS  utilization        placed 56.1% (cells 992587 um2, macros 726239 um2, core 3062798 um2) in build/layout7/place/place.odb, target 56% within 2 points
+   INFO  layout_utilization 61.0% (cells 1141327 um2, macros 726239 um2, core 3062798 um2), +4.9 points after placement in build/layout7/final/final.odb, not judged
+   PASS  growth             4.86 points after placement, every class accounted (0.0 um2 left)
+
+The first line is the global placement, and the next two come from the final database. The repair of the place stage adds 14,181 um2 (0.46 points) to the global placement on layout-7. It belongs to the placed design and is not part of the growth below.
+
+Growth by class
+---------------
+
+The growth report of layout-7:
+
+::
+
+   class                                       cells     area um2   points
+   clock tree                                   3214      71113.6    2.322
+   hold buffers                                 3807      62165.0    2.030
+   setup and design repair                        86       1212.0    0.040
+   port buffers                                  219       1589.4    0.052
+   ECO                                           712      10507.2    0.343
+   tie cells                                      -8        -58.1   -0.002
+   antenna diodes                                396       2155.5    0.070
+   resizing                                       12         54.4    0.002
+   unaccounted                                     0          0.0    0.000
+   growth after placement                       8426     148739.1    4.856
+   Resized cells are not in the cell total: 12 larger, 0 smaller.
+
+The classes are taken from these names:
+
+- clock tree: the tree builder's ``clkbuf_*``, ``clkload*`` and ``delaybuf_*``, the SRAM clock buffers (``sram_clock_*``) and the ``clk_ctrl`` delay cells (``clk_ctrl_delay_*``)
+- hold buffers: ``hold*``, the name that ``repair_timing`` gives in the tree, global routing and ECO stages
+- setup and design repair: ``wire*`` (81), ``rebuffer*`` (2) and ``load_slew*`` (3)
+- port buffers: ``input*`` (92) and ``output*`` (127) from ``buffer_ports`` at stitching
+- ECO: ``eco_net_*`` (369), ``eco_pin_*`` (145), ``eco_clock_*`` (19), ``eco2_net_*`` (172) and ``eco2_pin_*`` (7)
+- tie cells: the 8 tie cells on ``scan_out``, which stitching removes
+- antenna diodes: ``sg13g2_antennanp``
+- resizing: the area change of cells that both databases hold under other masters
+
+Where the hold buffers sit
+--------------------------
+
+A hold chain is followed from its driver through the hold buffers to its ends. It is counted under the first kind in the table that its ends show. The report of layout-7:
+
+::
+
+   hold buffers by chain end                 buffers   chains
+     scan links                                 2251     2228
+     SRAM inputs                                 409      319
+     clock domain crossings                       44       32
+     ports                                       122      122
+     functional, u_ctrl                           23       23
+     functional, u_dtab                           14       14
+     functional, u_fifo                          110      103
+     functional, u_grp                           213      210
+     functional, u_rx                            547      547
+     functional, u_xbar                           74       74
+     included above, ends of two kinds           492      479
+
+   scan links by leaf net                      links buffered  buffers
+     between different leaf nets                7541     2227     2250
+     on the same leaf net                       2943        0        0
+     from scan_in                                  8        1        1
+     from a gate                                   0        0        0
+     of these, clk_ctrl to clk_core                1        1        1
+
+   register to register, no logic between    buffers   chains
+     between different leaf nets                2988     2952
+     on the same leaf net                          0        0
+
+Of the 479 chains with two kinds of end, 469 end at a scan link and at functional pins. They are counted as scan links.
+
+Clock tree and tie cells
+------------------------
+
+On layout-7 every one of the 2,783 ``clkbuf_*`` cells and the 90 ``delaybuf_*`` cells is ``sg13g2_buf_8``, although the tree's buffer list also holds ``sg13g2_buf_2`` and ``sg13g2_buf_4``. The ``sg13g2_buf_8`` cells of the tree cover 69,158 um2 (2.26 points). The other tree cells are the 324 ``clkload*`` cells (``sg13g2_inv_1`` to ``_4`` and 59 ``sg13g2_buf_8``), the 10 SRAM clock buffers (``sg13g2_buf_4``) and the 7 ``clk_ctrl`` delay cells.
+
+The final layout of layout-7 holds 1,541 tie cells, all of them in the placed design as well. 1,514 hold SRAM pins (1,028 test pins ``A_BIST_*``, 448 mask pins ``A_BM``, 28 ``A_DIN`` pins and 10 ``A_DLY`` pins) and 27 hold flop pins.
+
+What this shows
+---------------
+
+Every figure here is of layout-7.
+
+- The clock tree and the hold buffers make 4.35 of the 4.86 points of growth after placement. Both come mostly from the flow and can be reduced at their cause.
+- The tree builder used only its largest buffer. A tree with smaller buffers at the leaves is where the clock class would shrink. Its effect on the clock pin slew at sign-off was not run.
+- Every hold buffer between two registers with no logic between them joins registers on different leaf nets (2,988 buffers), and none sits between registers on one leaf net. The scan links carry 2,250 of them, because 7,541 of the 10,492 links change leaf net when the chains are stitched in location bands. Chains stitched along the tree's leaf clusters could keep most links on one leaf net, so the scan-link hold buffers (about 1.2 of the 2.03 points) are the first target.
+- The design's own share is the hold buffers at the SRAM inputs (409), whose hold needs reach about 1 ns at the slow corner even with the early SRAM clocks, at the clock domain crossings (44), at the ports (122) and on the units' functional paths (981). The port buffers (0.05 points) come from the rule of one buffer on every switching port.
+- The ECO rounds add 0.34 points, setup and design repair 0.04 and the antenna diodes 0.07. The tie cells on the SRAM pins are part of the placed design and add nothing after placement.
+
+Failing inputs
+--------------
+
+Each of these was run once and failed as it must:
+
+- the layout-7 placement with 3,300 more ``sg13g2_buf_8`` (2.5 points), made by ``tests/cases/placed_overfull.tcl``: ``FAIL utilization placed 58.7%``, and the growth fails on 3,300 removed cells of no class
+- the layout-7 final database with every hold buffer renamed, made by ``tests/cases/growth_renamed_hold.tcl``: ``FAIL growth 62165.0 um2 in 3807 cells of no class``
+- the final database without ``PLACED_DATABASE``, with a missing one, and with the tree checkpoint given as the placed one: ``FAIL utilization`` in each case
+
+Not checked
+-----------
+
+- A hold chain is counted by the pins where it ends, from the netlist. Which of its paths needed the buffer, and which stage added it, was not read from the timer or the logs.
+- Crossings through logic are found by walking the logic cones next to a chain. No cone reached the limit of 5,000 cells on layout-7.
+- The reductions named above were not tried in a run.
