@@ -6,7 +6,7 @@ Coyote-RDO is handed to the chip top as one hard block, ``coyote_rdo``, on IHP S
 Views
 -----
 
-Every view is built by ``make views`` from a clean checkout, into ``build/coyote_rdo/views``. Each timing view is written in an OpenROAD session of its own, with only its corner loaded and the final parasitics of that corner, and without the SDC's driving cells, so that no port arc carries our assumed driver. Until sign-off passes, the views come from the best routed database, and the README says that the block is not signed off.
+Every view is written by ``make views`` from the final layout of a build, into ``views`` in the build folder, and read back as the chip top reads it. A build that has a final layout is used as it stands, and only one without it is laid out first, so ``make gds`` must come first after a change to the flow or the RTL. Each timing view is written in an OpenROAD session of its own, with only its corner loaded and the final parasitics of that corner, and without the SDC's driving cells, so that no port arc carries our assumed driver. Until sign-off passes, the views come from the best routed database, and the README says that the block is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -22,13 +22,58 @@ Every view is built by ``make views`` from a clean checkout, into ``build/coyote
    * - netlist
      - final Verilog netlist with scan, for the chip's simulation and equivalence
    * - SPEF
-     - parasitics of the routed block at each corner
+     - parasitics of the routed block, ``max`` for the slow corner, ``nom`` for the typical and ``min`` for the fast
    * - SDC
-     - the block's constraints for the ``func`` and ``shift`` modes; they source ``/opt/signoff/sdc.tcl`` of the sign-off installation for ``at_mean_arrival``, so the chip reads them where that script is installed
+     - the block's constraints for the ``func`` and ``shift`` modes, complete in themselves, for timing the block from its netlist and SPEF
    * - pin order
      - every pin with its direction, edge, layer and position (``coyote_rdo_pins.csv``)
    * - cell-list script
      - builds the approved cell list from the installed kit, for the chip's own check and for any cell that the chip adds around the block
+   * - port table
+     - the model's port arcs against the port budgets (see Port timing)
+
+The committed SDC sets each port budget against the register nearest the mean clock arrival, which a script of our sign-off installation finds while the SDC is read. The hand-off SDC is written by ``write_sdc`` in a session that reads the committed SDC on the final layout after the parasitics of the slow and fast corners, so the reference registers are those of the final timing at both corners, named as pins. Read before the parasitics, the choice falls on other registers, and the ``func`` hold WNS at the fast corner moves from 0.041 to 0.100 ns on layout-7.
+
+The Liberty model lists VDD and VSS as inputs without load, because its writer has no supply pins. The chip can leave them open in timing.
+
+Read-back
+~~~~~~~~~
+
+``make views`` ends by reading each view back, and fails if one does not read. ``make views-read VIEWS=folder`` repeats the reading on another set of views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views read
+     - Tool
+     - Passes when
+   * - LEF and slow Liberty
+     - OpenROAD
+     - a test top that wires every pin of ``coyote_rdo`` to a port of its own links without a warning, the block is placed as a macro in a die 200 um larger on every side, every signal pin lies on the outline at its place in the pin order file, the Liberty has the same pins, and the abstract leaves TopMetal2 free
+   * - netlist, SPEF and SDC, each mode
+     - OpenSTA
+     - with the slow and fast corners loaded, the SDC holds no ``source`` line and no path under ``/opt`` and reads without a warning, every driver with a load is annotated, no endpoint is unconstrained, and the setup and hold WNS at each corner are within 1 ps of those of the committed SDC, read in a session of its own on the same netlist and parasitics
+   * - GDS
+     - KLayout
+     - ``coyote_rdo`` is the only top cell, its boundary matches the LEF size, and every pin has a label on its own layer inside one of its shapes
+
+The views of layout-7 read back as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views read
+     - Result
+   * - LEF and slow Liberty
+     - placed at (200.16, 200.34) um in a 3,478 x 1,426 um die, 240 signal pins on the outline, supply pins VDD and VSS
+   * - ``func`` SDC
+     - setup WNS 0.310 ns (slow) and 3.724 ns (fast), hold WNS 0.268 ns (slow) and 0.041 ns (fast), at most 0.47 ps from the committed SDC
+   * - ``shift`` SDC
+     - setup WNS 4.041 ns (slow) and 7.852 ns (fast), hold WNS 0.268 ns (slow) and 0.041 ns (fast), at most 0.47 ps from the committed SDC
+   * - GDS
+     - 3,078 x 1,026 um, a label on each of the 242 pins
+
+The differences from the committed SDC come from the reference register of ``clk_core``. OpenROAD, which writes the SDC, and OpenSTA rank two registers of nearly the same arrival apart.
 
 Pins and sides
 --------------
@@ -116,6 +161,85 @@ The budgets count from the mean clock arrival at our registers, at the slow corn
      - driven like ``sg13g2_buf_8``
 
 The control bridge crosses the die, so it gets half of the ``clk_ctrl`` period in each direction. The AXI4-Lite slave has 13-bit byte addresses and 32-bit data, no AxPROT, and ignores ``ctrl_wstrb``.
+
+Model against the budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty model's arcs count from our clock pins, with an ideal clock edge and ideal input slews, and without the derates and clock uncertainty of our SDC. To set them against the budgets, we add the mean register arrival from the clock pin, measured in the session that writes the model. For an input, the time left to the chip is the period less the setup arc and the mean arrival. For an output, it is the period plus the mean arrival less the clock-to-output arc at the load of the table above. The spare is what the chip has beyond its outside share, and its own uncertainty and derates come out of it.
+
+The figures below are the worst pin of each interface in the views of layout-7, in ns, as ``make views`` writes them to the port table. The fast corner has the standard cells at 1.32 V and -40 C, and the SRAMs at the kit's -55 C view, because the kit has no -40 C view of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - Slow
+     - Typical
+     - Fast
+     - Outside share
+     - Left to the chip (slow)
+     - Spare (slow)
+   * - ``drain``
+     - setup
+     - -1.431
+     - -0.964
+     - -0.693
+     - 3.0
+     - 7.193
+     - 4.193
+   * - ``ctrl_*`` inputs
+     - setup
+     - 0.078
+     - 0.007
+     - -0.058
+     - 8.5
+     - 14.394
+     - 5.894
+   * - ``time_gray``
+     - clock to output
+     - 3.902
+     - 2.480
+     - 1.692
+     - 3.0
+     - 7.355
+     - 4.355
+   * - ``link_data``
+     - clock to output
+     - 4.053
+     - 2.564
+     - 1.737
+     - 3.4
+     - 7.204
+     - 3.804
+   * - ``ctrl_*`` outputs
+     - clock to output
+     - 4.681
+     - 2.929
+     - 1.948
+     - 8.5
+     - 14.888
+     - 6.388
+
+The time left to the chip is least at the slow corner on every interface. The mean register arrivals from the clock pins are these (in ns). They are lower than with the SDC's ``sg13g2_buf_8`` driver on the clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core``
+     - 2.747
+     - 1.760
+     - 1.207
+   * - ``clk_ctrl``
+     - 2.548
+     - 1.606
+     - 1.097
+
+Of the 67 control inputs, 49 have arcs. The other 18 are the inputs that the block does not read (address bits 1:0, the write strobes and data bits 15:11 and 31:27), and they have none.
 
 Matrix
 ------

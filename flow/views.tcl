@@ -8,15 +8,17 @@ set cell_lib(typ) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 foreach macro [list $fifo_macro $table_macro] {
     set macro_lib($macro,typ) $kit_ref/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
 }
+set thread_count [ord::thread_count]  ;# as given on the command line
 source flow/common.tcl
 source flow/parasitics.tcl
 
 set out $build/views
-file mkdir $out
+set work $out/work
+file mkdir $work
 
 # The view is written without the SDC's driving cells, which would
 # otherwise be counted into every arc from a port.
-set sdc $out/views.sdc
+set sdc $work/model.sdc
 set channel [open $::env(SDC) r]
 set lines [lsearch -all -inline -not -regexp [split [read $channel] \n] {^\s*set_driving_cell }]
 close $channel
@@ -31,6 +33,15 @@ read_spef $build/final/$corner_rc($corner).spef
 
 # VIEWS
 write_timing_model -library_name coyote_rdo_$corner -cell_name coyote_rdo $out/coyote_rdo_$corner.lib
+
+# The model's arcs count from the clock pins, and the port budgets from the
+# mean arrival at the registers, so the port table needs the mean as well.
+set channel [open $work/arrival_$corner.txt w]
+foreach clock {clk_core clk_ctrl} {
+    puts $channel [format "%s %.4f" $clock [mean_clock_arrival $clock]]
+}
+close $channel
+
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/coyote_rdo.lef
     write_verilog $out/coyote_rdo.v

@@ -163,23 +163,6 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb flow/gds.py
 	@BUILD=$(BUILD) $$PYTHON_EXE flow/gds.py > $(BUILD)/final/gds.log 2>&1 || { tail -30 $(BUILD)/final/gds.log; exit 1; }
 	@echo "[gds] done, log $(BUILD)/final/gds.log"
 
-# HAND-OFF VIEWS
-# Abstract, timing views at each corner, netlist, parasitics and constraints.
-VIEW_CORNERS := slow typ fast
-.PHONY: views
-views: $(BUILD)/final/final.gds
-	@mkdir -p $(BUILD)/views
-	@set -e; for corner in $(VIEW_CORNERS); do \
-	    echo "[views] $$corner"; \
-	    CORNER=$$corner $(FLOW_ENV) $(OPENROAD) flow/views.tcl > $(BUILD)/views/views_$$corner.log 2>&1 || \
-	        { tail -30 $(BUILD)/views/views_$$corner.log; exit 1; }; \
-	done
-	cp $(BUILD)/final/final.gds $(BUILD)/views/coyote_rdo.gds
-	cp $(SDC) $(BUILD)/views/coyote_rdo_func.sdc
-	cp constraints/coyote_rdo_shift.sdc $(BUILD)/views/coyote_rdo_shift.sdc
-	for rc in max nom min; do cp $(BUILD)/final/$$rc.spef $(BUILD)/views/coyote_rdo_$$rc.spef; done
-	@ls -l $(BUILD)/views
-
 # IR FEED POINTS
 # The committed file is written from the power grid, which follows the settings.
 .PHONY: power-sources
