@@ -138,7 +138,7 @@ The hit header is ``{2'b10, fifo[2:0], 1'b0, count[1:0]}``, where fifo is the gr
 Allocation and order
 ^^^^^^^^^^^^^^^^^^^^
 
-Each group writes its records to its own hit FIFO (256 records) in the order of the frames' stop bits. When stop bits of two of its lines are captured in the same cycle, the lower line goes first. A FIFO is owned by at most one link at a time. The allocator gives a free link in service to a FIFO that holds records, at most one grant per cycle. The packet takes the records that are ready at the crossbar at the grant, three at most, and ownership ends when the packet's check byte is on the port. So a FIFO's next packet never starts before its previous packet's check byte has left, on whichever link. Which link carries a packet, and how many records a packet holds, is free.
+Each group writes its records to its own hit FIFO (256 records) in the order of the frames' stop bits. When stop bits of two of its lines are captured in the same cycle, the lower line goes first. A FIFO is owned by at most one link at a time. The allocator gives a free link in service to a FIFO that holds records, at most one grant per cycle. The packet takes the records that are ready at the crossbar at the grant, three at most, and ownership ends when the packet's check byte is on the port. So a FIFO's next packet never starts before its previous packet's check byte has left, on whichever link. The allocator grants in a fixed round-robin order. It keeps a FIFO pointer and a link pointer, both 0 after a core reset. Among the FIFOs that hold records at the crossbar and have no owner, it takes the lowest-numbered one at or above the FIFO pointer, or else the lowest-numbered one. Among the links in service that are free and have no time packet pending, it takes a link from the link pointer in the same way. After a grant each pointer is the granted number plus one, modulo 8. How many records a packet holds depends on the records ready at the grant, at most three.
 
 A link is free from the cycle in which its current packet's last record has been taken, so it may be granted its next packet before the current one ends, and the next header then follows the check byte at once.
 
