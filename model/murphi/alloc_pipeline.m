@@ -29,8 +29,8 @@ const
 
 -- TYPES
 type
-  fifo_t: 0..FIFO_COUNT - 1;
-  link_t: 0..LINK_COUNT - 1;
+  fifo_t: scalarset(FIFO_COUNT);
+  link_t: scalarset(LINK_COUNT);
   count_t: 1..MAX_RECORDS;
   record_stage_t: 0..RECORD_STAGES - 1;
   credit_stage_t: 0..CREDIT_STAGES - 1;
@@ -38,7 +38,7 @@ type
   position_t: 0..LAST_POSITION;
   seq_t: 0..SEQ_LIMIT - 1;    -- records of the FIFO ahead of this one
   packet_t: enum { IDLE, HIT_PACKET, TIME_PACKET };
-  mask_t: 1..(1 << LINK_COUNT) - 1;
+  write_count_t: 0..FIFO_COUNT;
 
   fifo_state_t: record
     hit_count: 0..HIT_DEPTH;        -- records in the hit FIFO
@@ -86,9 +86,16 @@ begin
   return b;
 end;
 
-function in_service(mask: mask_t; l: link_t): boolean;
+-- With two links every mask but 0 leaves at most one link out of service.
+function in_service(l: link_t; mask_out: boolean; out_link: link_t): boolean;
 begin
-  return ((mask >> l) & 1) = 1;
+  return !mask_out | l != out_link;
+end;
+
+-- No write, a write of one FIFO, or a write of both
+function writes(f: fifo_t; write_count: write_count_t; write_fifo: fifo_t): boolean;
+begin
+  return write_count = FIFO_COUNT | write_count = 1 & f = write_fifo;
 end;
 
 function flying(f: fifo_t): 0..RECORD_STAGES;
@@ -218,6 +225,8 @@ begin
 end;
 
 -- RESET
+-- The reset pointers are any FIFO and any link, which symmetry makes one state.
+ruleset first_fifo: fifo_t; first_link: link_t do
 startstate "reset"
 begin
   undefine now;
@@ -242,22 +251,27 @@ begin
     now.link[l].busy := false;
     now.link[l].time_pending := false;
   end;
-  now.fifo_pointer := 0;
-  now.link_pointer := 0;
+  now.fifo_pointer := first_fifo;
+  now.link_pointer := first_link;
   now.stall := 0;
+end;
 end;
 
 -- CLOCK
 -- One rule is one core cycle. Every decision reads the registered state
 -- (before) and writes the registers of the next cycle (now).
-ruleset write_0: boolean; write_1: boolean; mask: mask_t; tick: boolean do
+-- Inputs whose FIFO or link parameter is unused take it from the pointers,
+-- so each input is explored once.
+ruleset write_count: write_count_t; write_fifo: fifo_t;
+        mask_out: boolean; out_link: link_t; tick: boolean do
 rule "cycle"
-  (!tick | forall l: link_t do
-             !now.link[l].time_pending & now.link[l].kind != TIME_PACKET
-           end)
-  & (!write_0 | has_room(0))
-  & (!write_1 | has_room(1))
-  & (forall l: link_t do in_service(mask, l) | mask_matters(l, tick) end)
+  (write_count = 1 | write_fifo = now.fifo_pointer)
+  & (mask_out | out_link = now.link_pointer)
+  & (!tick | forall l: link_t do
+               !now.link[l].time_pending & now.link[l].kind != TIME_PACKET
+             end)
+  & (forall f: fifo_t do !writes(f, write_count, write_fifo) | has_room(f) end)
+  & (forall l: link_t do in_service(l, mask_out, out_link) | mask_matters(l, tick) end)
 ==>
 var
   before: state_t;
@@ -266,7 +280,6 @@ var
   granted: boolean;
   grant_fifo: fifo_t;
   grant_link: link_t;
-  candidate: link_t;
   sent: boolean;
   moved: boolean;
 begin
@@ -365,7 +378,7 @@ begin
       pop(now, l, f, before.link[l].grant_count = 1);
       moved := true;
 
-    elsif before.link[l].time_pending & (in_service(mask, l) | !MASK_DROPS_TIME) then
+    elsif before.link[l].time_pending & (in_service(l, mask_out, out_link) | !MASK_DROPS_TIME) then
       now.link[l].kind := TIME_PACKET;
       undefine now.link[l].fifo;
       undefine now.link[l].count;
@@ -380,20 +393,28 @@ begin
   end;
 
   -- ALLOCATOR
+  -- With two FIFOs the round robin tries the FIFO at the pointer and then
+  -- the other one, and links are tried the same way. Each pass looks at one
+  -- FIFO or link, so the result does not depend on the order of a scalarset
+  -- loop. More than two of either would need numbered types again.
   granted := false;
-  for i: 0..FIFO_COUNT - 1 do
-    f := (before.fifo_pointer + i) % FIFO_COUNT;
-    if !granted & isundefined(before.fifo[f].owner) & before.fifo[f].queue_count > 0 then
-      for j: 0..LINK_COUNT - 1 do
-        candidate := (before.link_pointer + j) % LINK_COUNT;
-        if !granted & in_service(mask, candidate) & !before.link[candidate].busy
-           & !before.link[candidate].time_pending then
-          granted := true;
-          grant_fifo := f;
-          grant_link := candidate;
-        endif;
-      end;
-    endif;
+  for fifo_pass: 0..1 do
+    for f: fifo_t do
+      if (fifo_pass = 0) = (f = before.fifo_pointer) & !granted
+         & isundefined(before.fifo[f].owner) & before.fifo[f].queue_count > 0 then
+        for link_pass: 0..1 do
+          for l: link_t do
+            if (link_pass = 0) = (l = before.link_pointer) & !granted
+               & in_service(l, mask_out, out_link) & !before.link[l].busy
+               & !before.link[l].time_pending then
+              granted := true;
+              grant_fifo := f;
+              grant_link := l;
+            endif;
+          end;
+        end;
+      endif;
+    end;
   end;
 
   if granted then
@@ -407,19 +428,27 @@ begin
     now.link[grant_link].grant_valid := true;
     now.link[grant_link].grant_fifo := grant_fifo;
     now.link[grant_link].grant_count := min(MAX_RECORDS, before.fifo[grant_fifo].queue_count);
-    now.fifo_pointer := (grant_fifo + 1) % FIFO_COUNT;
-    now.link_pointer := (grant_link + 1) % LINK_COUNT;
+    for f: fifo_t do
+      if f != grant_fifo then
+        now.fifo_pointer := f;
+      endif;
+    end;
+    for l: link_t do
+      if l != grant_link then
+        now.link_pointer := l;
+      endif;
+    end;
   endif;
 
   -- TIME TICK AND LINK MASK
   for l: link_t do
-    if MASK_DROPS_TIME & !in_service(mask, l) then
+    if MASK_DROPS_TIME & !in_service(l, mask_out, out_link) then
       now.link[l].time_pending := false;
     endif;
-    if tick & in_service(mask, l) then
+    if tick & in_service(l, mask_out, out_link) then
       now.link[l].time_pending := true;
     endif;
-    if FAULT = 3 & !in_service(mask, l) & now.link[l].grant_valid
+    if FAULT = 3 & !in_service(l, mask_out, out_link) & now.link[l].grant_valid
        & now.link[l].kind != IDLE then
       clear_grant(now.link[l]);
       now.link[l].busy := false;
@@ -463,14 +492,13 @@ begin
     now.stall := before.stall + 1;
   endif;
 
-  if write_0 then
-    now.fifo[0].hit_count := now.fifo[0].hit_count + 1;
-    now.fifo[0].written := now.fifo[0].written + 1;
-  endif;
-  if write_1 then
-    now.fifo[1].hit_count := now.fifo[1].hit_count + 1;
-    now.fifo[1].written := now.fifo[1].written + 1;
-  endif;
+  -- GROUP WRITES
+  for f: fifo_t do
+    if writes(f, write_count, write_fifo) then
+      now.fifo[f].hit_count := now.fifo[f].hit_count + 1;
+      now.fifo[f].written := now.fifo[f].written + 1;
+    endif;
+  end;
 end;
 end;
 
