@@ -513,6 +513,139 @@ module coyote_rdo_tb;
         expected[line / 4].push_back(entry);
     endfunction
 
+    // LATENCY WITHOUT CONTENTION
+    // The targets of the interface (Latency): a record is written to its FIFO at most 8 cycles after the cycle in
+    // which the stop bit is in the input register, and a header granted to an idle link is on the link at most 5
+    // cycles after the grant. Cycle 0 is the clk_core edge that captures the stop bit in the receiver's input register,
+    // which is the edge after the cycle in which the bench drives it (stop_cycle); the FIFO write is the write edge of
+    // the hit FIFO's macro, the edge after the cycle in which its enable and write are high. The grant is counted
+    // from the cycle in which the allocator grants (it registers the grant at the end of that cycle) to the cycle in
+    // which the header byte is on link_data. Both need the internal probes below.
+    localparam int STOP_TO_WRITE_BOUND = 8;
+    localparam int GRANT_TO_BYTE_BOUND = 5;
+
+    bit     latency_window = 1'b0;
+    longint latency_stop [GROUPS];          // stop cycle of the frame in flight in each group, or -1
+    longint latency_grant [LINKS];          // cycle of the grant in flight on each link, or -1
+    int     latency_worst [2] = '{-1, -1};  // indexed by LATENCY_WRITE and LATENCY_GRANT
+    int     latency_samples [2] = '{0, 0};
+    bit     probes_built = 1'b0;
+
+    localparam int LATENCY_WRITE = 0;        // stop bit to FIFO write
+    localparam int LATENCY_GRANT = 1;        // grant to first link byte
+
+    function automatic void latency_sample(int which, longint cycles, int where);
+        int bound;
+        string what;
+        string unit;
+        bound = which == LATENCY_WRITE ? STOP_TO_WRITE_BOUND : GRANT_TO_BYTE_BOUND;
+        what = "grant to first link byte";
+        unit = "link";
+        if (which == LATENCY_WRITE) begin
+            what = "stop bit to FIFO write";
+            unit = "FIFO";
+        end
+        latency_samples[which]++;
+        if (cycles > latency_worst[which]) latency_worst[which] = int'(cycles);
+        if (cycles > bound || cycles < 0)
+            fail($sformatf("%s %0d cycles without contention (%s %0d), bound %0d", what, cycles, unit, where, bound));
+    endfunction
+
+    // INTERNAL PROBES
+    // Built only with +define+COYOTE_RDO_PROBES (tests/run_upset.sh and own builds). These probes observe the
+    // design through hierarchical references, which is accepted for them: the FIFO macro's write edge, and the
+    // allocator's eligibility inputs and grant inside u_xbar, are not visible at the ports. They are left out of
+    // the build that signoff runs, because its design check refuses a bench that reaches inside dut, and its
+    // mutant and gate-level runs simulate a flat netlist in which these names do not exist.
+    // The allocator check follows the rule of the specification (Order and ownership) in every cycle: a FIFO is
+    // eligible when its crossbar queue holds records and it has no owner, a link when it is in service, not busy
+    // and has no time packet pending; the grant takes the first eligible FIFO and link at or after the bench's own
+    // pointers (reset to 0, set to the granted number plus one), and comes whenever both exist.
+`ifdef COYOTE_RDO_PROBES
+    wire [GROUPS-1:0] probe_fifo_write;
+    wire [3*GROUPS-1:0] probe_queue_count;
+    for (genvar k = 0; k < GROUPS; k++) begin : probe_fifo
+        assign probe_fifo_write[k] = dut.u_fifo[k].hfifo.u_store.enable & dut.u_fifo[k].hfifo.u_store.write;
+        assign probe_queue_count[3 * k +: 3] = dut.u_xbar.queue[k].count;
+    end
+    wire       probe_core_rst_n = dut.core_rst_n;
+    wire       probe_grant = dut.u_xbar.grant;
+    wire [2:0] probe_grant_fifo = dut.u_xbar.grant_fifo;
+    wire [2:0] probe_grant_link = dut.u_xbar.grant_link;
+    wire [7:0] probe_owned = dut.u_xbar.owned;
+    wire [7:0] probe_in_service = dut.u_xbar.in_service;
+    wire [7:0] probe_busy = dut.u_xbar.busy;
+    wire [7:0] probe_time_pending = dut.u_xbar.time_pending;
+
+    bit [2:0] rule_fifo_pointer = '0;
+    bit [2:0] rule_link_pointer = '0;
+    bit       rule_armed = 1'b0;
+    int       rule_grants = 0;
+
+    initial probes_built = 1'b1;
+
+    function automatic int first_from(bit [7:0] eligible, bit [2:0] pointer);
+        for (int k = 0; k < 8; k++) if (eligible[3'(pointer + 3'(k))]) return int'(3'(pointer + 3'(k)));
+        return -1;
+    endfunction
+
+    // Called in every cycle at the bench's sample point, after the falling clock edge.
+    function automatic void probe_cycle();
+        bit [7:0] fifo_eligible;
+        bit [7:0] link_eligible;
+        int want_fifo;
+        int want_link;
+        if (latency_window) begin
+            for (int k = 0; k < GROUPS; k++)
+                if (probe_fifo_write[k] && latency_stop[k] >= 0) begin
+                    latency_sample(LATENCY_WRITE, cyc - latency_stop[k], k);
+                    latency_stop[k] = -1;
+                end
+            if (probe_grant === 1'b1) latency_grant[probe_grant_link] = cyc;
+        end
+
+        if (probe_core_rst_n !== 1'b1) begin
+            rule_fifo_pointer = '0;
+            rule_link_pointer = '0;
+            if (probe_core_rst_n === 1'b0) rule_armed = 1'b1;
+            return;
+        end
+        if (!rule_armed) return;
+        for (int f = 0; f < GROUPS; f++) fifo_eligible[f] = probe_queue_count[3 * f +: 3] != 3'd0 && !probe_owned[f];
+        link_eligible = probe_in_service & ~probe_busy & ~probe_time_pending;
+        want_fifo = first_from(fifo_eligible, rule_fifo_pointer);
+        want_link = first_from(link_eligible, rule_link_pointer);
+        if (want_fifo >= 0 && want_link >= 0) begin
+            if (probe_grant !== 1'b1) begin
+                fail($sformatf("allocator: no grant although FIFO %0d and link %0d are eligible (FIFOs %08b, links %08b)",
+                               want_fifo, want_link, fifo_eligible, link_eligible));
+                return;
+            end
+            if (int'(probe_grant_fifo) != want_fifo || int'(probe_grant_link) != want_link)
+                fail($sformatf("allocator: granted FIFO %0d to link %0d, the rule gives FIFO %0d to link %0d (pointers %0d and %0d, FIFOs %08b, links %08b)",
+                               probe_grant_fifo, probe_grant_link, want_fifo, want_link, rule_fifo_pointer, rule_link_pointer,
+                               fifo_eligible, link_eligible));
+            rule_grants++;
+            rule_fifo_pointer = probe_grant_fifo + 3'd1;
+            rule_link_pointer = probe_grant_link + 3'd1;
+        end else if (probe_grant === 1'b1) begin
+            fail($sformatf("allocator: grant of FIFO %0d to link %0d with FIFOs %08b and links %08b eligible",
+                           probe_grant_fifo, probe_grant_link, fifo_eligible, link_eligible));
+        end
+    endfunction
+
+    function automatic void probe_summary();
+        $display("probes: %0d grants followed inside the allocator", rule_grants);
+        if (rule_grants == 0) fail("probes: the allocator check saw no grant");
+    endfunction
+`else
+    function automatic void probe_cycle();
+    endfunction
+
+    function automatic void probe_summary();
+    endfunction
+`endif
+
     // LINK PARSERS
     localparam int LINK_HEADER = 0;
     localparam int LINK_RECORD = 1;
@@ -550,6 +683,130 @@ module coyote_rdo_tb;
     int      time_packets = 0;
     longint  last_link_activity = 0;
 
+    // ALLOCATOR ORDER AT THE PORTS
+    // The rule of the specification (Order and ownership): the allocator keeps a FIFO pointer and a link pointer,
+    // both reset to 0. A link is eligible when it is in service, not busy and has no time packet pending. The grant
+    // goes to the lowest-numbered eligible link at or above the link pointer, or else to the lowest-numbered eligible
+    // link, and the pointer becomes the granted link plus one (modulo 8). This checker follows every grant from the
+    // link ports alone, so that it also runs where signoff simulates a netlist (mutants, gate level):
+    // - A header that follows an idle byte was granted exactly in cycle g = header cycle - 2 (the framer forms the
+    //   header in cycle g+1 and it is in the port register in cycle g+2). A header that follows a check byte was
+    //   granted between the cycle in which the link became free (its previous packet's last record taken, which is
+    //   no earlier than the first byte of that record, or its time packet's first byte) and two cycles before it.
+    // - A link is eligible for certain in cycle g when it is in service for certain and its port shows an idle byte
+    //   between packets in cycle g+1: the framer was then between packets in cycle g with no grant and no time
+    //   packet waiting, so the link had taken every record of its packets.
+    // - The pointer in cycle g is one above the link of the last grant before g. Where the headers leave the order of
+    //   the grants open, each grant that may be the last one before g gives a candidate pointer.
+    // A grant of known cycle fails when, for every candidate pointer, a link from the pointer up to the granted link
+    // (cyclically, the granted link excluded) was eligible for certain. The FIFO choice needs the crossbar queues,
+    // which the ports do not show; the internal probes (COYOTE_RDO_PROBES, below) check it with the link choice.
+    localparam int LINK_HISTORY = 64;
+    localparam int GRANT_LOG = 128;
+    localparam int GRANT_SETTLE = 40;      // every grant before cycle g has shown its header by cycle g + GRANT_SETTLE
+
+    typedef struct {
+        longint lo;                         // earliest and latest cycle of the grant
+        longint hi;
+        int     link;
+        int     fifo;
+        int     serial;
+    } grant_t;
+
+    bit      link_idle_seen [LINKS][LINK_HISTORY];     // idle byte between packets on the port in that cycle
+    bit      link_service_sure [LINKS][LINK_HISTORY];  // in service for certain in that cycle
+    longint  link_free_from [LINKS];                    // earliest cycle of the link's next grant
+    grant_t  grant_log [$];                             // grants in the order of their headers
+    grant_t  grant_base;                                // the last grant dropped from the log, or the reset pointer
+    grant_t  grant_due [$];                             // grants of known cycle still to check
+    int      grant_serial = 0;
+    int      link_order_checked = 0;
+    int      link_order_open = 0;
+
+    function automatic void reset_link_order();
+        grant_log.delete();
+        grant_due.delete();
+        // Both pointers are 0 after a core reset, as after a grant of link 7.
+        grant_base = '{lo: -1, hi: -1, link: LINKS - 1, fifo: GROUPS - 1, serial: -1};
+        for (int l = 0; l < LINKS; l++) begin
+            link_free_from[l] = 0;
+            for (int h = 0; h < LINK_HISTORY; h++) begin
+                link_idle_seen[l][h] = 1'b0;
+                link_service_sure[l][h] = 1'b0;
+            end
+        end
+    endfunction
+
+    function automatic void note_link_cycle(int link, bit parsed, bit idle_between);
+        link_idle_seen[link][cyc % LINK_HISTORY] = parsed && idle_between;
+        link_service_sure[link][cyc % LINK_HISTORY] = parsed && (mask_window ? (mask_old[link] & mask_model[link]) : mask_model[link]);
+    endfunction
+
+    // A hit header on the port in this cycle: the grant behind it.
+    function automatic void log_grant(int link, int fifo, int count);
+        grant_t entry;
+        bit exact;
+        exact = link_idle_seen[link][(cyc - 1) % LINK_HISTORY];
+        entry.hi = cyc - 2;
+        entry.lo = exact ? cyc - 2 : link_free_from[link];
+        if (entry.lo > entry.hi) entry.lo = entry.hi;
+        entry.link = link;
+        entry.fifo = fifo;
+        entry.serial = grant_serial++;
+        grant_log.push_back(entry);
+        if (grant_log.size() > GRANT_LOG) grant_base = grant_log.pop_front();
+        if (exact) grant_due.push_back(entry);
+        else link_order_open++;
+        link_free_from[link] = cyc + 6 * (count - 1);
+    endfunction
+
+    function automatic void check_link_order();
+        while (grant_due.size() > 0 && grant_due[0].hi <= cyc - GRANT_SETTLE) check_grant_link(grant_due.pop_front());
+    endfunction
+
+    function automatic bit sure_eligible(int link, longint g);
+        return link_service_sure[link][g % LINK_HISTORY] && link_idle_seen[link][(g + 1) % LINK_HISTORY];
+    endfunction
+
+    function automatic void check_grant_link(grant_t granted);
+        longint g;
+        longint latest;
+        bit [LINKS-1:0] pointers;
+        int blocker;
+        int blocked_pointer;
+        g = granted.hi;
+        if (cyc - g > LINK_HISTORY - 2) return;
+        // The last grant before g is no earlier than the latest start among the grants that are certainly before g.
+        latest = grant_base.lo;
+        foreach (grant_log[k])
+            if (grant_log[k].serial != granted.serial && grant_log[k].hi <= g - 1 && grant_log[k].lo > latest) latest = grant_log[k].lo;
+        pointers = '0;
+        if (grant_base.hi >= latest) pointers[(grant_base.link + 1) % LINKS] = 1'b1;
+        foreach (grant_log[k])
+            if (grant_log[k].serial != granted.serial && grant_log[k].lo <= g - 1 && grant_log[k].hi >= latest)
+                pointers[(grant_log[k].link + 1) % LINKS] = 1'b1;
+        blocker = -1;
+        blocked_pointer = -1;
+        for (int p = 0; p < LINKS; p++) begin
+            int found;
+            if (!pointers[p]) continue;
+            found = -1;
+            for (int k = p; k != granted.link; k = (k + 1) % LINKS)
+                if (sure_eligible(k, g)) begin
+                    found = k;
+                    break;
+                end
+            if (found < 0) begin
+                link_order_checked++;
+                return;
+            end
+            blocker = found;
+            blocked_pointer = p;
+        end
+        fail($sformatf("link order: FIFO %0d granted to link %0d in cycle %0d, but link %0d was eligible and comes first from the link pointer (%0d, candidates %08b)",
+                       granted.fifo, granted.link, g, blocker, blocked_pointer, pointers));
+    endfunction
+
     function automatic void reset_parsers();
         for (int l = 0; l < LINKS; l++) begin
             parser[l] = '{default: 0};
@@ -559,6 +816,7 @@ module coyote_rdo_tb;
             link_grace[l] = 0;
         end
         for (int g = 0; g < GROUPS; g++) owner[g] = -1;
+        reset_link_order();
     endfunction
 
     function automatic void link_header(int link, bit [7:0] data);
@@ -568,6 +826,7 @@ module coyote_rdo_tb;
             parser[link].state = LINK_EPOCH;
             parser[link].byte_index = 0;
             parser[link].check = data;
+            link_free_from[link] = cyc;
             return;
         end
         if (data[7:6] != 2'b10 || data[2] != 1'b0 || data[1:0] == 2'd0) begin
@@ -580,6 +839,11 @@ module coyote_rdo_tb;
         parser[link].check = data;
         parser[link].state = LINK_RECORD;
         hit_packets++;
+        log_grant(link, int'(data[5:3]), int'(data[1:0]));
+        if (latency_window && latency_grant[link] >= 0) begin
+            latency_sample(LATENCY_GRANT, cyc - latency_grant[link], link);
+            latency_grant[link] = -1;
+        end
         if (owner[data[5:3]] != -1)
             fail($sformatf("link %0d: header of FIFO %0d before the check byte of its packet on link %0d",
                            link, data[5:3], owner[data[5:3]]));
@@ -677,12 +941,60 @@ module coyote_rdo_tb;
         return core_fall >= 0 && cyc >= core_fall + 3 && (core_rise < core_fall || cyc <= core_rise + 3);
     endfunction
 
+    // Inside the block each reset asserts and releases at the third rising edge of its own clock after its input
+    // changes (three synchronizer stages, none of them metastable in simulation). The core reset is inside from
+    // cycle core_fall + 3 to core_rise + 2 (in_core_reset() adds a cycle for the links' port register). The windows
+    // below follow the control edges, which are every other core edge.
+    longint ctrl_fall_seen = -1;
+    longint ctrl_rise_seen = -1;
+    longint core_fall_seen = -1;
+    int     ctrl_edges_fall = 0;
+    int     ctrl_edges_rise = 0;
+    longint ctrl_inside_from = -1;         // first cycle of the control reset inside the block
+    longint ctrl_inside_to = -1;           // first cycle after it
+    longint core_refuse_from = -1;         // first cycle after the first control edge in the core reset
+    int     reset_cycles_checked = 0;
+
+    function automatic void follow_resets();
+        if (ctrl_fall != ctrl_fall_seen) begin
+            ctrl_fall_seen = ctrl_fall;
+            ctrl_edges_fall = 0;
+            ctrl_inside_from = -1;
+            ctrl_inside_to = -1;
+        end
+        if (ctrl_rise != ctrl_rise_seen) begin
+            ctrl_rise_seen = ctrl_rise;
+            ctrl_edges_rise = 0;
+        end
+        if (core_fall != core_fall_seen) begin
+            core_fall_seen = core_fall;
+            core_refuse_from = -1;
+        end
+        // clk_ctrl is high at the sample point when the core edge before it was a control edge.
+        if (clk_ctrl === 1'b1) begin
+            if (ctrl_fall >= 0 && cyc > ctrl_fall && ctrl_edges_fall < 3) begin
+                ctrl_edges_fall++;
+                if (ctrl_edges_fall == 3) ctrl_inside_from = cyc;
+            end
+            if (ctrl_rise > ctrl_fall && cyc > ctrl_rise && ctrl_edges_rise < 3) begin
+                ctrl_edges_rise++;
+                if (ctrl_edges_rise == 3) ctrl_inside_to = cyc;
+            end
+            if (core_fall >= 0 && core_refuse_from < 0 && cyc >= core_fall + 4 && (core_rise < core_fall || cyc <= core_rise + 2))
+                core_refuse_from = cyc;
+        end
+    endfunction
+
+    function automatic bit in_ctrl_reset_inside();
+        return ctrl_inside_from >= 0 && cyc >= ctrl_inside_from && (ctrl_inside_to < 0 || cyc < ctrl_inside_to);
+    endfunction
+
+    // The control port holds its ready outputs low from the first control edge after either reset has asserted
+    // inside the block until both have ended.
     function automatic bit ports_must_refuse();
         bit core_low;
-        bit ctrl_low;
-        core_low = core_fall >= 0 && cyc >= core_fall + 8 && core_rise < core_fall;
-        ctrl_low = ctrl_fall >= 0 && cyc >= ctrl_fall + 8 && ctrl_rise < ctrl_fall;
-        return core_low || ctrl_low;
+        core_low = core_refuse_from >= 0 && cyc >= core_refuse_from && (core_rise < core_fall || cyc <= core_rise + 2);
+        return core_low || in_ctrl_reset_inside();
     endfunction
 
     // MONITOR
@@ -773,6 +1085,7 @@ module coyote_rdo_tb;
         frame = {1'b1, 2'(random32()), 7'(random32()), stamp_gray, 4'(random32()), pick_code(line, invalid_pick), 1'b0, 1'b0};
         frame[1] = ^frame[38:2];
         record.stop_cycle = cyc + FRAME_BITS - 1;
+        if (latency_window) latency_stop[line / 4] = record.stop_cycle;
         record.frame = frame;
         record.stamp = stamp;
         sent[line].push_back(record);
@@ -856,18 +1169,29 @@ module coyote_rdo_tb;
         end
     endfunction
 
+    // From the first cycle of each reset inside the block, every output of its domain is at its reset value:
+    // links idle and time_gray 0 in the core reset, every control output 0 in the control reset (no ready, no
+    // response, OKAY and zero data), and the control port's ready outputs low in either.
     function automatic void check_reset_ports();
+        bit checked = 1'b0;
         if (in_core_reset()) begin
-            if (link_data !== 64'd0) fail($sformatf("links show %016h during the core reset", link_data));
-            if (time_gray !== 14'd0) fail($sformatf("time_gray shows %04h during the core reset", time_gray));
+            checked = 1'b1;
+            if (link_data !== 64'd0)
+                fail($sformatf("links show %016h in cycle %0d of the core reset", link_data, cyc - core_fall - 3));
+            if (time_gray !== 14'd0)
+                fail($sformatf("time_gray shows %04h in cycle %0d of the core reset", time_gray, cyc - core_fall - 3));
         end
         if (ports_must_refuse()) begin
+            checked = 1'b1;
             if (ctrl_awready !== 1'b0 || ctrl_wready !== 1'b0 || ctrl_arready !== 1'b0)
-                fail("control port ready during a reset");
+                fail($sformatf("control port ready (%b%b%b) during a reset", ctrl_awready, ctrl_wready, ctrl_arready));
         end
-        if (ctrl_fall >= 0 && cyc >= ctrl_fall + 8 && ctrl_rise < ctrl_fall) begin
-            if (ctrl_bvalid !== 1'b0 || ctrl_rvalid !== 1'b0) fail("control port response valid during the control reset");
+        if (in_ctrl_reset_inside()) begin
+            if (ctrl_bvalid !== 1'b0 || ctrl_rvalid !== 1'b0 || ctrl_bresp !== 2'd0 || ctrl_rresp !== 2'd0 || ctrl_rdata !== 32'd0)
+                fail($sformatf("control outputs bvalid %b rvalid %b bresp %0d rresp %0d rdata %08h in cycle %0d of the control reset",
+                               ctrl_bvalid, ctrl_rvalid, ctrl_bresp, ctrl_rresp, ctrl_rdata, cyc - ctrl_inside_from));
         end
+        if (checked) reset_cycles_checked++;
     endfunction
 
     always @(negedge clk_core) begin
@@ -876,12 +1200,15 @@ module coyote_rdo_tb;
         if (core_fall >= 0 && core_rise > core_fall && cyc == core_rise + 3) time_tracking = 1'b1;
         track_time();
         time_history[cyc % HISTORY] = time_count;
+        follow_resets();
         check_reset_ports();
+        probe_cycle();
 
         // Headers go first, so that a header in the cycle of its FIFO's previous check byte is caught.
         if (time_tracking && !in_core_reset()) begin
             delivered_before_cycle = delivered_total;
             for (int l = 0; l < LINKS; l++) in_packet[l] = parser[l].state != LINK_HEADER;
+            for (int l = 0; l < LINKS; l++) note_link_cycle(l, 1'b1, !in_packet[l] && link_data[8 * l +: 8] == 8'h00);
             for (int l = 0; l < LINKS; l++) if (!in_packet[l]) link_header(l, link_data[8 * l +: 8]);
             for (int l = 0; l < LINKS; l++) if (in_packet[l]) link_body(l, link_data[8 * l +: 8]);
             for (int l = 0; l < LINKS; l++) begin
@@ -892,6 +1219,9 @@ module coyote_rdo_tb;
                     headers_since_tick[l] = 0;
                 end
             end
+            check_link_order();
+        end else begin
+            for (int l = 0; l < LINKS; l++) note_link_cycle(l, 1'b0, 1'b0);
         end
 
         drive_lines();
@@ -1204,6 +1534,8 @@ module coyote_rdo_tb;
         end
     endtask
 
+    int records_missing = 0;               // mandatory records that had not arrived at the end of the last wait
+
     task automatic wait_delivered(int limit);
         int waited = 0;
         while (cyc - last_link_activity < 100 || mandatory_left() > 0) begin
@@ -1214,6 +1546,7 @@ module coyote_rdo_tb;
                 break;
             end
         end
+        records_missing = mandatory_left();
         for (int g = 0; g < GROUPS; g++) begin
             foreach (expected[g][k])
                 if (expected[g][k].droppable && !expected[g][k].optional) dropped[expected[g][k].line]++;
@@ -1283,10 +1616,13 @@ module coyote_rdo_tb;
                 fail($sformatf("MISMATCH1 byte %0d is %0d, expected %0d", b, value[8 * b +: 8], mismatch_expected[4 + b]));
     endtask
 
+    bit traffic_drained = 1'b0;            // the run's traffic has ended and every record has arrived
+
     task automatic finish_run(int limit);
         lines_idle();
         core_cycles(MODEL_LAG + 2);
         wait_delivered(limit);
+        traffic_drained = 1'b1;
         check_counters();
         for (int l = 0; l < LINES; l++)
             if (candidates[l] != 1) $display("note: line %0d model still holds %0d run-change candidates", l, candidates[l]);
@@ -1304,6 +1640,10 @@ module coyote_rdo_tb;
     endfunction
 
     task automatic finish();
+        $display("link order: %0d grants of known cycle checked at the ports, %0d granted during a packet and not placed",
+                 link_order_checked, link_order_open);
+        $display("reset: %0d cycles with outputs checked inside a reset", reset_cycles_checked);
+        probe_summary();
         $display("test %s: %0d errors at cycle %0d", test_name, errors, cyc);
         if (errors == 0) $display("BENCH PASS");
         else $display("BENCH FAIL");

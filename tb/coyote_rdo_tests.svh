@@ -1,5 +1,6 @@
     // COMMON STEPS
     localparam bit [31:0] ALL_LINES = 32'hFFFF_FFFF;
+    localparam int RESET_MINIMUM = 10;     // core cycles, 5 clk_ctrl cycles, 85.1 ns (interface, Resets)
 
     // Lines idle for 40 cycles before the start are locked at once, so traffic may follow at once.
     task automatic start_idle_lock();
@@ -715,11 +716,39 @@
                  core ? "core" : "control", write_access ? "write" : "read", answers[OKAY], answers[SLVERR], lost);
     endtask
 
+    // The first cycle after the later of the resets ends inside the block, counted from the cycle in which both
+    // inputs rose: the core reset releases at the third core edge, the control reset at the third control edge.
+    function automatic longint first_cycle_after(longint rise, bit core, bit ctrl, bit ctrl_high_at_rise);
+        longint after;
+        after = core ? rise + 3 : rise;
+        if (ctrl && rise + (ctrl_high_at_rise ? 6 : 5) > after) after = rise + (ctrl_high_at_rise ? 6 : 5);
+        return after;
+    endfunction
+
+    // Lines 4g start a frame whose start bit is on the line in the first cycle after the reset. After a core reset
+    // acquisition is stopped, so it must leave no record and no count; after a control reset alone it is forwarded.
+    task automatic frames_after_reset(longint after);
+        for (int g = 0; g < GROUPS; g++) send_frames(4 * g, 1, int'(after - cyc - 1));
+    endtask
+
+    task automatic check_after_core_reset();
+        check_registers_after_core_reset();
+        for (int g = 0; g < GROUPS; g++) read_expect(ADDR_LINE_STAT + 13'(16 * g), 32'd0, OKAY);
+        read_expect(ADDR_MISMATCH0, 32'd0, OKAY);
+        read_expect(ADDR_MISMATCH1, 32'd0, OKAY);
+    endtask
+
+    // A reset in traffic, at a random phase of clk_ctrl. The ports are checked from the first cycle of the reset
+    // inside the block (check_reset_ports), and the first cycle after it gets an access (first_access) and frames.
     task automatic reset_mid_traffic(bit core, bit ctrl, int length);
         longint rise;
+        bit phase;
+        bit ctrl_high;
         start_idle_lock();
-        lines_busy(ALL_LINES, 0, random_range(0, 10));
+        lines_busy(ALL_LINES & ~32'h1111_1111, 0, random_range(0, 10));
         core_cycles(random_range(1200, 1800));
+        phase = 1'(random_range(0, 1));
+        while (clk_ctrl !== phase) @(cycle_done);
         if (core && ctrl) begin
             rst_core_n = 1'b0;
             rst_ctrl_n = 1'b0;
@@ -738,9 +767,11 @@
             ctrl_reset(length);
             rise = ctrl_rise;
         end
+        ctrl_high = clk_ctrl === 1'b1;
+        frames_after_reset(first_cycle_after(rise, core, ctrl, ctrl_high));
         first_access(rise);
         if (core) begin
-            check_registers_after_core_reset();
+            check_after_core_reset();
             lines_idle();
         end else begin
             read_expect(ADDR_ACQ, 32'h0000_0001, OKAY);
@@ -769,6 +800,7 @@
         power_up();
         load_tables(128, 1'b0);
         reset_mid_traffic(1'b1, 1'b0, 25);
+        reset_mid_traffic(1'b1, 1'b0, RESET_MINIMUM);
         for (int k = 0; k < 3; k++) check_table_word(k & 1, random_range(0, table_words - 1));
         measure_transfer();
         reset_sweep(1'b1, 1'b1, 30);
@@ -786,6 +818,7 @@
         power_up();
         load_tables(128, 1'b0);
         reset_mid_traffic(1'b0, 1'b1, 25);
+        reset_mid_traffic(1'b0, 1'b1, RESET_MINIMUM);
         measure_transfer();
         reset_sweep(1'b0, 1'b1, 30);
         reset_sweep(1'b0, 1'b0, 30);
@@ -797,7 +830,7 @@
 
     // Both resets at the minimum length, from a random start state and at a random cycle.
     task automatic test_reset_both();
-        int length = 10;
+        int length = RESET_MINIMUM;
         watchdog_cycles = 80000;
         rst_core_n = 1'b1;
         rst_ctrl_n = 1'b1;
@@ -815,10 +848,9 @@
         rst_ctrl_n = 1'b1;
         core_rise = cyc;
         ctrl_rise = cyc;
-        first_access(cyc);
-        check_registers_after_core_reset();
-        read_expect(ADDR_MISMATCH0, 32'd0, OKAY);
-        read_expect(ADDR_MISMATCH1, 32'd0, OKAY);
+        frames_after_reset(first_cycle_after(cyc, 1'b1, 1'b1, clk_ctrl === 1'b1));
+        first_access(core_rise);
+        check_after_core_reset();
         load_tables(128, 1'b0);
         reset_mid_traffic(1'b1, 1'b1, length);
         for (int k = 0; k < 4; k++) begin
@@ -859,6 +891,60 @@
         finish_run(10000);
     endtask
 
+    // LATENCY WITHOUT CONTENTION
+    // One frame at a time, on lines spread over every group, with idle links, no table contention and no time
+    // tick near: the worst stop-bit-to-FIFO-write and grant-to-first-byte latencies over every sample, against 8 and
+    // 5 cycles (interface, Latency). The probes measure them; a build without them only sends the frames.
+    task automatic latency_without_contention(int samples);
+        for (int g = 0; g < GROUPS; g++) latency_stop[g] = -1;
+        for (int l = 0; l < LINKS; l++) latency_grant[l] = -1;
+        latency_window = 1'b1;
+        for (int k = 0; k < samples; k++) begin
+            avoid_time_tick();
+            send_frames((5 * k) % LINES, 1, 0);
+            core_cycles(100);
+        end
+        latency_window = 1'b0;
+        if (!probes_built) begin
+            $display("latency without contention: not measured, the probes are not built (COYOTE_RDO_PROBES)");
+            return;
+        end
+        $display("latency without contention: %0d FIFO writes and %0d grants measured over %0d frames",
+                 latency_samples[LATENCY_WRITE], latency_samples[LATENCY_GRANT], samples);
+        $display("FIGURE stop_to_fifo_write_cycles %0d", latency_worst[LATENCY_WRITE]);
+        $display("FIGURE grant_to_first_byte_cycles %0d", latency_worst[LATENCY_GRANT]);
+        if (latency_samples[LATENCY_WRITE] != samples || latency_samples[LATENCY_GRANT] != samples)
+            fail($sformatf("latency: %0d frames sent, but %0d FIFO writes and %0d grants measured",
+                           samples, latency_samples[LATENCY_WRITE], latency_samples[LATENCY_GRANT]));
+    endtask
+
+    // ROUND ROBIN OVER PART OF THE LINKS
+    // One frame at a time on idle links, with each link k = 1 to 7 in turn the highest one in service beside some
+    // lower ones: the link pointer then stands above every link in service but k, so the rule must give k before it
+    // wraps to the lowest link (checked at the ports by check_grant_link, and inside by the probes). Two groups on
+    // different tables then send a frame in the same cycle, so that two FIFOs wait at once for the FIFO choice.
+    task automatic round_robin_masks();
+        bit [7:0] mask;
+        for (int k = 1; k < LINKS; k++) begin
+            mask = 8'(1 << k) | 8'h01 | (k > 2 ? 8'(1 << (k / 2)) : 8'h00);
+            avoid_time_tick();
+            set_link_mask(mask, OKAY);
+            for (int n = 0; n < 10; n++) begin
+                avoid_time_tick();
+                send_frames((7 * n + k) % LINES, 1, 0);
+                core_cycles(60);
+            end
+            for (int n = 0; n < 8; n++) begin
+                avoid_time_tick();
+                send_frames(4 * ((n + k) % 4), 1, 0);
+                send_frames(16 + 4 * ((n + 2 * k) % 4), 1, 0);
+                core_cycles(80);
+            end
+        end
+        avoid_time_tick();
+        set_link_mask(8'hFF, OKAY);
+    endtask
+
     // PROTOCOL
     // The directed cases of the crossbar protocol models: ownership at the grant and until the check byte,
     // credits at the pop, a granted packet kept by a link leaving service, and a time packet holding back grants.
@@ -868,6 +954,10 @@
         power_up();
         load_tables(128, 1'b0);
         start_idle_lock();
+
+        // latency without contention, and the round robin over part of the links
+        latency_without_contention(64);
+        round_robin_masks();
 
         // credit at the pop: a burst of group 1 behind full packets of group 0 on one link
         avoid_time_tick();
