@@ -9,7 +9,7 @@ OUTLINE_FROZEN ?= 1
 CELL_CHECKPOINTS = $(wildcard $(foreach stage,scan gpl place cts route,$(BUILD)/$(stage)/$(stage).odb) \
 	$(BUILD)/eco/eco.odb $(BUILD)/eco2/eco.odb $(BUILD)/eco3/eco.odb $(BUILD)/final/final.odb)
 
-.PHONY: check-cells check-floorplan check-final-layout early bench model-test upset reset-xcheck own-checks ci
+.PHONY: check-cells check-floorplan check-final-layout early bench probes model-test upset reset-xcheck own-checks ci
 
 check-cells:
 	APPROVED=$(APPROVED_CELLS) DESIGN=$(BUILD)/synth/synth.v $(CHECK_OPENROAD) scripts/check_cells.tcl
@@ -34,6 +34,10 @@ model-test:
 upset:
 	bash tests/run_upset.sh
 
+# The bench again with its probes inside the design: latency figures and the allocator's order.
+probes:
+	bash tests/run_probes.sh
+
 reset-xcheck:
 	bash tests/run_reset_xcheck.sh
 
@@ -55,7 +59,7 @@ check-final-layout:
 
 # The own scripts of a whole sign-off run, on the final database. Every one
 # runs even after a failure, and the target fails if any failed.
-OWN_CHECKS := check-cells check-floorplan check-final-layout scan-shift model-test reset-xcheck upset
+OWN_CHECKS := check-cells check-floorplan check-final-layout scan-shift model-test reset-xcheck upset probes
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
@@ -67,7 +71,7 @@ own-checks:
 	echo "own checks: all passed"
 
 # Every step runs even after a failure, so that one CI log shows all of them.
-CI_STEPS := bench model-test reset-xcheck upset gpl check-cells check-floorplan early
+CI_STEPS := bench probes model-test reset-xcheck upset gpl check-cells check-floorplan early
 
 ci:
 	@passed=0; failed=0; \
