@@ -9,7 +9,7 @@ OUTLINE_FROZEN ?= 1
 CELL_CHECKPOINTS = $(wildcard $(foreach stage,scan gpl place cts route,$(BUILD)/$(stage)/$(stage).odb) \
 	$(BUILD)/eco/eco.odb $(BUILD)/eco2/eco.odb $(BUILD)/eco3/eco.odb $(BUILD)/final/final.odb)
 
-.PHONY: check-cells check-floorplan check-final-layout early bench probes model-test upset reset-xcheck own-checks ci
+.PHONY: check-cells check-floorplan check-final-layout bands early bench probes model-test upset reset-xcheck own-checks ci
 
 check-cells:
 	APPROVED=$(APPROVED_CELLS) DESIGN=$(BUILD)/synth/synth.v $(CHECK_OPENROAD) scripts/check_cells.tcl
@@ -56,6 +56,11 @@ check-final-layout:
 	echo "$(FINAL_CHECK_ENV) REPORT=$(GROWTH_REPORT) $(CHECK_OPENROAD) scripts/growth.tcl"; \
 	$(FINAL_CHECK_ENV) REPORT=$(GROWTH_REPORT) $(CHECK_OPENROAD) scripts/growth.tcl || failed=1; \
 	exit $$failed
+
+# Where each unit's cells lie on the final layout, for the floorplan notes.
+BANDS_REPORT := $(BUILD)/final/bands.rpt
+bands:
+	DATABASE=$(FINAL_DB) REPORT=$(BANDS_REPORT) $(CHECK_OPENROAD) scripts/unit_bands.tcl
 
 # The own scripts of a whole sign-off run, on the final database. Every one
 # runs even after a failure, and the target fails if any failed.
