@@ -247,8 +247,43 @@ Matrix
 The block drives the matrix's time bus. ``time_gray`` shows the Gray code of the low 14 bits of our time count in the same cycle, so the matrix stamps hits against our count with no offset at our pins.
 
 - A hit's stop bit must be on its drain line less than 15,134 cycles (128.8 us) after ``time_gray`` showed the hit's time. The block adds at most 1,250 cycles before it extends the time, and the extension is exact up to an age of 16,383 cycles.
-- A line that stays idle for the first 40 cycles after an acquisition start loses no frame. A start in back-to-back traffic drops about 15 frames per line while the receivers lock.
+- A line that stays idle for the first 40 cycles after an acquisition start loses no frame. A start in back-to-back traffic drops about 19 frames per busy line while the receivers lock (*Coyote-RDO specification*, Receivers).
 - Frames follow *Coyote-RDO interface* (Drain line frames). A drain line is 0 when idle.
+
+SRAM test pins
+--------------
+
+The ten SRAMs have no test access from the block's pins. Their BIST, mask and delay pins are tied inside the block, and the chip has nothing to connect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Tied to
+     - Reason
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - 0
+     - the BIST port is off, so the functional port is always selected
+   * - ``A_BM``
+     - 1
+     - every write writes the whole word
+   * - ``A_DLY``
+     - 1
+     - the setting that the kit's datasheet asks for
+   * - ``A_DIN`` bits that the design writes as 0
+     - 0
+     - bits 15:12 and 31:28 of each table word, and the record bits that are 0 for a FIFO's own group
+
+Neighbouring tied pins of one SRAM share a tie cell, up to eight pins each. The memories are tested through the functional path: the tables can be written and read back through the control port while acquisition is stopped, and the FIFOs are covered by the hit records and their parity.
+
+Upset monitoring
+----------------
+
+Upsets in the triplicated state are corrected within a cycle and counted. The chip's software should read ``MISMATCH0`` and ``MISMATCH1`` (*Coyote-RDO interface*, Mismatch counters) at a regular interval and clear each by a write, and it should clear both once after every reset, because a reset release that the three chains of a synchronizer take on different edges can leave one count in the control port byte. Each byte counts the cycles in which any triplicated register of its unit held copies that differ, and saturates at 255. A byte covers every instance of its unit (all 32 receivers, for example), so it does not tell which one was struck.
+
+- A byte that grows by a few counts between reads shows single upsets that were scrubbed. No data was lost through them.
+- A byte that is at 255 at every read, or grows far faster than the upset rate explains, shows a copy that no longer follows its voter (a hard fault). It counts in every cycle in which the stuck copy differs from the voted value. The block goes on working on the other two copies, but that register has lost its protection.
+- Upsets in untriplicated state (records, table words, receiver state) are not counted here. They show as parity errors in the records, as bad check bytes on the links, or in the ``LINE_STAT`` counters.
 
 Scan and test
 -------------
