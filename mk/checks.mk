@@ -9,7 +9,7 @@ OUTLINE_FROZEN ?= 1
 CELL_CHECKPOINTS = $(wildcard $(foreach stage,scan gpl place cts route,$(BUILD)/$(stage)/$(stage).odb) \
 	$(BUILD)/eco/eco.odb $(BUILD)/eco2/eco.odb $(BUILD)/eco3/eco.odb $(BUILD)/final/final.odb)
 
-.PHONY: check-cells check-floorplan check-final-layout bands early bench probes model-test upset reset-xcheck own-checks ci
+.PHONY: check-cells check-floorplan check-final-layout bands stage-counts early bench probes model-test upset reset-xcheck own-checks ci
 
 check-cells:
 	APPROVED=$(APPROVED_CELLS) DESIGN=$(BUILD)/synth/synth.v $(CHECK_OPENROAD) scripts/check_cells.tcl
@@ -61,6 +61,10 @@ check-final-layout:
 BANDS_REPORT := $(BUILD)/final/bands.rpt
 bands:
 	DATABASE=$(FINAL_DB) REPORT=$(BANDS_REPORT) $(CHECK_OPENROAD) scripts/unit_bands.tcl
+
+# Cells, area and flops after every stage, for the planned size.
+stage-counts:
+	BUILD=$(BUILD) REPORT=$(BUILD)/final/stage_counts.rpt $(CHECK_OPENROAD) scripts/stage_counts.tcl
 
 # The own scripts of a whole sign-off run, on the final database. Every one
 # runs even after a failure, and the target fails if any failed.
