@@ -127,5 +127,29 @@ The plan was reviewed against the requirements before design work started, by wo
      - The stop bit is 0, and the lock run is eight good frames. ``model/lock_rule_rates.py`` gives 0.03% of lines with a false record, against 14% before.
      - ``+test=framing``
      - ``+test=framing`` passes
+   * - F1
+     - An upset on a read, record valid or credit pulse between a hit FIFO and its crossbar queue lost one credit, or left a record that the queue never took, until reset. The counters on both sides were triplicated, but the single pulse between them was not.
+     - high
+     - The three pulses of each hit FIFO and the arrival and credit pulses of each crossbar queue are ``tmr_register`` copies with a voter each, and their mismatch flags count in the hit FIFO and crossbar bytes of ``MISMATCH``.
+     - upset injection (tests/) into each pulse while it is high, with every credit count checked back at 4 after the drain
+     - upset injection passes: 10 of its 40 upsets strike a credit-loop pulse copy while the pulse is 1, and after the drain every FIFO holds its 4 credits with no record missing (CI on commit a664624)
+   * - F2
+     - The requirement names a round-robin allocator, but the interface left the link choice free, so a link choice with one candidate bit stuck at 0 changed no checked output and survived as a mutant.
+     - medium
+     - The specification and the interface state the allocator's order over FIFOs and over links, and the bench checks every grant against it at the link ports.
+     - mutants, ``+test=protocol``
+     - the link-choice mutant is caught by ``+test=protocol`` (mutant record in runs/); mutants 2 of 2 items pass in the sign-off run of layout-8
+   * - F3
+     - Utilization was judged at global placement, but the clock tree, hold repair and ECO buffers add about 5 points after it, so no outline met 56% within 2 points both at global placement and on the final layout.
+     - medium
+     - Utilization is judged on the placed design. Neighbouring SRAM tie pins share a tie cell, and each scan chain is restitched by clock leaf after the tree to shorten the scan links that need hold buffers. The growth after placement is reported by class.
+     - own floorplan check on the placed and final databases, growth report
+     - layout-8: 56.1% on the placed design (judged, passes), 60.2% on the final layout (reported); growth after placement 4.12 points against 4.86 on layout-7, hold buffers 2,369 against 3,807
+   * - F4
+     - The latency targets (stop bit to FIFO write within 8 cycles, grant to first link byte within 5) were argued from the pipeline but not measured.
+     - medium
+     - Probes in the bench measure both latencies without contention in every run, and fail above the bounds.
+     - ``make probes``
+     - ``make probes`` passes in CI: 8 cycles from the stop bit to the FIFO write and 2 cycles from grant to first byte, the longest seen in the 11 bench runs (CI on commit a664624)
 
 The plan's link capacity figures had also left out the idle byte between packets. With it, full packets carry 1.14 hits per cycle and one-record packets 0.89, and the design is unchanged because packets grow under load.

@@ -435,7 +435,7 @@ Triplicated registers, reset synchronizers and the time count are never gated, b
 Scan
 ----
 
-The design has eight chains, ``scan_in[i]`` to ``scan_out[i]``, stitched after placement and balanced in length. About 11,000 scan flops give about 1,375 flops per chain and 55 us per load at the 25 MHz shift clock. These counts are estimates until scan insertion. In shift both clock pins run from one tester clock at 40 ns.
+The design has eight chains, ``scan_in[i]`` to ``scan_out[i]``, stitched after placement and balanced in length. Every one of the 10,572 flops of the synthesized netlist is a scan flop. The chains of run layout-8 hold 1,322 flops (chains 0 to 3) and 1,321 flops (chains 4 to 7), so a load takes 1,322 shift cycles, 52.9 us at the 25 MHz shift clock. The ``clk_ctrl`` flops (94 on layout-8) form one segment at the start of chain 0. In shift both clock pins run from one tester clock at 40 ns.
 
 - The approved list has no latch other than the clock gates, so chains have no lockup latches. A chain may change clock domain only once, at one link that is hold-fixed in shift mode.
 - After the clock tree is built, each chain is stitched again in the same flops, leaf by leaf: the leaves of a chain follow the placement serpentine by their centres, and the flops of one leaf are taken nearest first. A link inside one leaf has no skew, so only the links between leaves can need hold buffers in shift.
@@ -496,7 +496,99 @@ The outline is frozen from the trial placement. With A\ :sub:`cells` the measure
 
   A\ :sub:`core` = (A\ :sub:`cells` + 726,239 um2) / 0.56 = (3H - 2 x 10.08 um)(H - 2 x 11.34 um), with the die 3H x H
 
-The die is rounded up to whole rows (3.78 um) and sites (0.48 um). With the cell area of trial-skid1 (991,239 um2) the core is (991,239 + 726,239) / 0.56 = 3,066,925 um2, and (3H - 20.16)(H - 22.68) = 3,066,925 um2 gives a die height H of 1,025.8 um, so the die is 3,078 x 1,026 um (3,158,028 um2). The die is frozen there, and the sign-off command holds it by its die-area goal of at most 3,158,100 um2. ``SKID_DEPTH`` was chosen in the same step to come nearest 31,000 placed cells. No depth comes near it: the trial placed 45,614 cells at depth 1 and 53,392 at depth 2, because the RTL maps to 38,269 cells at depth 1 against the plan's estimate of 27,700. Depth 1 was therefore chosen. It leaves one frame of burst tolerance per line, which is enough for the sustained load of one frame per line every 40 cycles, and the longest skid wait derived above is shortest at depth 1.
+The die is rounded up to whole rows (3.78 um) and sites (0.48 um). With the cell area of trial-skid1 (991,239 um2) the core is (991,239 + 726,239) / 0.56 = 3,066,925 um2, and (3H - 20.16)(H - 22.68) = 3,066,925 um2 gives a die height H of 1,025.8 um, so the die is 3,078 x 1,026 um (3,158,028 um2). The die is frozen there, and the sign-off command holds it by its die-area goal of at most 3,158,100 um2. ``SKID_DEPTH`` was chosen in the same step to come nearest 31,000 placed cells. No depth comes near it: the trial placed 45,614 cells at depth 1 and 53,392 at depth 2, because the RTL of the trial mapped to 38,269 cells at depth 1 against the plan's estimate of 27,700. Depth 1 was therefore chosen. It leaves one frame of burst tolerance per line, which is enough for the sustained load of one frame per line every 40 cycles, and the longest skid wait derived above is shortest at depth 1.
+
+Planned size
+~~~~~~~~~~~~
+
+The plan estimated 27,700 cells at synthesis, about 11,000 of them scan flops, and 20% or more of growth to placement. The requirement's "about 31,000 placed cells" is that estimate. The design maps to 38,853 cells with 10,572 flops at ``SKID_DEPTH`` 1 (synthesis of run layout-8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Cells
+     - Flops
+     - Cells in triplicated registers
+   * - ``rx_line``
+     - 32
+     - 9,476
+     - 3,968
+     - 736
+   * - ``grp``
+     - 8
+     - 6,334
+     - 1,087
+     - 1,728
+   * - ``dtab``
+     - 2
+     - 324
+     - 150
+     - 0
+   * - ``hfifo``
+     - 8
+     - 6,404
+     - 1,519
+     - 4,752
+   * - ``xbar`` with the framers
+     - 1
+     - 12,870
+     - 3,183
+     - 4,640
+   * - ``ctrl``
+     - 1
+     - 2,789
+     - 535
+     - 401
+   * - ``timebase``
+     - 1
+     - 615
+     - 112
+     - 496
+   * - ``reset_sync``
+     - 2
+     - 40
+     - 18
+     - 40
+   * - top
+     - 1
+     - 1
+     - 0
+     - 0
+   * - total
+     -
+     - 38,853
+     - 10,572
+     - 12,793
+
+The flop count is near the plan's. The other cells are not, for these reasons:
+
+- Triplication. The triplicated registers (658 bits) and the two reset synchronizers take 1,992 flops and 12,793 cells in their kept modules, with a voter, a scrub path and a mismatch term for every copy. As single registers the 658 bits would need 658 flops and their enable logic.
+- Status counters. The ``LINE_STAT`` counters of the 32 lines (24 bits each), the ``TABLE_STAT`` and the ``MISMATCH`` counters hold 864 flops, each bit with its share of a saturating incrementer and clear logic.
+- Scan. Every flop is a scan flop, which adds area (19% at the scan stage) but no cells.
+
+After synthesis the flow adds cells at every stage. The counts of layout-8 (``make stage-counts``, macros and fill left out):
+
+::
+
+   stage         cells    added     area_um2    flops
+   floorplan     39003                794542    10572
+   scan          39003        0       947997    10572
+   gpl           43079     4076       978172    10572
+   place         45038     1959       992392    10572
+   stitch        45257      219       994083    10572
+   cts           49354     4097      1079795    10572
+   grt           50058      704      1089897    10572
+   route         50086       28      1090050    10572
+   eco           51730     1644      1114321    10572
+   eco2          52051      321      1118334    10572
+   eco3          52067       16      1118509    10572
+   final         52067        0      1118509    10572
+
+The buffers at global placement and placement come from the kit's fanout limit of 8 on scan enable, the resets, the clock gates' enables and the tie nets, and from repair of long nets. The growth after placement is the clock tree, the hold buffers and the ECO rounds (see Utilization).
+
+The locked ceiling of 62,000 cells holds the design with its growth.
 
 Utilization
 ~~~~~~~~~~~

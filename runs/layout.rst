@@ -453,3 +453,22 @@ Not checked
 - The hand-off views were rebuilt from layout-7 by ``make views``; only their file list was looked at. No tool of the chip top has read them.
 - The flow's own timing of layout-7 reads setup 0.28 ns worse than sign-off's (+0.310 against +0.588 ns) and fast-corner hold 31 ps better (+0.100 against +0.069 ns). The ECO's hold margin of 0.1 ns covered that gap.
 - layout-6 and layout-7 were judged by the typical-corner clock list of the flow's own extraction and by sign-off; no other leaf was looked at by hand.
+
+layout-8
+--------
+
+layout-8 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit 5d39810 beside the project checkout, pulled to a664624 before its sign-off step (documents, reports and ``signoff/pending`` only). It rebuilt every stage from an empty build folder: global route 4,879 s, detailed route 1,867 s, ECO rounds 2,563 s and 3,564 s, then the third round. Its sign-off ended:
+
+::
+
+   FAIL  electrical   15 of 19 items passed, 360 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_grp[4].grp.body_fields[32]$_DFF_PN0_/Q 338.3 fF (at most 300)
+   PASS  drc          3 of 3 items passed, 4576 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL coyote_rdo (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The third ECO round reported ``slew, capacitance violations 0 1`` after its repair, the same net. ``signoff run --release`` on the same build: SIGNOFF FAIL on electrical alone, 29 passed, record 18 of 18. The own scripts all passed.
+
+Before and after (layout-7, layout-8): hold buffers 3,807 and 2,369, growth after placement 4.86 and 4.12 points, final utilization 61.0% and 60.2%, placed cells 54,200 and 52,067, setup +0.588 and +0.429 ns, hold +0.069 and +0.103 ns, power 62.6 and 63.5 mW.
+
+Not done: the views of layout-8 were not built, the worst-path excerpts and the layout picture were not renewed, and no fix of the capacitance miss was run.

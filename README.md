@@ -30,17 +30,11 @@ Figures come from the runs named in the last column (see `runs/runs.rst`). Run l
 
 ## Status
 
-The whole `signoff run` of layout-7 ended in **SIGNOFF PASS** (28 checks passed; lock, frozen, rebuilt, levels, faults and record not applicable). The run came from `make signoff` on a clean checkout beside which no copy of the locked limits stood, so its lock check had nothing to compare; the same limits file passes the lock check in the working checkout (`signoff run ... --only lock`). `signoff/pending` holds no miss, only the row on the locked planned size (below).
+**Not signed off.** Run layout-8 is `make signoff SIGNOFF_ARGS=--record` on a clean clone beside the project checkout, started on commit 5d39810 and pulled to a664624 before its sign-off step (no flow, constraint or RTL file differs between the two). It ended in **SIGNOFF FAIL**: 28 checks passed, lock compared and passed, goals passed on the die area, and `electrical` failed on one output over the 300 fF capacitance limit (`u_grp[4].grp.body_fields[32]$_DFF_PN0_/Q`, 338.3 fF slow, 304.2 fF typical, in both modes). The miss stands in `signoff/pending`. `signoff run ... --release` on the same build gave SIGNOFF FAIL on the same item alone (29 passed, record compared and passed), so release 1.0 is not made and no tag is set.
 
-`make signoff` ran in one piece in 154 minutes: 112 for the rebuild to GDS, 39 for the sign-off command and 3 for the own scripts. One own script failed, so the target ended with an error:
+Figures of layout-8 (sign-off's): setup +0.429 ns (slow), hold +0.103 ns, power 63.5 mW, 52,067 placed cells (38,801 after synthesis), 1.119 mm2 of cells, wire 3,725 mm, DRC 3 of 3 (4,576 s), LVS 11 of 11. Utilization 56.1% on the placed design (judged, passes) and 60.2% on the final layout (reported, +4.12 points: tree 2.33, hold buffers 1.26, ECO 0.36). Every own script passed (`own checks: all passed`). The targets table below still shows layout-7, the previous sign-off, and the layout picture is layout-7's; both are to be renewed with the run that closes the capacitance miss.
 
-- The floorplan check on the final database fails utilization: 61.0% (1.141 mm2 of cells and 0.726 mm2 of macros in a 3.063 mm2 core) against 56% within 2 points. The outline is sized for 56% at placement, as the architecture's floorplan section asks, and the tree, repair and ECO buffers add 5.3 points after it. No outline meets both: 56% within 2 points at global placement needs a core of at most 3.16 mm2, and at the final layout one of at least 3.22 mm2.
-
-The other own scripts pass on layout-7: the scan shift simulation through all 8 chains of the final database, the four-state reset simulation, the upset injection, the model self-test, the cell-list check on every checkpoint, and the floorplan check of the global placement. The Murphi protocol models follow the crossbar RTL's choices and pass with `make model`.
-
-The RTL is frozen at commit 78e8345 (the last change under `rtl/`), at `SKID_DEPTH` 1, with the outline of 3,078 x 1,026 um and 1.141 mm2 of placed cells on the final layout (layout-7). CI runs coverage from the freeze on, and the floorplan check judges utilization against 56%.
-
-The locked planned size (`cells = 62000`) is twice the specification's 31,000 placed cells. This is listed in `signoff/pending` under a key of our own. The design places 45,706 cells because the RTL maps to 38,255 cells at `SKID_DEPTH` 1, against the plan's estimate of 27,700.
+The RTL changed after the freeze at commit 4c4ab08: the read, record valid and credit pulses between each hit FIFO and its crossbar queue are triplicated, because one upset there lost a credit until reset.
 
 ## Using the repository
 
