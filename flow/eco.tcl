@@ -136,8 +136,9 @@ proc split_clusters {loads span} {
 set cluster_span 100
 
 # CELL EDITS
-# The last round only repairs timing. It leaves the clock nets alone,
-# since a changed clock net is estimated with no wire until it is extracted.
+# The last round leaves the clock nets and the SRAM pins alone, since a
+# changed clock net is estimated with no wire until it is extracted. It still
+# buffers long nets (below), and repairs timing.
 set timing_only [expr {[info exists ::env(TIMING_ONLY)] && $::env(TIMING_ONLY)}]
 if {!$timing_only} {
     # CLOCK GATE OUTPUTS
@@ -285,39 +286,45 @@ if {!$timing_only} {
         puts $report "clock net [$net getName] with [llength $loads] loads split by ${stage}_clock_$inserted"
         incr inserted
     }
+}
 
-    # LONG NETS
-    # Global placement leaves some single-drive gates far from their loads,
-    # mostly between the group and table bands. A net whose driver edge is
-    # slow, or whose load is near the limit, gets a buffer beside its driver.
-    set driver_slew_limit 1.5
-    set driver_cap_limit 0.27
-    set net_buffers 0
-    foreach pin [get_pins -filter "direction == output" */*] {
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} {
-            continue
-        }
-        set db_net [sta::sta_to_db_net $net]
-        if {$db_net eq "NULL" || [$db_net getSigType] in {CLOCK POWER GROUND}} {
-            continue
-        }
-        set slew [get_property $pin slew_max]
-        set load [sta::Net_capacitance $net [sta::cmd_scene] max]
-        if {$slew <= $driver_slew_limit && $load <= $driver_cap_limit * 1e-12} {
-            continue
-        }
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        set location [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
-        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -location $location \
-            -buffer_name ${stage}_net_$net_buffers -net_name ${stage}_net_${net_buffers}_out
-        puts $report [format "%s buffered by ${stage}_net_%d, %.3f ns, %.3f pF" [get_full_name $pin] $net_buffers $slew [expr {$load * 1e12}]]
-        incr net_buffers
+# LONG NETS
+# Global placement leaves some single-drive gates far from their loads,
+# mostly between the group and table bands. A net whose driver edge is
+# slow, or whose load is near the limit, gets a buffer beside its driver.
+# Every round does this, the last one too: a round's reroute can lengthen a
+# net that no later round then sees (run layout-8: the second round's reroute
+# took group_fifo_record[234] from 0.22 to 0.34 pF, and the last round, which
+# then left long nets alone, kept it over the 0.3 pF limit of its flop).
+set driver_slew_limit 1.5
+set driver_cap_limit 0.27
+set net_buffers 0
+foreach pin [get_pins -filter "direction == output" */*] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        continue
     }
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] in {CLOCK POWER GROUND}} {
+        continue
+    }
+    set slew [get_property $pin slew_max]
+    set load [sta::Net_capacitance $net [sta::cmd_scene] max]
+    if {$slew <= $driver_slew_limit && $load <= $driver_cap_limit * 1e-12} {
+        continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set location [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -location $location \
+        -buffer_name ${stage}_net_$net_buffers -net_name ${stage}_net_${net_buffers}_out
+    puts $report [format "%s buffered by ${stage}_net_%d, %.3f ns, %.3f pF" [get_full_name $pin] $net_buffers $slew [expr {$load * 1e12}]]
+    incr net_buffers
+}
 
+if {!$timing_only} {
     # SRAM INPUT SLEW
     # The SRAM inputs allow 0.6 ns of slew. A pin whose long wire slows its edge
     # gets a buffer beside it, below the macro's halo.
