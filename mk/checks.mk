@@ -9,7 +9,7 @@ OUTLINE_FROZEN ?= 1
 CELL_CHECKPOINTS = $(wildcard $(foreach stage,scan gpl place cts route,$(BUILD)/$(stage)/$(stage).odb) \
 	$(BUILD)/eco/eco.odb $(BUILD)/eco2/eco.odb $(BUILD)/eco3/eco.odb $(BUILD)/final/final.odb)
 
-.PHONY: check-cells check-floorplan check-final-layout bands stage-counts early bench probes model-test upset reset-xcheck own-checks ci
+.PHONY: check-cells check-floorplan check-final-layout bands stage-counts path-excerpts early bench probes model-test upset reset-xcheck own-checks ci
 
 check-cells:
 	APPROVED=$(APPROVED_CELLS) DESIGN=$(BUILD)/synth/synth.v $(CHECK_OPENROAD) scripts/check_cells.tcl
@@ -65,6 +65,13 @@ bands:
 # Cells, area and flops after every stage, for the planned size.
 stage-counts:
 	BUILD=$(BUILD) REPORT=$(BUILD)/final/stage_counts.rpt $(CHECK_OPENROAD) scripts/stage_counts.tcl
+
+# Worst-path excerpts of a sign-off run for runs/, written only if every report reads.
+SIGNOFF_OUT ?= build/signoff/coyote_rdo
+path-excerpts:
+	@test -n "$(RUN)" || { echo "FAIL path-excerpts: give RUN=name"; exit 1; }
+	python3 scripts/path_excerpts.py $(SIGNOFF_OUT) $(RUN) > runs/worst_paths.rst.new || { rm -f runs/worst_paths.rst.new; exit 1; }
+	mv runs/worst_paths.rst.new runs/worst_paths.rst
 
 # The own scripts of a whole sign-off run, on the final database. Every one
 # runs even after a failure, and the target fails if any failed.
