@@ -10,7 +10,7 @@ FLOW_ENV := BUILD=$(BUILD) SDC=$(SDC) TMPDIR=/tmp
 
 export RTL_FILES SKID_DEPTH
 
-.PHONY: cells synth floorplan scan pdn gpl place stitch cts grt route extract eco extract2 eco2 extract3 eco3 final gds signoff FORCE
+.PHONY: cells synth floorplan scan pdn gpl place stitch cts grt route extract eco extract2 eco2 extract3 eco3 extract4 eco4 final gds signoff FORCE
 FORCE:
 
 cells: $(BUILD)/cells/dont_use.txt
@@ -30,6 +30,8 @@ extract2: $(BUILD)/extract2/clock_slew.txt
 eco2: $(BUILD)/eco2/eco.odb
 extract3: $(BUILD)/extract3/clock_slew.txt
 eco3: $(BUILD)/eco3/eco.odb
+extract4: $(BUILD)/extract4/clock_slew.txt
+eco4: $(BUILD)/eco4/eco.odb
 final: $(BUILD)/final/final.odb
 gds: $(BUILD)/final/final.gds
 
@@ -149,9 +151,14 @@ endef
 $(eval $(call eco_round,extract,eco,$(BUILD)/route/route.odb))
 $(eval $(call eco_round,extract2,eco2,$(BUILD)/eco/eco.odb))
 $(eval $(call eco_round,extract3,eco3,$(BUILD)/eco2/eco.odb,TIMING_ONLY=1))
+# A fourth round, timing-only like the third, on the third's extraction. The
+# third round's long-net buffers speed up the paths behind them, and its hold
+# repair still saw those nets with their old parasitics, so one hold path came
+# out at -0.016 ns at the fast corner on the final extraction (run layout-9, stopped before its sign-off).
+$(eval $(call eco_round,extract4,eco4,$(BUILD)/eco3/eco.odb,TIMING_ONLY=1))
 
 # FINAL VIEWS
-$(BUILD)/final/inputs.hash: $(BUILD)/eco3/eco.odb FORCE
+$(BUILD)/final/inputs.hash: $(BUILD)/eco4/eco.odb FORCE
 	$(call inputs_hash,flow/final.tcl flow/parasitics.tcl flow/common.tcl flow/settings.tcl $(SDC) $<)
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.hash
@@ -171,7 +178,7 @@ power-sources: $(BUILD)/pdn/pdn.odb
 
 # SIGN-OFF
 # The whole run, from a clean build of every stage. It takes hours.
-STAGES := cells synth floorplan scan pdn gpl place stitch cts grt route extract eco extract2 eco2 extract3 eco3 final
+STAGES := cells synth floorplan scan pdn gpl place stitch cts grt route extract eco extract2 eco2 extract3 eco3 extract4 eco4 final
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 # The project's own scripts run after the command, whatever its verdict, and the target fails if either failed.

@@ -24,6 +24,7 @@ set stages {
     eco       eco/eco.odb
     eco2      eco2/eco.odb
     eco3      eco3/eco.odb
+    eco4      eco4/eco.odb
     final     final/final.odb
 }
 
