@@ -24,7 +24,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - high
      - Tables centred near x = 900 and 2,100 um, with a corridor of at least 60 um to each stack.
      - CI floorplan check, congestion map of the trial placement
-     - CI floorplan check passes (narrowest corridor 108.0 um on the frozen outline); global route of grt-2 without overflow after the FIFO channel blockages, detailed route of layout-7 with no violation
+     - CI floorplan check passes (narrowest corridor 108.0 um on the frozen outline); global route of grt-2 without overflow after the FIFO channel blockages; detailed route of layout-10 with no violation, and sign-off's routing and drc checks pass on it
    * - R3
      - A control write to a table after a stop met the group reads of frames still in the skid buffers on the single port, so a read or the write was lost, or late hits used a half-written table.
      - medium
@@ -48,7 +48,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - high
      - Registers that launch into the other domain change only on their own clock edge. SLVERR is decided from the other domain's in-reset flag, and the minimum reset length covers the synchronizer and two ``clk_ctrl`` cycles.
      - ``+test=reset_core``, ``+test=reset_ctrl``, sign-off timing and crossings checks
-     - ``+test=reset_core`` and ``+test=reset_ctrl`` pass; sign-off crossings and constrained pass on layout-2, layout-3, layout-5 and layout-7
+     - ``+test=reset_core`` and ``+test=reset_ctrl`` pass; sign-off crossings and constrained pass on layout-2, layout-3, layout-5, layout-7 and layout-10
    * - R7
      - An upset in the global time counter stamped every later hit 16,384 cycles early until reset. An upset in a reset synchronizer cleared its domain.
      - high
@@ -66,25 +66,25 @@ The plan was reviewed against the requirements before design work started, by wo
      - medium
      - One voter per copy, a mismatch flag on every ``tmr_register``, sticky mismatch counters checked by every run.
      - mutants, upset injection (tests/)
-     - upset injection passes, every MISMATCH byte counted its own upsets; mutants caught 26 of 30 and 19 of 20 (layout-5 and layout-7 sign-off runs)
+     - upset injection passes, every MISMATCH byte counted its own upsets; mutants caught 28 of 30 with 6 proved equivalent, and 19 of 20 with 2 (sign-off run of layout-10; the survivors in *Mutant survivors* in runs/)
    * - R10
      - The top-left corner could not hold ``ctrl`` beside receivers 0 to 6 and parts of groups 0 and 1 (80% locally before pin buffers), and ``SKID_DEPTH`` 3 did not fit above the stacks.
      - medium
      - ``ctrl`` right of the left stack below table 0, with only port buffers in the corner. Band height derived for each depth.
      - density map of the trial placement, CI floorplan check
-     - ``ctrl`` placed right of the left stack (mean position of its cells in trial-3000); CI floorplan check passes
+     - CI floorplan check passes. Global placement does not keep the planned place of ``ctrl``: on the placement of layout-8, which layout-10 reuses, the middle half of its cells lies at the top centre (x 1,103 to 1,420 um, 177 to 310 um below the top; ``make bands``), not right of the left stack. The 300 x 300 um top-left corner holds 409 of the 2,799 ``ctrl`` cells, 562 hit FIFO cells, both reset synchronizers and 121 buffers of the placement repair (counted on that placement checkpoint, before the port buffers), and that placement meets 56.1% utilization and its setup (*Coyote-RDO specification*, Floorplan)
    * - R11
      - The table read was budgeted with the FIFO macro's clock to DOUT. The table macro's 6.45 ns leaves about 1.1 ns, and any logic before the capture register fails.
      - medium
      - Capture registers directly below the table's DOUT pins with nothing in between, and an early clock for each macro type.
      - placed and routed timing reports of both read paths
-     - placed slack of the FIFO read +2.392 ns and the table read +1.209 ns (trial runs, ideal clocks); on layout-7 every setup path meets, worst +0.588 ns at the slow corner (sign-off)
+     - placed slack of the FIFO read +2.392 ns and the table read +1.209 ns (trial runs, ideal clocks); on layout-10 every setup path meets, worst +0.634 ns at the slow corner (sign-off)
    * - R12
      - Growth from synthesis to placement was underestimated. Clock tree, scan enable, reset and tie fanout under the limit of 8, and repeaters, bring the placed count near 34,000.
      - medium
      - 20% growth budgeted, the outline sized from the trial placement's measured area at 56%, and ``SKID_DEPTH`` judged on the placed count.
      - cell count and utilization of the trial placement in runs/
-     - trial placement: 53,392 placed cells at depth 2, 45,614 at depth 1, against the plan's 34,000; outline sized at 56%; on the final layout 54,200 cells at 61.0% (layout-7), which the own floorplan check of the final database fails against 56% within 2 points
+     - trial placement: 53,392 placed cells at depth 2, 45,614 at depth 1, against the plan's 34,000; outline sized at 56%; the placed design of layout-10 at 56.1% (judged, passes); on its final layout 52,490 cells at 60.4%, reported with its growth by class (*Coyote-RDO specification*, Utilization and Planned size)
    * - S1
      - An upset in a group's line order queue sent the group to a line whose skid buffer was empty, or past a waiting frame, for as long as the queue lasted.
      - high
@@ -120,7 +120,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - high
      - Reset synchronizers without asynchronous clear, so both assertion and release happen on a clock edge. The test bypass is kept, and the minimum reset length includes the synchronizer stages.
      - ``+test=reset_core``, ``+test=reset_ctrl``, ``+test=reset_both``, sign-off crossings and timing checks
-     - ``+test=reset_core``, ``+test=reset_ctrl`` and ``+test=reset_both`` pass; sign-off crossings pass on layout-2, layout-3, layout-5 and layout-7, and the reset paths meet their bound
+     - ``+test=reset_core``, ``+test=reset_ctrl`` and ``+test=reset_both`` pass; sign-off crossings pass on layout-2, layout-3, layout-5, layout-7 and layout-10, and the reset paths meet their bound
    * - L1
      - Found while the lock rule was worked through back-to-back traffic. With a stop bit of 1, the window one bit early passes both checks whenever the parity bit is 1, so about one line in eight locked a bit early at each start and forwarded false hits.
      - high
@@ -138,13 +138,13 @@ The plan was reviewed against the requirements before design work started, by wo
      - medium
      - The specification and the interface state the allocator's order over FIFOs and over links, and the bench checks every grant against it at the link ports.
      - mutants, ``+test=protocol``
-     - the link-choice mutant is caught by ``+test=protocol`` (mutant record in runs/); mutants 2 of 2 items pass in the sign-off run of layout-8
+     - the link-choice mutant is caught by ``+test=protocol`` (mutant record in runs/); mutants 2 of 2 items pass in the sign-off runs of layout-8 and layout-10
    * - F3
      - Utilization was judged at global placement, but the clock tree, hold repair and ECO buffers add about 5 points after it, so no outline met 56% within 2 points both at global placement and on the final layout.
      - medium
      - Utilization is judged on the placed design. Neighbouring SRAM tie pins share a tie cell, and each scan chain is restitched by clock leaf after the tree to shorten the scan links that need hold buffers. The growth after placement is reported by class.
      - own floorplan check on the placed and final databases, growth report
-     - layout-8: 56.1% on the placed design (judged, passes), 60.2% on the final layout (reported); growth after placement 4.12 points against 4.86 on layout-7, hold buffers 2,369 against 3,807
+     - layout-10: 56.1% on the placed design (judged, passes), 60.4% on the final layout (reported); growth after placement 4.28 points against 4.86 on layout-7, hold buffers 2,377 against 3,807, scan-link hold buffers 627 against 2,251 (*Utilization* in runs/)
    * - F4
      - The latency targets (stop bit to FIFO write within 8 cycles, grant to first link byte within 5) were argued from the pipeline but not measured.
      - medium

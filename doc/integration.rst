@@ -57,7 +57,7 @@ Read-back
      - KLayout
      - ``coyote_rdo`` is the only top cell, its boundary matches the LEF size, and every pin has a label on its own layer inside one of its shapes
 
-The views of layout-7 read back as follows.
+The views of layout-10 (``make views`` in its build, written in 340 s and read back in 187 s) read back as follows.
 
 .. list-table::
    :header-rows: 1
@@ -65,13 +65,13 @@ The views of layout-7 read back as follows.
    * - Views read
      - Result
    * - LEF and slow Liberty
-     - placed at (200.16, 200.34) um in a 3,478 x 1,426 um die, 240 signal pins on the outline, supply pins VDD and VSS
+     - placed at (200.16, 200.34) um in a 3,478 x 1,426 um die, 240 signal pins on the outline at the pin order file's places and as in the slow Liberty, supply pins VDD and VSS
    * - ``func`` SDC
-     - setup WNS 0.310 ns (slow) and 3.724 ns (fast), hold WNS 0.268 ns (slow) and 0.041 ns (fast), at most 0.47 ps from the committed SDC
+     - setup WNS 0.455 ns (slow) and 3.698 ns (fast), hold WNS 0.241 ns (slow) and 0.083 ns (fast), at most 0.00 ps from the committed SDC
    * - ``shift`` SDC
-     - setup WNS 4.041 ns (slow) and 7.852 ns (fast), hold WNS 0.268 ns (slow) and 0.041 ns (fast), at most 0.47 ps from the committed SDC
+     - setup WNS 2.820 ns (slow) and 7.217 ns (fast), hold WNS 0.241 ns (slow) and 0.083 ns (fast), at most 0.00 ps from the committed SDC
    * - GDS
-     - 3,078 x 1,026 um, a label on each of the 242 pins
+     - top cell ``coyote_rdo``, 3,078 x 1,026 um as in the LEF, a label on each of the 242 pins
 
 The differences from the committed SDC come from the reference register of ``clk_core``. OpenROAD, which writes the SDC, and OpenSTA rank two registers of nearly the same arrival apart.
 
@@ -85,19 +85,19 @@ Pins and sides
      - Pins, in order
      - Layer
    * - top
-     - ``drain[0]`` to ``drain[31]`` left to right, one over each receiver at x = 3,000 (i + 0.5) / 32 um, and ``time_gray[13:0]`` at the centre between lines 15 and 16, 4.8 um apart
+     - ``drain[0]`` to ``drain[31]`` left to right at x = 3,078 (i + 0.5) / 32 um on the 0.48 um track (48.00 to 3,029.76 um), and ``time_gray[0]`` to ``time_gray[13]`` left to right at the centre between lines 15 and 16, 4.8 um apart (1,507.68 to 1,570.08 um)
      - Metal2
    * - bottom
-     - ``link_data[7:0]`` (link 0) to ``link_data[63:56]`` (link 7) left to right at the centre, 100 um from link to link, 4.8 um from bit to bit
+     - ``link_data[7:0]`` (link 0) to ``link_data[63:56]`` (link 7) left to right at the centre, 100 um from link to link, 4.8 um from bit to bit (1,172.16 to 1,905.60 um)
      - Metal2
    * - left
-     - from the top down above the left FIFO stack: ``clk_core``, ``clk_ctrl``, the resets, the control port, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, 1.68 um apart
+     - from the top down above the left FIFO stack: ``clk_core`` (y = 1,004.64 um), ``clk_ctrl``, the resets, the control port, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (lowest, y = 787.92 um), 1.68 um apart
      - Metal3
    * - right
      - none
      -
 
-The positions above are for the trial outline of 3,000 x 1,000 um. The frozen outline keeps the order and the sides, and the pin order file gives the final positions.
+The positions are those of the frozen outline, 3,078 x 1,026 um, read from the placement checkpoint of run layout-8, which layout-10 reuses unchanged (pin centres, signal pins 0.2 x 0.8 um at the die edge). The pin order file of ``make views`` gives every pin's side and place. The supply pins are the TopMetal1 straps across the whole die height (see Supply).
 
 Supply
 ------
@@ -106,7 +106,7 @@ VDD and VSS are TopMetal1 straps across the whole height of the block, 5.0 um wi
 
 We assume that the chip's TopMetal2 straps cross the block horizontally, one VDD and one VSS strap in every 150 um of height, with vias at every crossing of a TopMetal1 pin of the same net. Counted from the block's lower edge, the VDD straps are taken at 37.5 um plus multiples of 150 um and the VSS straps at 112.5 um plus multiples of 150 um. ``make power-sources`` writes these crossings from the power grid into the sign-off configuration (280 VDD and 287 VSS points). Our IR analysis feeds each net only at those crossings, six or seven rows of crossings on each of the 40 straps of a net. A chip grid with a coarser pitch, or without vias at some crossings, needs our analysis repeated with its own pitch.
 
-Our limit is 3% per rail (36 mV at 1.2 V), measured from the crossings. In a hierarchy the IR-drop limit is divided between the levels, because their drops add, so the chip must hold its own drop from the pads to the crossings within the rest of its budget. On the sustained workload the block draws 62.6 mW at the typical corner (19.7 mW of it in the clock network and 8.6 mW in the SRAMs), and its own drop from the crossings is 2.01 mV (0.17%) on VDD and 0.54 mV on VSS, by the sign-off run of layout-7.
+Our limit is 3% per rail (36 mV at 1.2 V), measured from the crossings. In a hierarchy the IR-drop limit is divided between the levels, because their drops add, so the chip must hold its own drop from the pads to the crossings within the rest of its budget. On the sustained workload the block draws 63.6 mW at the typical corner (20.1 mW of it in the clock network and 8.6 mW in the SRAMs), and its own drop from the crossings is 1.73 mV (0.14%) on VDD and 0.57 mV (0.05%) on VSS, by the sign-off of layout-10.
 
 Clocks and resets
 -----------------
@@ -167,7 +167,7 @@ Model against the budgets
 
 The Liberty model's arcs count from our clock pins, with an ideal clock edge and ideal input slews, and without the derates and clock uncertainty of our SDC. To set them against the budgets, we add the mean register arrival from the clock pin, measured in the session that writes the model. For an input, the time left to the chip is the period less the setup arc and the mean arrival. For an output, it is the period plus the mean arrival less the clock-to-output arc at the load of the table above. The spare is what the chip has beyond its outside share, and its own uncertainty and derates come out of it.
 
-The figures below are the worst pin of each interface in the views of layout-7, in ns, as ``make views`` writes them to the port table. The fast corner has the standard cells at 1.32 V and -40 C, and the SRAMs at the kit's -55 C view, because the kit has no -40 C view of them.
+The figures below are the worst pin of each interface in the views of layout-10, in ns, as ``make views`` writes them to the port table. The fast corner has the standard cells at 1.32 V and -40 C, and the SRAMs at the kit's -55 C view, because the kit has no -40 C view of them.
 
 .. list-table::
    :header-rows: 1
@@ -182,44 +182,44 @@ The figures below are the worst pin of each interface in the views of layout-7, 
      - Spare (slow)
    * - ``drain``
      - setup
-     - -1.431
-     - -0.964
-     - -0.693
+     - -1.026
+     - -0.737
+     - -0.563
      - 3.0
-     - 7.193
-     - 4.193
+     - 6.837
+     - 3.837
    * - ``ctrl_*`` inputs
      - setup
-     - 0.078
-     - 0.007
-     - -0.058
+     - 0.175
+     - 0.065
+     - -0.022
      - 8.5
-     - 14.394
-     - 5.894
+     - 14.381
+     - 5.881
    * - ``time_gray``
      - clock to output
-     - 3.902
-     - 2.480
-     - 1.692
+     - 3.251
+     - 2.078
+     - 1.419
      - 3.0
-     - 7.355
-     - 4.355
+     - 7.959
+     - 4.959
    * - ``link_data``
      - clock to output
-     - 4.053
-     - 2.564
-     - 1.737
+     - 4.148
+     - 2.582
+     - 1.720
      - 3.4
-     - 7.204
-     - 3.804
+     - 7.061
+     - 3.661
    * - ``ctrl_*`` outputs
      - clock to output
-     - 4.681
-     - 2.929
-     - 1.948
+     - 4.768
+     - 2.974
+     - 1.971
      - 8.5
-     - 14.888
-     - 6.388
+     - 14.716
+     - 6.216
 
 The time left to the chip is least at the slow corner on every interface. The mean register arrivals from the clock pins are these (in ns). They are lower than with the SDC's ``sg13g2_buf_8`` driver on the clock pins.
 
@@ -231,13 +231,13 @@ The time left to the chip is least at the slow corner on every interface. The me
      - Typical
      - Fast
    * - ``clk_core``
-     - 2.747
-     - 1.760
-     - 1.207
+     - 2.699
+     - 1.737
+     - 1.197
    * - ``clk_ctrl``
-     - 2.548
-     - 1.606
-     - 1.097
+     - 2.464
+     - 1.556
+     - 1.066
 
 Of the 67 control inputs, 49 have arcs. The other 18 are the inputs that the block does not read (address bits 1:0, the write strobes and data bits 15:11 and 31:27), and they have none.
 
@@ -288,4 +288,4 @@ Upsets in the triplicated state are corrected within a cycle and counted. The ch
 Scan and test
 -------------
 
-The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, without lockup latches. In the ``shift`` mode both clock pins run from one tester clock at 40 ns (25 MHz). ``scan_en`` is the shift enable and also opens every clock gate. ``test_mode`` at 1 takes both resets straight from their pins. Chain lengths come with the netlist and are about 1,375 flops each until scan insertion measures them.
+The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, without lockup latches. In the ``shift`` mode both clock pins run from one tester clock at 40 ns (25 MHz). ``scan_en`` is the shift enable and also opens every clock gate. ``test_mode`` at 1 takes both resets straight from their pins. Chains 0 to 3 hold 1,322 flops and chains 4 to 7 hold 1,321 (the restitched chains of run layout-8, which layout-10 reuses unchanged), so a load takes 1,322 shift cycles, 52.9 us at 25 MHz. The ``clk_ctrl`` flops (94) form one segment at the start of chain 0; the chain order is in the final netlist.

@@ -210,7 +210,33 @@ The trial runs are ``make place`` from a clean build folder, at 8 OpenROAD threa
      - 0.103
      - 0
      - 0
+   * - layout-9
+     - long nets buffered in the third ECO round too, on layout-8's build from the first ECO round on; stopped before sign-off
+     - 3,078 x 1,026
+     - 1
+     - not counted
+     - not counted
+     - not counted
+     - 0.224
+     - 0
+     - -0.016
+     - 0
+     - not run
+   * - layout-10
+     - a fourth ECO round on layout-9's build, GDS, whole sign-off, ``--release``, views
+     - 3,078 x 1,026
+     - 1
+     - 52,490
+     - 1.124
+     - 60.4%
+     - 0.634
+     - 0
+     - 0.101
+     - 0
+     - 0
 
 The records of the runs are in *Trial placement* and *Layout*. The figures of layout-1, layout-2, layout-3, layout-5, layout-6 and layout-7 are sign-off's, with its own extraction, and their hold is the worst over all corners. Those of eco-1, eco-2 and layout-4 are the flow's own extraction of the final database (setup at the slow corner, hold at the fast one, except layout-4's, which is its worse slow-corner hold), since those databases were not taken to sign-off. The route stage of every ECO run is the same database, rebuilt by ``make route`` with the same figures as layout-1. layout-7 rebuilt every stage from an empty build folder; its global and detailed routes are byte for byte those in layout-5's build folder, from which layout-6 started, and its final netlist is byte for byte layout-6's.
 
-``runs/signoff.csv`` holds the main figures of the layout-8 sign-off run, written by ``signoff run --record`` through ``make signoff SIGNOFF_ARGS=--record``. The command's ``record`` check compares later runs with it.
+layout-9's figures are the flow's own extraction of its final database (setup at the slow corner, hold at the fast one), since its sign-off was stopped; layout-8's and layout-10's are sign-off's.
+
+``runs/signoff.csv`` holds the main figures of the layout-10 sign-off run, written by ``signoff run signoff/coyote_rdo.toml --record`` on that build (the sign-off step of ``make signoff``, run by hand since the stages were reused). The command's ``record`` check compares later runs with it.

@@ -6,6 +6,58 @@ The outline of 3,078 x 1,026 um was sized for 56% utilization of the placed desi
 Runs
 ----
 
+On layout-10, the final design, ``make check-floorplan`` and ``make check-final-layout`` ran on its build (the closure clone's build folder, OpenROAD at 2 threads), with ``GROWTH_REPORT`` outside the build, before its own scripts ran them again in ``make own-checks``. Both passed:
+
+::
+
+   PASS  utilization        55.6% (cells 978172 um2, macros 726239 um2, core 3062798 um2), target 56% within 2 points
+   PASS  utilization        placed 56.1% (cells 992392 um2, macros 726239 um2, core 3062798 um2) in build/coyote_rdo/place/place.odb, target 56% within 2 points
+   INFO  layout_utilization 60.4% (cells 1123593 um2, macros 726239 um2, core 3062798 um2), +4.3 points after placement in build/coyote_rdo/final/final.odb, not judged
+   PASS  growth             4.28 points after placement, every class accounted (0.0 um2 left)
+
+The growth report of layout-10 against that of layout-7, the last design before the fixes below:
+
+::
+
+   class                          layout-7 cells   area um2   points   layout-10 cells   area um2   points
+   clock tree                               3214    71113.6    2.322              3224    71456.5    2.333
+   hold buffers                             3807    62165.0    2.030              2377    38815.5    1.267
+   setup and design repair                    86     1212.0    0.040               104     1375.3    0.045
+   port buffers                              219     1589.4    0.052               219     1589.4    0.052
+   ECO                                       712    10507.2    0.343              1042    15288.1    0.499
+   tie cells                                  -8      -58.1   -0.002                -8      -58.1   -0.002
+   antenna diodes                            396     2155.5    0.070               494     2688.9    0.088
+   resizing                                   12       54.4    0.002                 9       45.4    0.001
+   growth after placement                   8426   148739.1    4.856              7452   131201.1    4.284
+
+   hold buffers by chain end      layout-7 buffers            layout-10 buffers
+     scan links                             2251                          627
+     SRAM inputs                             409                          328
+     clock domain crossings                   44                           28
+     ports                                   122                           62
+     functional, all units                   981                         1332
+
+   scan links by leaf net         layout-7 links  buffered    layout-10 links  buffered
+     between different leaf nets            7541      2227               2104       619
+     on the same leaf net                   2943         0               8460         3
+
+   tie cells in the final layout            1541                          227
+
+The figures of layout-7 below are kept as the record from which the fixes were chosen.
+
+Fixes at the cause
+------------------
+
+Two fixes came from the layout-7 breakdown (commits before layout-8; layout-10 reuses layout-8's stages up to the first extraction unchanged):
+
+- Each scan chain is stitched again after the clock tree, leaf by leaf (*Coyote-RDO specification*, Scan). Links that change leaf net fell from 7,541 to 2,104 of 10,572, and the scan-link hold buffers from 2,251 to 627. This is most of the fall of the hold class from 2.03 to 1.27 points.
+- Neighbouring SRAM test and mask pins share one tie cell within the fanout limit. The tie cells of the final layout fell from 1,541 to 227. They belong to the placed design, so this fix lowers the placed figure, not the growth.
+
+The functional hold buffers rose from 981 to 1,332, most of them on the receivers' paths (547 to 1,026); that was not looked into. The ECO class grew from 0.34 to 0.50 points, because the third and fourth ECO rounds buffer long nets as well (*Layout*, layout-9 and layout-10). 143 of the third round's 149 long-net buffers, and most of the fourth round's, sit on earlier ECO buffers that were under their own capacitance limit; a rule per driver limit would save them. The clock tree is unchanged (2.33 points). No fix was taken back for costing closure: layout-10 signs off with them.
+
+Runs of layout-7
+----------------
+
 Both targets ran on the databases of layout-7 as signed off, in ``build/layout7``, with OpenROAD at 2 threads:
 
 - ``make check-floorplan BUILD=build/layout7`` judges the global placement.
@@ -93,10 +145,10 @@ On layout-7 every one of the 2,783 ``clkbuf_*`` cells and the 90 ``delaybuf_*`` 
 
 The final layout of layout-7 holds 1,541 tie cells, all of them in the placed design as well. 1,514 hold SRAM pins (1,028 test pins ``A_BIST_*``, 448 mask pins ``A_BM``, 28 ``A_DIN`` pins and 10 ``A_DLY`` pins) and 27 hold flop pins.
 
-What this shows
----------------
+What layout-7 showed
+--------------------
 
-Every figure here is of layout-7.
+Every figure in this section is of layout-7. The first two fixes that it names were run from layout-8 on (above); the smaller tree buffers were not tried.
 
 - The clock tree and the hold buffers make 4.35 of the 4.86 points of growth after placement. Both come mostly from the flow and can be reduced at their cause.
 - The tree builder used only its largest buffer. A tree with smaller buffers at the leaves is where the clock class would shrink. Its effect on the clock pin slew at sign-off was not run.
@@ -118,4 +170,5 @@ Not checked
 
 - A hold chain is counted by the pins where it ends, from the netlist. Which of its paths needed the buffer, and which stage added it, was not read from the timer or the logs.
 - Crossings through logic are found by walking the logic cones next to a chain. No cone reached the limit of 5,000 cells on layout-7.
-- The reductions named above were not tried in a run.
+- A clock tree with smaller buffers at the leaves was not tried in a run.
+- Why the receivers' functional hold buffers doubled from layout-7 to layout-10 was not read from the paths.
