@@ -471,4 +471,61 @@ The third ECO round reported ``slew, capacitance violations 0 1`` after its repa
 
 Before and after (layout-7, layout-8): hold buffers 3,807 and 2,369, growth after placement 4.86 and 4.12 points, final utilization 61.0% and 60.2%, placed cells 54,200 and 52,067, setup +0.588 and +0.429 ns, hold +0.069 and +0.103 ns, power 62.6 and 63.5 mW.
 
-Not done: the views of layout-8 were not built, the worst-path excerpts and the layout picture were not renewed, and no fix of the capacitance miss was run.
+Not done: the views of layout-8 were not built, the worst-path excerpts and the layout picture were not renewed, and no fix of the capacitance miss was run. All of these were done on layout-10 (below).
+
+layout-9
+--------
+
+layout-9 is the fix of layout-8's capacitance miss, run in layout-8's clone and build folder on commit 989f3e2: every ECO round now buffers long nets, the timing-only third round too (``flow/eco.tcl``, LONG NETS). Only ``flow/eco.tcl`` changed, so ``make gds`` found every stage up to the first extraction unchanged by its input hash and reran the three ECO rounds (2,418, 3,628 and 2,161 s) and the final stage. The first two rounds wrote reports identical to layout-8's, line for line.
+
+The third round buffered 149 nets, among them ``group_fifo_record[234]`` (0.340 pF on the flop output that layout-8 left at 338 fF). The final stage's own extraction then gave no capacitance violation, but hold at the fast corner failed on one path:
+
+::
+
+   setup WNS, TNS slow     0.224      0.000 ns
+   hold  WNS, TNS fast    -0.016     -0.016 ns
+   u_ctrl.u_regs.table_write_data[0]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    1.32    1.30   -0.02 (VIOLATED)
+
+Six of the 149 buffers sit on nets whose driver edge was over 1.5 ns, one of them on ``u_ctrl.u_axi.request_data[0]``, the only startpoint of that register's input (``get_fanin`` on the third round's database; the path runs through the new ``eco3_net_0``). A buffer there makes the far loads' edge fast and their path shorter. The round's hold repair left the path above its margin of 0.1 ns by its own estimate, and its report still counted one capacitance violation after the repair, which points to the changed nets being timed with their parasitics from before the edit. No round came after it. The sign-off run of layout-9 was stopped in its first checks, since the hold figure of the final extraction had failed.
+
+The other 143 buffers sit on the outputs of earlier rounds' ``sg13g2_buf_4`` cells with 0.27 to 0.39 pF. The long-net rule compares every driver with one load of 0.27 pF, 90% of the 0.3 pF limit of the smallest cells, while ``sg13g2_buf_4`` allows 1.2 pF, so these buffers were not needed. The rule is left as it is in the runs that follow, which reuse the first three rounds; comparing each driver with 90% of its own Liberty limit is the fix.
+
+layout-10
+---------
+
+layout-10 adds a fourth ECO round, timing-only like the third and with the same script, on the third round's extraction (commit 8426ca2, ``mk/flow.mk``). No stage script changed, so ``make gds`` in the same clone and build reran only the fourth extraction (59 s), the fourth round (2,297 s) and the final stage (222 s); every earlier stage, the third round included, is layout-9's by its input hash.
+
+The fourth round's input had no slew or capacitance violation and the one hold path of layout-9 at -0.016 ns. It buffered 148 long nets (138 of them on earlier rounds' ``sg13g2_buf_4`` outputs, as in layout-9, and 10 on drivers whose edge had grown just over 1.5 ns), inserted 8 hold buffers and rerouted 312 nets. The final stage's own extraction:
+
+::
+
+   setup WNS, TNS slow     0.455      0.000 ns
+   hold  WNS, TNS slow     0.240      0.000 ns
+   setup WNS, TNS fast     3.698      0.000 ns
+   hold  WNS, TNS fast     0.083      0.000 ns
+
+with no slew, capacitance or hold violation in the stage's reports. The ten new buffers on slow drivers are the same kind of edit that broke hold in layout-9; here the final extraction meets hold with 0.083 ns to spare at the fast corner, but nothing in the flow guarantees that after the last round, and a later edit of the rule should (limit per driver, and no speed-up of a net in the last round).
+
+Its sign-off, ``signoff run signoff/coyote_rdo.toml --out build/signoff/coyote_rdo --record`` on that build with the committed ``signoff/pending`` of the time, which still held layout-8's row:
+
+::
+
+   FAIL  electrical   19 of 20 items passed, 211 s
+           fail pending/*: nothing fails under the pending row coyote_rdo:electrical: remove the row
+   PASS  slack        39 of 39 items passed, 226 s
+   PASS  lvs          11 of 11 items passed, 1224 s
+   PASS  drc          3 of 3 items passed, 5248 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL coyote_rdo (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Every electrical item passed; the only failing item is the stale row, which the command asks to remove. The row was removed (``signoff/pending`` is empty) and ``runs/signoff.csv`` renewed from this run. The DRC ran the kit's main and extra rules. The own scripts that follow in ``make signoff`` ran on the final database: ``own checks: all passed`` (cell list on the synthesized netlist and the scan, global placement, placement, tree, route, four ECO rounds' and final databases; floorplan at global placement and on the final layout with the growth breakdown; scan shift on every chain; model self-test; four-state reset; upset injection, 10 of whose 40 upsets strike a credit-loop pulse copy while it is 1).
+
+``signoff run signoff/coyote_rdo.toml --release`` on the same build, in a second clean clone whose build folder is a link to it:
+
+- with ``signoff/pending`` empty and layout-8's record: 29 passed, record failed on the moved setup slack (+0.634 against +0.429 ns) and on 21,150 excepted endpoints against 21,152, as expected for a changed design;
+- with layout-10's record (commit 0552078): ``SIGNOFF PASS coyote_rdo: 30 passed; not applicable: frozen, rebuilt, levels, faults``, record 18 of 18, DRC 3 of 3 (1,397 s), LVS 11 of 11 (1,191 s).
+
+Main figures (sign-off's): setup +0.634 ns (slow), hold +0.101 ns (fast; +0.178 typical, +0.278 slow), shift setup +2.864 ns and hold +0.101 ns, clock pin slew 137.7 ps, port skew 0.200 ns, worst capacitance 255 fF (slow, limit 300), power 63.6 mW (clock 20.1, macros 8.6), IR drop 1.73 mV (0.14%) on VDD and 0.57 mV on VSS, 52,490 placed cells, 1.124 mm2 of cells, 60.4% on the final layout (56.1% placed), 3,753 mm of wire, DRC 0 markers, LVS 11 of 11, mutants 28 of 30 and 19 of 20, line coverage 99.0% and branch coverage 98.3%. ``make views`` on the build wrote every view in 340 s and read each back (PASS lef, sdc func, sdc shift, gds). The worst paths are in *Worst paths of run layout-10* (``runs/worst_paths.rst``, from the ``--release`` run's timing reports of the same build).
+
+What layout-10 is not: a rebuild from an empty build folder. Its stages up to the first extraction were built by ``make signoff`` for layout-8, the first three ECO rounds by ``make gds`` for layout-9 and the fourth by ``make gds`` for layout-10, all in one clean clone from committed files; the sign-off runs were started by hand on that build. The release run (``make signoff`` from an empty build folder) has not been made.
