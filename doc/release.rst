@@ -89,4 +89,5 @@ Each of these stands in the document named, with its figure. None of them is ope
 - Utilization is 56.1% on the placed design, where the 56% target is judged, and 60.4% on the final layout of layout-10 after the clock tree, hold buffers and ECO rounds (*Coyote-RDO specification*, Utilization).
 - Global placement does not keep the planned unit bands: ``ctrl`` sits at the top centre, and the receivers' middle half starts 140 um below the top edge (*Coyote-RDO specification*, Floorplan).
 - The ECO's long-net rule compares every driver with one load of 0.27 pF, so the third and fourth rounds buffered about 280 outputs of earlier ECO buffers that were far under their own 1.2 pF limit (about 0.13 points of utilization), and a buffer on a slow driver in the last round speeds its paths with no later round to repair hold. layout-10's final extraction and sign-off meet hold with that (+0.101 ns at the fast corner); the rule is not yet fixed (*Layout* in runs/, layout-9 and layout-10).
+- 1,130 hold buffers (about 0.6 points of utilization) sit between each receiver's frame shift register and its skid entry, one on almost every bit. The clock gates and the ungated registers hang on two trees joined only at the ``clk_core`` port, so these paths, which have no logic, carry the whole early and late spread of both trees; the hold repairs' margins do the rest (*Utilization* in runs/, Receivers' functional hold buffers on layout-10). A tree with each clock gate on its registers' branch was not tried.
 - Three mutants that remove a register's reset survive the bench. Each is shown in writing to change nothing that the specification fixes (*Mutant survivors* in runs/); no test catches them.

@@ -53,7 +53,7 @@ Two fixes came from the layout-7 breakdown (commits before layout-8; layout-10 r
 - Each scan chain is stitched again after the clock tree, leaf by leaf (*Coyote-RDO specification*, Scan). Links that change leaf net fell from 7,541 to 2,104 of 10,572, and the scan-link hold buffers from 2,251 to 627. This is most of the fall of the hold class from 2.03 to 1.27 points.
 - Neighbouring SRAM test and mask pins share one tie cell within the fanout limit. The tie cells of the final layout fell from 1,541 to 227. They belong to the placed design, so this fix lowers the placed figure, not the growth.
 
-The functional hold buffers rose from 981 to 1,332, most of them on the receivers' paths (547 to 1,026); that was not looked into. The ECO class grew from 0.34 to 0.50 points, because the third and fourth ECO rounds buffer long nets as well (*Layout*, layout-9 and layout-10). 143 of the third round's 149 long-net buffers, and most of the fourth round's, sit on earlier ECO buffers that were under their own capacitance limit; a rule per driver limit would save them. The clock tree is unchanged (2.33 points). No fix was taken back for costing closure: layout-10 signs off with them.
+The functional hold buffers rose from 981 to 1,332, most of them on the receivers' paths (547 to 1,026); the next section reads where those sit on layout-10. The ECO class grew from 0.34 to 0.50 points, because the third and fourth ECO rounds buffer long nets as well (*Layout*, layout-9 and layout-10). 143 of the third round's 149 long-net buffers, and most of the fourth round's, sit on earlier ECO buffers that were under their own capacitance limit; a rule per driver limit would save them. The clock tree is unchanged (2.33 points). No fix was taken back for costing closure: layout-10 signs off with them.
 
 Runs of layout-7
 ----------------
@@ -138,6 +138,28 @@ A hold chain is followed from its driver through the hold buffers to its ends. I
 
 Of the 479 chains with two kinds of end, 469 end at a scan link and at functional pins. They are counted as scan links.
 
+Receivers' functional hold buffers on layout-10
+-----------------------------------------------
+
+``scripts/rx_hold.tcl``, an analysis run by hand and not one of the own scripts, ran on layout-10's build (``CORNER=fast``, OpenROAD at 4 threads, with the final stage's fast-corner extraction). Each receiver line loads its frame into the skid entry (``single_entry.entry``, 37 bits) from the frame shift register (``frame_bits``, 39 bits; ``entry <= frame_bits[38:2]``) with no logic between them. The entry is clocked through the line's clock gate and the gate's own subtree; ``frame_bits`` is clocked by the line's free clock. The script counts, on each checkpoint, the entry D pins behind a hold buffer:
+
+::
+
+   stage     entries  D behind hold   hold buffers
+   cts          1184            508            508
+   grt          1184            669            669
+   eco          1184           1124           1124
+   eco2         1184           1125           1129
+   eco3         1184           1126           1130
+   eco4         1184           1126           1130
+   final        1184           1126           1130
+
+So 1,130 buffers (one ``sg13g2_dlygate4sd3_1`` on almost every bit) sit on these 1,184 paths alone: 508 from the hold repair after the tree, 161 from global routing, and 455 from the first ECO round, which repairs hold to 0.10 ns, twice the flow's margin (``flow/eco.tcl``, Repair). The growth report counts 1,026 of them as receiver functional; the others are in chains that end at a scan link as well and are counted there.
+
+The clocks' mean arrivals hardly differ. At the fast corner the entry bit's early clock arrival is later than that of its frame bit by a median of 0.020 ns (least -0.091, most 0.236; more than 0.10 ns on 98 of the 1,184 bits). The hold checks read with ``report_checks -path_delay min`` on three of these endpoints (line 13 bits 5 and 20, line 2 bit 30) show where the need comes from: the launch clock is taken early and the capture clock late, and the tree builder has put the registers on their own tree (``clkbuf_regs_0_clk_core``, behind ``delaybuf_92_clk_core``) and the clock gates on the other (``clkbuf_0_clk_core``), so the two clock paths share only the ``clk_core`` port and clock reconvergence pessimism removes nothing (0.000 in each report). In those three reports the capture clock reaches the entry at 1.305 to 1.332 ns late against 1.156 to 1.160 ns early for the frame bit, about 0.15 ns apart of which the early and late derates of 5% and the port's early and late delay (0.108 against 0.179 ns) make most; with a clock-to-output of 0.13 to 0.14 ns, 0.05 ns of uncertainty and a hold time of -0.10 ns, each path would meet hold by only a few hundredths of a nanosecond without its buffer, below the repair margins, and meets it by 0.26 to 0.29 ns with it.
+
+The cause is therefore in the flow: clock gates and ungated registers on two trees joined only at the port, so that every path from an ungated register into a gated one carries the whole early and late spread of both trees. A tree in which each line's clock gate hangs on the same branch as that line's registers would give those paths a common clock path and most of the spread back. It would reach every gated register of the design, not only the receivers; it was not tried, since every stage from the tree on would have to run again, and it is listed in *Coyote-RDO release 1.0* under the known weaknesses.
+
 Clock tree and tie cells
 ------------------------
 
@@ -168,7 +190,7 @@ Each of these was run once and failed as it must:
 Not checked
 -----------
 
-- A hold chain is counted by the pins where it ends, from the netlist. Which of its paths needed the buffer, and which stage added it, was not read from the timer or the logs.
+- A hold chain is counted by the pins where it ends, from the netlist. Which of its paths needed the buffer, and which stage added it, was not read from the timer or the logs, except for the receivers' entry paths of layout-10 (above).
 - Crossings through logic are found by walking the logic cones next to a chain. No cone reached the limit of 5,000 cells on layout-7.
 - A clock tree with smaller buffers at the leaves was not tried in a run.
-- Why the receivers' functional hold buffers doubled from layout-7 to layout-10 was not read from the paths.
+- Why the receivers' functional hold buffers doubled from layout-7 to layout-10 was not read: layout-7's database was not kept. Their place and cause on layout-10 are read above, from three of the paths and the clock arrivals at all 1,184 entry bits.
