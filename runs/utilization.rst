@@ -156,7 +156,17 @@ Receivers' functional hold buffers on layout-10
 
 So 1,130 buffers (one ``sg13g2_dlygate4sd3_1`` on almost every bit) sit on these 1,184 paths alone: 508 from the hold repair after the tree, 161 from global routing, and 455 from the first ECO round, which repairs hold to 0.10 ns, twice the flow's margin (``flow/eco.tcl``, Repair). The growth report counts 1,026 of them as receiver functional; the others are in chains that end at a scan link as well and are counted there.
 
-The clocks' mean arrivals hardly differ. At the fast corner the entry bit's early clock arrival is later than that of its frame bit by a median of 0.020 ns (least -0.091, most 0.236; more than 0.10 ns on 98 of the 1,184 bits). The hold checks read with ``report_checks -path_delay min`` on three of these endpoints (line 13 bits 5 and 20, line 2 bit 30) show where the need comes from: the launch clock is taken early and the capture clock late, and the tree builder has put the registers on their own tree (``clkbuf_regs_0_clk_core``, behind ``delaybuf_92_clk_core``) and the clock gates on the other (``clkbuf_0_clk_core``), so the two clock paths share only the ``clk_core`` port and clock reconvergence pessimism removes nothing (0.000 in each report). In those three reports the capture clock reaches the entry at 1.305 to 1.332 ns late against 1.156 to 1.160 ns early for the frame bit, about 0.15 ns apart of which the early and late derates of 5% and the port's early and late delay (0.108 against 0.179 ns) make most; with a clock-to-output of 0.13 to 0.14 ns, 0.05 ns of uncertainty and a hold time of -0.10 ns, each path would meet hold by only a few hundredths of a nanosecond without its buffer, below the repair margins, and meets it by 0.26 to 0.29 ns with it.
+The clocks' mean arrivals hardly differ. At the fast corner the entry bit's early clock arrival is later than that of its frame bit by a median of 0.020 ns (least -0.091, most 0.236; more than 0.10 ns on 98 of the 1,184 bits). The hold checks read with ``report_checks -path_delay min`` on three of these endpoints (line 13 bits 5 and 20, line 2 bit 30) show where the need comes from: the launch clock is taken early and the capture clock late, and the tree builder has put the registers on their own tree (``clkbuf_regs_0_clk_core``, behind ``delaybuf_92_clk_core``) and the clock gates on the other (``clkbuf_0_clk_core``), so the two clock paths share only the ``clk_core`` port and clock reconvergence pessimism removes nothing (0.000 in each report). The script's count of clock pins by the tree above them shows that this holds for the whole design, not only for these three paths:
+
+::
+
+   clock pins by the clk_core tree above them
+     clock gates  clkbuf_0_clk_core           237
+     registers    clkbuf_0_clk_core          6120
+     registers    clkbuf_regs_0_clk_core     4358
+     registers    port clk_ctrl                94
+
+Every clock gate, and so every gated register, hangs below ``clkbuf_0_clk_core``; the 4,358 registers below ``clkbuf_regs_0_clk_core`` pass no clock gate. Whether ungated registers hang below ``clkbuf_0_clk_core`` as well was not counted. In those three reports the capture clock reaches the entry at 1.305 to 1.332 ns late against 1.156 to 1.160 ns early for the frame bit, about 0.15 ns apart of which the early and late derates of 5% and the port's early and late delay (0.108 against 0.179 ns) make most; with a clock-to-output of 0.13 to 0.14 ns, 0.05 ns of uncertainty and a hold time of -0.10 ns, each path would meet hold by only a few hundredths of a nanosecond without its buffer, below the repair margins, and meets it by 0.26 to 0.29 ns with it.
 
 The cause is therefore in the flow: clock gates and ungated registers on two trees joined only at the port, so that every path from an ungated register into a gated one carries the whole early and late spread of both trees. A tree in which each line's clock gate hangs on the same branch as that line's registers would give those paths a common clock path and most of the spread back. It would reach every gated register of the design, not only the receivers; it was not tried, since every stage from the tree on would have to run again, and it is listed in *Coyote-RDO release 1.0* under the known weaknesses.
 

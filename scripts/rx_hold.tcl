@@ -6,7 +6,9 @@
 # at each stage from the clock tree on, the entry D pins that sit behind a
 # hold buffer and the hold buffers of those chains, and, on the final
 # database with the final extraction of one corner, the mean clock arrival
-# at each line's frame_bits and entry registers.
+# at each line's frame_bits and entry registers, how much later each entry
+# bit is clocked than its frame bit, and which clk_core tree each register
+# and clock gate hangs on.
 #
 #   BUILD=build/coyote_rdo SDC=constraints/coyote_rdo_func.sdc CORNER=fast \
 #   REPORT=rx_hold.rpt openroad -exit -no_init -threads 4 scripts/rx_hold.tcl
@@ -136,6 +138,51 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# TREES
+# Which of the tree builder's two clk_core trees each register and clock gate
+# hangs on: the register tree below clkbuf_regs_0_clk_core or the other below
+# clkbuf_0_clk_core, found by walking up from its clock pin.
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return "port [[lindex [$net getBTerms] 0] getName]"
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return none
+        }
+        set inst [$driver getInst]
+        if {[$inst getName] in {clkbuf_regs_0_clk_core clkbuf_0_clk_core}} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return none
+        }
+        set net [$input getNet]
+    }
+    return none
+}
+set roots [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+        set kind "clock gates"
+    } elseif {[regexp {^sg13g2_s?df} $master]} {
+        set kind registers
+    } else {
+        continue
+    }
+    dict incr roots "$kind,[clock_root [$inst findITerm CLK]]"
+}
+if {![dict exists $roots "registers,clkbuf_regs_0_clk_core"] || ![dict exists $roots "clock gates,clkbuf_0_clk_core"]} {
+    fail "the two clk_core trees were not found"
+}
+
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
@@ -176,6 +223,12 @@ foreach bound {0.0 0.05 0.10 0.15 0.20} {
 }
 lappend lines [format "  least %.3f ns, median %.3f ns, most %.3f ns" [lindex $differences 0] \
     [lindex $differences [expr {[llength $differences] / 2}]] [lindex $differences end]]
+
+lappend lines "" "clock pins by the clk_core tree above them"
+foreach key [lsort [dict keys $roots]] {
+    lassign [split $key ,] kind root
+    lappend lines [format "  %-12s %-24s %6d" $kind $root [dict get $roots $key]]
+}
 
 set channel [open $::env(REPORT) w]
 puts $channel [join $lines \n]
