@@ -141,7 +141,7 @@ Of the 479 chains with two kinds of end, 469 end at a scan link and at functiona
 Receivers' functional hold buffers on layout-10
 -----------------------------------------------
 
-``scripts/rx_hold.tcl``, an analysis run by hand and not one of the own scripts, ran on layout-10's build (``CORNER=fast``, OpenROAD at 4 threads, with the final stage's fast-corner extraction). Each receiver line loads its frame into the skid entry (``single_entry.entry``, 37 bits) from the frame shift register (``frame_bits``, 39 bits; ``entry <= frame_bits[38:2]``) with no logic between them. The entry is clocked through the line's clock gate and the gate's own subtree; ``frame_bits`` is clocked by the line's free clock. The script counts, on each checkpoint, the entry D pins behind a hold buffer:
+``runs/rx_hold.tcl``, an analysis run by hand and not one of the own scripts, ran on layout-10's build (``CORNER=fast``, OpenROAD at 4 threads, with the final stage's fast-corner extraction). Each receiver line loads its frame into the skid entry (``single_entry.entry``, 37 bits) from the frame shift register (``frame_bits``, 39 bits; ``entry <= frame_bits[38:2]``) with no logic between them. The entry is clocked through the line's clock gate and the gate's own subtree; ``frame_bits`` is clocked by the line's free clock. The script counts, on each checkpoint, the entry D pins behind a hold buffer:
 
 ::
 

@@ -11,7 +11,7 @@
 # and clock gate hangs on.
 #
 #   BUILD=build/coyote_rdo SDC=constraints/coyote_rdo_func.sdc CORNER=fast \
-#   REPORT=rx_hold.rpt openroad -exit -no_init -threads 4 scripts/rx_hold.tcl
+#   REPORT=rx_hold.rpt openroad -exit -no_init -threads 4 runs/rx_hold.tcl
 #
 # An analysis run by hand, not one of the own checks. It fails when a
 # checkpoint, an extraction or the registers it looks for are missing.
