@@ -4,11 +4,23 @@ Coyote-RDO release 1.0
 Status
 ------
 
-Release 1.0 is not made, and no commit carries the tag ``v1.0``.
+Release 1.0 is made: the commit tagged ``v1.0`` is the release commit. Its design is that of commit dc876d1 (RTL of commit 4c4ab08); the release commit differs from it only in these files, which no stage, check or sign-off step reads (``git diff --stat dc876d1 v1.0`` in the release commit's message gives the line counts):
 
-The design of commit 8426ca2 (RTL of commit 4c4ab08) is run layout-10. It was laid out in a clean clone beside the project checkout from committed files, but over two sessions' runs: the stages up to the first extraction were built by ``make signoff`` for layout-8, the ECO rounds by ``make gds`` for layout-9 and layout-10, each stage reused by its input hash (*Layout* in runs/). On that build ``signoff run signoff/coyote_rdo.toml --release``, with ``signoff/pending`` empty and the record compared, ended ``SIGNOFF PASS coyote_rdo: 30 passed; not applicable: frozen, rebuilt, levels, faults`` (commit 0552078), every own script passed, and ``make views`` wrote and read back every view.
+- ``README.md``: status, targets and results of release-1
+- ``doc/release.rst``: this note
+- ``runs/runs.rst``, ``runs/layout.rst``: the run table and the record of release-1
+- ``runs/worst_paths.rst``: worst paths of release-1, written by ``make path-excerpts``
+- ``runs/utilization.rst`` and ``runs/rx_hold.tcl``: where the receivers' functional hold buffers of layout-10 sit, and the analysis script that read it
 
-The release bars below ask for ``make signoff`` from an empty build folder. That run has not been made. On this machine the rebuild to GDS takes about 5.2 hours (global route 81 minutes, the four ECO rounds about 2.9 hours), and the sign-off step about 25 minutes with ``--release`` (whose DRC leaves out the kit's extra rules, as the command does for a release of over 10,000 cells) or about 90 minutes without it, so it is the first step of the session that makes the release, with ``make views`` run beside its sign-off step.
+Run release-1 is the release run, made on commit dc876d1:
+
+- ``make signoff SIGNOFF_ARGS=--release`` in a clean clone beside the project checkout, with its build folder a link to a new, empty folder, OpenROAD at 8 threads. It rebuilt every stage, global route 90 minutes, detailed route 33 and the four ECO rounds 39, 61, 35 and 32 minutes: 5 h 12 min from the start to the GDS.
+- As each stage ended, its reports were compared with layout-10's (the run that closed the design on commit 8426ca2, whose flow files are those of dc876d1): every one is the same byte for byte. So are the final netlist and constraints; the parasitics differ only in their date line. The GDS files differ in their bytes, and KLayout's LayoutDiff finds the two layouts the same.
+- The sign-off step, ``signoff run signoff/coyote_rdo.toml --release`` with ``signoff/pending`` empty, ended ``SIGNOFF PASS coyote_rdo: 30 passed; not applicable: frozen, rebuilt, levels, faults``: the lock compared, goals passed on the die area, record 18 of 18 compared with ``runs/signoff.csv``, DRC 0 markers with the kit's main rules (1,254 s), LVS 11 of 11 (1,082 s). The figures it printed are layout-10's to the last digit, and every timing, power and IR report of the two sign-off runs is the same apart from paths and dates.
+- The own scripts that follow in the same target: ``own checks: all passed``.
+- ``make views`` in the same clone, started when the GDS was written: every view written in 312 s and read back in 158 s (PASS lef, sdc func, sdc shift, gds), with the read-back figures of layout-10's views. Every view file but the GDS (the same layout in other bytes) and the SPEF (another date line) is byte for byte layout-10's.
+
+The kit's extra DRC rules, which the command leaves out of a release of over 10,000 cells, ran in layout-10's sign-off (``--record``, 5,248 s) on its GDS, which KLayout finds the same layout as release-1's: 0 markers.
 
 Release bars
 ------------

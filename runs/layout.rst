@@ -528,4 +528,71 @@ Every electrical item passed; the only failing item is the stale row, which the 
 
 Main figures (sign-off's): setup +0.634 ns (slow), hold +0.101 ns (fast; +0.178 typical, +0.278 slow), shift setup +2.864 ns and hold +0.101 ns, clock pin slew 137.7 ps, port skew 0.200 ns, worst capacitance 255 fF (slow, limit 300), power 63.6 mW (clock 20.1, macros 8.6), IR drop 1.73 mV (0.14%) on VDD and 0.57 mV on VSS, 52,490 placed cells, 1.124 mm2 of cells, 60.4% on the final layout (56.1% placed), 3,753 mm of wire, DRC 0 markers, LVS 11 of 11, mutants 28 of 30 and 19 of 20, line coverage 99.0% and branch coverage 98.3%. ``make views`` on the build wrote every view in 340 s and read each back (PASS lef, sdc func, sdc shift, gds). The worst paths are in *Worst paths of run layout-10* (``runs/worst_paths.rst``, from the ``--release`` run's timing reports of the same build).
 
-What layout-10 is not: a rebuild from an empty build folder. Its stages up to the first extraction were built by ``make signoff`` for layout-8, the first three ECO rounds by ``make gds`` for layout-9 and the fourth by ``make gds`` for layout-10, all in one clean clone from committed files; the sign-off runs were started by hand on that build. The release run (``make signoff`` from an empty build folder) has not been made.
+What layout-10 is not: a rebuild from an empty build folder. Its stages up to the first extraction were built by ``make signoff`` for layout-8, the first three ECO rounds by ``make gds`` for layout-9 and the fourth by ``make gds`` for layout-10, all in one clean clone from committed files; the sign-off runs were started by hand on that build. The rebuild from an empty build folder is release-1, below.
+
+release-1
+---------
+
+release-1 is the release run of *Coyote-RDO release 1.0*: ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit dc876d1 beside the project checkout, with its build folder a link to a new, empty folder under ``/var/cache``, OpenROAD at 8 threads. No stage was reused: the target removes every stage folder first, and the folder was empty. The flow files of dc876d1 are those of layout-10 (commit 8426ca2); the commits between them changed only documents and the record.
+
+As each stage ended, every report that it writes was compared byte for byte with layout-10's. Every one is the same, from the cell list and the synthesized netlist (``synth.v``) to the final stage's reports. The input hashes of the four ECO rounds differ, and only because each round hashes the extraction's SPEF files, whose ``*DATE`` line holds the time of the run. The final artefacts:
+
+::
+
+   final.v, final_pg.v             same bytes
+   final.def                       same bytes
+   final.sdc                       same apart from its date line
+   max.spef, nom.spef, min.spef    same apart from their *DATE line
+   final.gds                       bytes differ; KLayout's LayoutDiff: same layout
+   final.png                       same bytes
+
+Stage times against layout-10's (s):
+
+::
+
+   stage      release-1  layout-10
+   synth             67         62
+   floorplan          3          4
+   scan               2          1
+   pdn                5          4
+   gpl              221        198
+   place            102         92
+   stitch            40         40
+   cts              380        330
+   grt             5423       4879
+   route           1978       1867
+   extract           51         51
+   eco             2358       2418
+   extract2          52         61
+   eco2            3676       3628
+   extract3          75         59
+   eco3            2110       2161
+   extract4          53         59
+   eco4            1942       2297
+   final            192        222
+
+Its sign-off step, ``signoff run signoff/coyote_rdo.toml --out build/signoff/coyote_rdo --release``, with ``signoff/pending`` empty:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lvs          11 of 11 items passed, 1082 s
+   PASS  drc          3 of 3 items passed, 1254 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_link_hits_per_cycle=0.8 bench_workload_from_ns=43937 bench_workload_to_ns=1.801e+05 synth_cells=38801 die_area_um2=3.158e+06 core_area_um2=3.0628e+06 cell_area_um2=1.1236e+06 wire_length_um=3.7532e+06 power_mw=63.613 period_ns=8.51 setup_slack_ns=0.63358 hold_slack_ns=0.10115 timed_endpoints=65179 exceptions=8 excepted_endpoints=21150 max_delays_ns=24
+   SIGNOFF PASS coyote_rdo: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The figures line is that of layout-10's ``--release`` run to the last digit. Every timing, power and IR report of the two sign-off runs is the same, apart from the SDC paths in the timing scripts' tables and a date line. The own scripts that follow in the target: ``own checks: all passed``, with the same utilization and growth lines as layout-10's (``growth.rpt`` byte for byte). Beside the run, and on the same machine, ran the receiver hold analysis of *Utilization* (OpenROAD sessions at 4 threads, during global routing) and two CI runs (during global and detailed routing). ``make views`` in the same clone, started when the GDS was written, wrote every view in 312 s and read each back in 158 s:
+
+::
+
+   [views] written in 312 s
+   PASS lef: coyote_rdo (3078.00 x 1026.00 um) placed at (200.16, 200.34) in a 3478 x 1426 um die, 240 signal pins on the outline at the pin order file's places and as in the slow Liberty, supply pins VDD and VSS
+   PASS sdc func: reads alone, no unconstrained endpoint, slow setup 0.4550 hold 0.2405, fast setup 3.6979 hold 0.0830 ns, at most 0.00 ps from the committed SDC
+   PASS sdc shift: reads alone, no unconstrained endpoint, slow setup 2.8196 hold 0.2405, fast setup 7.2174 hold 0.0829 ns, at most 0.00 ps from the committed SDC
+   PASS gds: top cell coyote_rdo, outline 3078 x 1026 um as in the LEF, a label on every one of the 242 pins
+   [views] read back in 158 s
+
+The worst paths of each mode are in *Worst paths of run release-1* (``runs/worst_paths.rst``, from this run's timing reports).

@@ -234,9 +234,21 @@ The trial runs are ``make place`` from a clean build folder, at 8 OpenROAD threa
      - 0.101
      - 0
      - 0
+   * - release-1
+     - ``make signoff SIGNOFF_ARGS=--release`` from an empty build folder on commit dc876d1 (layout-10's flow), views; release 1.0
+     - 3,078 x 1,026
+     - 1
+     - 52,490
+     - 1.124
+     - 60.4%
+     - 0.634
+     - 0
+     - 0.101
+     - 0
+     - 0
 
 The records of the runs are in *Trial placement* and *Layout*. The figures of layout-1, layout-2, layout-3, layout-5, layout-6 and layout-7 are sign-off's, with its own extraction, and their hold is the worst over all corners. Those of eco-1, eco-2 and layout-4 are the flow's own extraction of the final database (setup at the slow corner, hold at the fast one, except layout-4's, which is its worse slow-corner hold), since those databases were not taken to sign-off. The route stage of every ECO run is the same database, rebuilt by ``make route`` with the same figures as layout-1. layout-7 rebuilt every stage from an empty build folder; its global and detailed routes are byte for byte those in layout-5's build folder, from which layout-6 started, and its final netlist is byte for byte layout-6's.
 
-layout-9's figures are the flow's own extraction of its final database (setup at the slow corner, hold at the fast one), since its sign-off was stopped; layout-8's and layout-10's are sign-off's.
+layout-9's figures are the flow's own extraction of its final database (setup at the slow corner, hold at the fast one), since its sign-off was stopped; layout-8's, layout-10's and release-1's are sign-off's. release-1 rebuilt layout-10 from an empty build folder, and every stage report came out byte for byte the same.
 
-``runs/signoff.csv`` holds the main figures of the layout-10 sign-off run, written by ``signoff run signoff/coyote_rdo.toml --record`` on that build (the sign-off step of ``make signoff``, run by hand since the stages were reused). The command's ``record`` check compares later runs with it.
+``runs/signoff.csv`` holds the main figures of the layout-10 sign-off run, written by ``signoff run signoff/coyote_rdo.toml --record`` on that build (the sign-off step of ``make signoff``, run by hand since the stages were reused). The command's ``record`` check compares later runs with it; release-1 passed it, 18 of 18.

@@ -4,43 +4,42 @@ Coyote-RDO is the digital readout periphery of a hybrid photon-counting pixel ch
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of run layout-10 (3,078 x 1,026 um), written by `flow/final.tcl` and reduced to 64 colours for this page. The eight hit FIFOs stand in two stacks at the ends, the two decode tables hang below the receiver and group bands, and the crossbar and framers sit at the bottom centre over the link pins.
+The routed layout of run layout-10 (3,078 x 1,026 um), written by `flow/final.tcl` (release-1 wrote the same picture byte for byte) and reduced to 64 colours for this page. The eight hit FIFOs stand in two stacks at the ends, the two decode tables hang below the receiver and group bands, and the crossbar and framers sit at the bottom centre over the link pins.
 
 ## Status
 
-**SIGNOFF PASS on layout-10** (`signoff run --release` on its build); **release 1.0 not yet made**. `signoff`, the machine's sign-off command, is the tool that signs the block off, and only its SIGNOFF PASS counts.
+**SIGNOFF PASS; release 1.0** (tag `v1.0`). `signoff`, the machine's sign-off command, is the tool that signs the block off, and only its SIGNOFF PASS counts.
 
-Run layout-10 is the design of commit 8426ca2, laid out in a clean clone beside the project checkout and signed off there (see `runs/layout.rst`, layout-8 to layout-10). Its stages up to the third ECO round were built by `make signoff` (layout-8) and `make gds` (layout-9) in that clone and reused by their input hashes; layout-10 added the fourth ECO round and the final stage. On that build:
+Run release-1 is the release run: `make signoff SIGNOFF_ARGS=--release` in a clean clone of commit dc876d1 beside the project checkout, with its build folder a link to a new, empty folder, OpenROAD at 8 threads. It rebuilt every stage from the cell list to the GDS in 5 h 12 min, and the sign-off step and the own scripts followed in the same target. Every report of every stage, the final netlist and the final parasitics (apart from their date line) are those of layout-10, the run that closed the design (`runs/layout.rst`, layout-8 to layout-10), compared file by file; the GDS files differ in their bytes, and KLayout's LayoutDiff finds the two layouts the same. On the build of release-1:
 
-- `signoff run signoff/coyote_rdo.toml --record`: 28 checks passed, the lock compared, goals passed on the die area, DRC with the kit's main and extra rules 0 markers (5,248 s), LVS 11 of 11. It ended SIGNOFF FAIL on one item alone: `signoff/pending` still held layout-8's capacitance row, and the command failed it because nothing failed under it (every electrical item passed). The row was then removed and `runs/signoff.csv` renewed from this run.
-- `signoff run signoff/coyote_rdo.toml --release` (with `signoff/pending` empty and layout-10's record), in a second clean clone whose build folder is a link to that build: **SIGNOFF PASS**, 30 checks passed, record 18 of 18 compared, DRC 0 markers (main rules; the command leaves the extra rules out of a release of over 10,000 cells, and the run above ran them).
+- `signoff run signoff/coyote_rdo.toml --release`, with `signoff/pending` empty: **SIGNOFF PASS**, 30 checks passed, the lock compared, goals passed on the die area, record 18 of 18 compared with `runs/signoff.csv`, DRC 0 markers with the kit's main rules (1,254 s), LVS 11 of 11 (1,082 s). The command leaves the kit's extra DRC rules out of a release of over 10,000 cells; layout-10's sign-off ran them on its GDS, which KLayout finds the same layout as release-1's: 0 markers.
 - the own scripts (`make own-checks` on the final database): `own checks: all passed`.
-- `make views`: every view written and read back (PASS lef, sdc func, sdc shift, gds).
+- `make views` in the same clone, started when the GDS was written: every view written (312 s) and read back (PASS lef, sdc func, sdc shift, gds).
 
-Not yet done: release 1.0, that is `make signoff SIGNOFF_ARGS=--release` from an empty build folder in a clean clone, `make views` on its build, and the `v1.0` tag (`doc/release.rst` gives the bars and the known weaknesses). The RTL changed after the freeze at commit 4c4ab08: the read, record valid and credit pulses between each hit FIFO and its crossbar queue are triplicated, because one upset there lost a credit until reset.
+Release 1.0 is the commit tagged `v1.0`. It differs from commit dc876d1 only in files under `doc/` and `runs/` and this README (`doc/release.rst` lists them). Nothing is open in `signoff/pending`; the known weaknesses and listed misses are in `doc/release.rst`. The RTL changed after the freeze at commit 4c4ab08: the read, record valid and credit pulses between each hit FIFO and its crossbar queue are triplicated, because one upset there lost a credit until reset.
 
 ## Targets and results
 
-Figures are sign-off's on layout-10, with its own extraction, unless the last column names another run (see `runs/runs.rst`). The SRAMs are timed by the kit's Liberty, whose fast view is at -55 C.
+Figures are sign-off's, with its own extraction, unless the last column names another run (see `runs/runs.rst`). release-1 rebuilt layout-10 from an empty build folder, and its sign-off and own scripts wrote reports equal to layout-10's (apart from paths and dates), so each figure is both runs'. The SRAMs are timed by the kit's Liberty, whose fast view is at -55 C.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 8.51 ns (117.5 MHz) with 250 ps uncertainty and 5% OCV | +0.634 ns, every endpoint met | layout-10 |
-| Control clock | 17.02 ns, synchronous with the core clock | timed with the core paths above, no exception between them | layout-10 |
-| Scan shift | 40 ns (25 MHz), both clocks | setup +2.864 ns (slow), hold +0.101 ns (fast) | layout-10 |
-| Hold | 50 ps uncertainty, every corner | met at every corner, worst +0.101 ns (fast; +0.178 typical, +0.278 slow) | layout-10 |
-| Port budgets | drain 3.0 ns in, time bus 3.0 ns out, links 3.4 ns out, control 8.5 ns each way | SDC written through mean clock arrival; sign-off `sdc`, `constrained`, `exceptions` and the port skew of `clocks` pass; the Liberty model leaves the chip at least 3.66 ns of spare beyond each outside share (links, slow corner) | layout-10, views |
-| Clock pin slew | 150 ps at the typical corner | worst 137.7 ps, no pin over | layout-10 |
-| Capacitance, slew, fanout | Liberty's limits, fanout 8 | no pin over at any corner in either mode | layout-10 |
-| Modes | functional and scan shift, full scan in eight chains, clock gating | 8 chains of 1,321 to 1,322 flops (all 10,572 registers); scan shift simulation on the final database is one of the own scripts; 237 clock gates | layout-10 |
-| Utilization | 56%, judged on the placed design | 56.1% placed (judged), 55.6% at global placement; 60.4% on the final layout, +4.28 points after placement (`runs/utilization.rst`) | layout-10 |
-| Static IR drop | 3% per rail | 0.14% (1.73 mV) at 63.6 mW, fed at the assumed TopMetal2 crossings | layout-10 |
-| Cells outside the approved list | zero | zero on the synthesized netlist and the scan, global placement, placement, tree, route, four ECO rounds' and final databases (`scripts/check_cells.tcl`, own scripts) | layout-10 |
+| Core clock, setup at the slow corner | 8.51 ns (117.5 MHz) with 250 ps uncertainty and 5% OCV | +0.634 ns, every endpoint met | layout-10, release-1 |
+| Control clock | 17.02 ns, synchronous with the core clock | timed with the core paths above, no exception between them | layout-10, release-1 |
+| Scan shift | 40 ns (25 MHz), both clocks | setup +2.864 ns (slow), hold +0.101 ns (fast) | layout-10, release-1 |
+| Hold | 50 ps uncertainty, every corner | met at every corner, worst +0.101 ns (fast; +0.178 typical, +0.278 slow) | layout-10, release-1 |
+| Port budgets | drain 3.0 ns in, time bus 3.0 ns out, links 3.4 ns out, control 8.5 ns each way | SDC written through mean clock arrival; sign-off `sdc`, `constrained`, `exceptions` and the port skew of `clocks` pass; the Liberty model leaves the chip at least 3.66 ns of spare beyond each outside share (links, slow corner) | layout-10, release-1, views |
+| Clock pin slew | 150 ps at the typical corner | worst 137.7 ps, no pin over | layout-10, release-1 |
+| Capacitance, slew, fanout | Liberty's limits, fanout 8 | no pin over at any corner in either mode | layout-10, release-1 |
+| Modes | functional and scan shift, full scan in eight chains, clock gating | 8 chains of 1,321 to 1,322 flops (all 10,572 registers); scan shift simulation on the final database is one of the own scripts; 237 clock gates | layout-10, release-1 |
+| Utilization | 56%, judged on the placed design | 56.1% placed (judged), 55.6% at global placement; 60.4% on the final layout, +4.28 points after placement (`runs/utilization.rst`) | layout-10, release-1 |
+| Static IR drop | 3% per rail | 0.14% (1.73 mV) at 63.6 mW, fed at the assumed TopMetal2 crossings | layout-10, release-1 |
+| Cells outside the approved list | zero | zero on the synthesized netlist and the scan, global placement, placement, tree, route, four ECO rounds' and final databases (`scripts/check_cells.tcl`, own scripts) | layout-10, release-1 |
 | Throughput | 0.8 hits per cycle at the links | 0.8000 (`FIGURE link_hits_per_cycle`, every line busy) | bench `+test=workload` |
 | Stop bit to FIFO write | at most 8 cycles without contention | 8 cycles, the longest over the bench runs (`make probes`) | bench probes |
 | Grant to first link byte | at most 5 cycles | 2 cycles to an idle link (`make probes`) | bench probes |
-| Placed cells | about 31,000 (an estimate; the locked ceiling is 62,000) | 38,801 after synthesis, 45,038 at placement, 52,490 on the final layout; the specification's Planned size gives the reasons | layout-10 |
-| DRC and LVS | no marker, no waiver | DRC 0 markers with the kit's main and extra rules, LVS 11 of 11 items, SRAMs as the kit's black boxes | layout-10 |
+| Placed cells | about 31,000 (an estimate; the locked ceiling is 62,000) | 38,801 after synthesis, 45,038 at placement, 52,490 on the final layout; the specification's Planned size gives the reasons | layout-10, release-1 |
+| DRC and LVS | no marker, no waiver | DRC 0 markers with the kit's main rules (release-1) and with its main and extra rules (layout-10, the same layout), LVS 11 of 11 items, SRAMs as the kit's black boxes | layout-10, release-1 |
 
 Worst paths of each mode are in `runs/worst_paths.rst`, written by `make path-excerpts` from the sign-off run's timing reports.
 
@@ -52,7 +51,7 @@ Worst paths of each mode are in `runs/worst_paths.rst`, written by `make path-ex
 | `make place`, `make route`, `make gds` | the flow up to that stage, from the last checkpoint whose inputs changed; after routing come four rounds of extraction and ECO (`extract`, `eco` to `extract4`, `eco4`); the last two leave the clock nets and SRAM pins alone |
 | `make views` | the hand-off views from the final database: GDS, LEF abstract, Liberty at three corners, netlist, SPEF, SDC and pin order |
 | `make model` | the Murphi protocol models (needs the Debian package rumur; not in CI) |
-| `make signoff` | rebuilds everything from a clean checkout to GDS and runs the whole sign-off and the own scripts (on this machine at 8 threads about 5.2 hours to GDS, where global route takes 81 minutes and the ECO rounds 40, 60, 36 and 38 minutes, then the sign-off step: about 90 minutes, or 25 with `--release`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
+| `make signoff` | rebuilds everything from a clean checkout to GDS and runs the whole sign-off and the own scripts (on this machine at 8 threads 5 h 12 min to GDS in release-1, where global route took 90 minutes and the ECO rounds 39, 61, 35 and 32 minutes, then the sign-off step: about 90 minutes, or 21 with `--release`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
 | `make path-excerpts RUN=name` | the worst setup and hold path of each mode from a sign-off run's timing reports into `runs/worst_paths.rst` |
 | `make own-checks` | the own scripts alone: cell list on every checkpoint, floorplan at global placement and on the final layout, scan shift (on `SCAN_DB`, the stitched database unless given; `make signoff` gives the final one), model self-test, four-state reset, upset injection; each runs even after a failure |
 
@@ -68,4 +67,4 @@ The flow needs these tools on the path: `yosys` (with read_slang), `openroad`, `
 | `flow/`, `mk/`, `scripts/` | the flow, one script per stage, the make rules, the cell-list script and checks |
 | `signoff/` | the sign-off configuration, the locked limits and the list of open items |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
-| `runs/` | the run table and the records of the runs that decided something |
+| `runs/` | the run table, the records of the runs that decided something, and `rx_hold.tcl`, the analysis script behind one of them |
