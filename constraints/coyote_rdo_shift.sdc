@@ -1,5 +1,5 @@
 # CLOCKS
-# Both clock ports carry the one tester clock in shift, with aligned edges.
+# Both clock ports carry the one tester clock in test, with aligned edges.
 set shift_period 40.0
 
 create_clock -name clk_core -period $shift_period [get_ports clk_core]
@@ -18,11 +18,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# SHIFT MODE
-# Scan shift. Every scan flop takes its scan input, and the clock gates are held open.
-set_case_analysis 1 [get_ports scan_en]
+# TEST MODE
 # The reset bypass is on in test, so the tester drives every register's clear from the reset pins.
 set_case_analysis 1 [get_ports test_mode]
+# scan_en is left free and timed as an input with the port budget below. The shift cycles and the
+# capture cycle at the tester clock are then both timed, and so is the scan enable tree to every
+# scan flop and clock gate.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_core clk_ctrl}]

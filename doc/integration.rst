@@ -288,4 +288,4 @@ Upsets in the triplicated state are corrected within a cycle and counted. The ch
 Scan and test
 -------------
 
-The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, without lockup latches. In the ``shift`` mode both clock pins run from one tester clock at 40 ns (25 MHz). ``scan_en`` is the shift enable and also opens every clock gate. ``test_mode`` at 1 takes both resets straight from their pins. Chains 0 to 3 hold 1,322 flops and chains 4 to 7 hold 1,321 (the restitched chains of run layout-8, which layout-10 reuses unchanged), so a load takes 1,322 shift cycles, 52.9 us at 25 MHz. The ``clk_ctrl`` flops (94) form one segment at the start of chain 0; the chain order is in the final netlist.
+The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, without lockup latches. In the ``shift`` mode both clock pins run from one tester clock at 40 ns (25 MHz). ``scan_en`` is the shift enable and also opens every clock gate. ``test_mode`` at 1 takes both resets straight from their pins. The ``shift`` constraints hold ``test_mode`` at 1 and leave ``scan_en`` free as an input with 25% of the period, so the shift cycles, the capture cycle and the scan enable tree are all timed at the tester clock. Chains 0 to 3 hold 1,322 flops and chains 4 to 7 hold 1,321 (the restitched chains of run layout-8, which layout-10 reuses unchanged), so a load takes 1,322 shift cycles, 52.9 us at 25 MHz. The ``clk_ctrl`` flops (94) form one segment at the start of chain 0; the chain order is in the final netlist.

@@ -4,7 +4,7 @@ Coyote-RDO release 1.0
 Status
 ------
 
-Release 1.0 is made: the commit tagged ``v1.0`` is the release commit. Its design is that of commit dc876d1 (RTL of commit 4c4ab08); the release commit differs from it only in these files, which no stage, check or sign-off step reads (``git diff --stat dc876d1 v1.0`` in the release commit's message gives the line counts):
+Release 1.0 is made: commit e89cfbc is the release commit. Its design is that of commit dc876d1 (RTL of commit 4c4ab08); the release commit differs from it only in these files, which no stage, check or sign-off step reads (``git diff --stat dc876d1 e89cfbc`` in the release commit's message gives the line counts):
 
 - ``README.md``: status, targets and results of release-1
 - ``doc/release.rst``: this note
@@ -32,7 +32,7 @@ Release 1.0 is made from one commit, the release commit, when all of these hold 
 - ``make views`` in the same build writes the hand-off views and reads every one of them back.
 - The documents and the README give that run's figures. Between the release run and the documents only files under ``doc/``, ``runs/`` and the README may differ, and the release commit says so with ``git diff --stat``.
 
-The commit is then tagged ``v1.0``.
+The release commit is then named by its hash in the README and this note.
 
 Hand-off files
 --------------

@@ -176,6 +176,24 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb flow/gds.py
 power-sources: $(BUILD)/pdn/pdn.odb
 	DATABASE=$< OUTPUT=signoff/coyote_rdo.power.toml $(OPENROAD) scripts/power_sources.tcl
 
+# RELEASE 1.0 FLOORPLAN
+# The chip top holds release 1.0's abstract. Sign-off's [frozen] check compares
+# the outline and pins with release 1.0's floorplan database, which is rebuilt
+# here from that release's commit in a folder of its own (about 70 s).
+RELEASE_1_0 := e89cfbc
+FROZEN_DIR := build/release_1_0
+FROZEN_START := $(FROZEN_DIR)/coyote_rdo/floorplan/floorplan.odb
+
+.PHONY: frozen-start
+frozen-start: $(FROZEN_START)
+
+$(FROZEN_START):
+	rm -rf $(FROZEN_DIR)
+	mkdir -p $(FROZEN_DIR)/source
+	git archive $(RELEASE_1_0) | tar -x -C $(FROZEN_DIR)/source
+	ln -s .. $(FROZEN_DIR)/source/build
+	cd $(FROZEN_DIR)/source && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u RTL_FILES -u SKID_DEPTH make --no-print-directory floorplan
+
 # SIGN-OFF
 # The whole run, from a clean build of every stage. It takes hours.
 STAGES := cells synth floorplan scan pdn gpl place stitch cts grt route extract eco extract2 eco2 extract3 eco3 extract4 eco4 final
@@ -184,7 +202,7 @@ STAGES := cells synth floorplan scan pdn gpl place stitch cts grt route extract 
 # The project's own scripts run after the command, whatever its verdict, and the target fails if either failed.
 signoff:
 	rm -rf $(addprefix $(BUILD)/,$(STAGES))
-	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory gds frozen-start
 	@status=0; \
 	signoff run signoff/coyote_rdo.toml --out build/signoff/coyote_rdo $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks SCAN_DB=$(BUILD)/final/final.odb || status=1; \

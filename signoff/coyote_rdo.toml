@@ -50,3 +50,8 @@ reason = "scan flops and chains are added after synthesis, while the chain ports
 what = "unread_input"
 names = ["ctrl_araddr[0]", "ctrl_araddr[1]", "ctrl_awaddr[0]", "ctrl_awaddr[1]", "ctrl_wstrb[0]", "ctrl_wstrb[1]", "ctrl_wstrb[2]", "ctrl_wstrb[3]", "ctrl_wdata[11]", "ctrl_wdata[12]", "ctrl_wdata[13]", "ctrl_wdata[14]", "ctrl_wdata[15]", "ctrl_wdata[27]", "ctrl_wdata[28]", "ctrl_wdata[29]", "ctrl_wdata[30]", "ctrl_wdata[31]"]
 reason = "every control access is a full aligned word, so address bits 1:0 and the write strobes are not used; a table write takes data bits 10:0 and 26:16 and sets the parity bits 11 and 27 itself, and no register stores bits 15:12 or 31:28"
+
+[frozen]
+start = "build/release_1_0/coyote_rdo/floorplan/floorplan.odb"
+keep = ["pins", "pin_order", "outline"]
+reason = "the chip top holds release 1.0's abstract, so the outline and every pin's edge, layer, shape and place stay as they were; release 1.0's floorplan database is rebuilt from its commit by make frozen-start"

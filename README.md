@@ -8,7 +8,7 @@ The routed layout of run layout-10 (3,078 x 1,026 um), written by `flow/final.tc
 
 ## Status
 
-**SIGNOFF PASS; release 1.0** (tag `v1.0`). `signoff`, the machine's sign-off command, is the tool that signs the block off, and only its SIGNOFF PASS counts.
+**SIGNOFF PASS; release 1.0** (commit e89cfbc). `signoff`, the machine's sign-off command, is the tool that signs the block off, and only its SIGNOFF PASS counts.
 
 Run release-1 is the release run: `make signoff SIGNOFF_ARGS=--release` in a clean clone of commit dc876d1 beside the project checkout, with its build folder a link to a new, empty folder, OpenROAD at 8 threads. It rebuilt every stage from the cell list to the GDS in 5 h 12 min, and the sign-off step and the own scripts followed in the same target. Every report of every stage, the final netlist and the final parasitics (apart from their date line) are those of layout-10, the run that closed the design (`runs/layout.rst`, layout-8 to layout-10), compared file by file; the GDS files differ in their bytes, and KLayout's LayoutDiff finds the two layouts the same. On the build of release-1:
 
@@ -16,7 +16,7 @@ Run release-1 is the release run: `make signoff SIGNOFF_ARGS=--release` in a cle
 - the own scripts (`make own-checks` on the final database): `own checks: all passed`.
 - `make views` in the same clone, started when the GDS was written: every view written (312 s) and read back (PASS lef, sdc func, sdc shift, gds).
 
-Release 1.0 is the commit tagged `v1.0`. It differs from commit dc876d1 only in files under `doc/` and `runs/` and this README (`doc/release.rst` lists them). Nothing is open in `signoff/pending`; the known weaknesses and listed misses are in `doc/release.rst`. The RTL changed after the freeze at commit 4c4ab08: the read, record valid and credit pulses between each hit FIFO and its crossbar queue are triplicated, because one upset there lost a credit until reset.
+Release 1.0 is commit e89cfbc. It differs from commit dc876d1 only in files under `doc/` and `runs/` and this README (`doc/release.rst` lists them). Nothing is open in `signoff/pending`; the known weaknesses and listed misses are in `doc/release.rst`. The RTL changed after the freeze at commit 4c4ab08: the read, record valid and credit pulses between each hit FIFO and its crossbar queue are triplicated, because one upset there lost a credit until reset.
 
 ## Targets and results
 
