@@ -89,7 +89,87 @@ foreach inst [macro_instances $fifo_macro] {
 }
 utl::report "blocked $channels FIFO channels below their capture rows"
 
+# CTRL REGION
+# ctrl is fenced into its planned band, right of the left stack and below
+# table 0, for global placement only. The region is taken off again before the
+# database is written, so that repair, the tree and the ECO rounds can place
+# their cells there and detailed placement only legalizes ctrl where it is.
+set ctrl_band {616.0 250.0 1136.0 478.0}
+set block [ord::get_db_block]
+set ctrl_region [odb::dbRegion_create $block ctrl_band]
+odb::dbBox_create $ctrl_region {*}[lmap value $ctrl_band {ord::microns_to_dbu $value}]
+set ctrl_group [odb::dbGroup_create $ctrl_region ctrl_band]
+foreach inst [$block getInsts] {
+    if {[string match u_ctrl.* [$inst getName]]} {
+        $ctrl_group addInst $inst
+    }
+}
+utl::report "ctrl band $ctrl_band um, [llength [$ctrl_group getInsts]] cells"
+
+# The resizer inside timing-driven placement stops with RSZ-2008 (wire step
+# options empty) on nets of the fenced cells, so they are kept from it and
+# left to the repair of the place stage.
+set ctrl_nets {}
+foreach inst [$ctrl_group getInsts] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend ctrl_nets $net
+        }
+    }
+}
+
+# The placer counts every placement blockage of the die against the region's
+# free area, which then comes out negative. The blockages are therefore lifted
+# while it runs. The macro halos have no rows anyway, and the rows under the
+# blockages (the FIFO channels) are covered with fixed filler cells instead.
+set lifted {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend lifted [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+}
+set site_width [[lindex [$block getRows] 0] getSpacing]
+set fillers {}
+foreach box $lifted {
+    lassign $box x0 y0 x1 y1
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMax] <= $y0 || [$row_box yMin] >= $y1 || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} {
+            continue
+        }
+        set x [expr {[$row_box xMin] + max(0, ($x0 - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+        set x_end [expr {min($x1, [$row_box xMax])}]
+        foreach cell $fill_cells {
+            set master [[ord::get_db] findMaster $cell]
+            while {$x + [$master getWidth] <= $x_end} {
+                set inst [odb::dbInst_create $block $master ctrl_band_fill_[llength $fillers]]
+                $inst setOrient [$row getOrient]
+                $inst setLocation $x [$row_box yMin]
+                $inst setPlacementStatus FIRM
+                lappend fillers $inst
+                incr x [$master getWidth]
+            }
+        }
+    }
+}
+utl::report "lifted [llength $lifted] blockages, [llength $fillers] fillers in their rows"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+
+# CTRL REGION REMOVED
+foreach inst $fillers {
+    odb::dbInst_destroy $inst
+}
+foreach box $lifted {
+    odb::dbBlockage_create $block {*}$box
+}
+foreach net $ctrl_nets {
+    $net setDoNotTouch 0
+}
+odb::dbGroup_destroy $ctrl_group
+odb::dbRegion_destroy $ctrl_region
 
 write_db $out/gpl.odb
