@@ -501,8 +501,8 @@ The floorplan follows the data flow, from the drain lines on the top edge down t
      - bottom centre between the tables' columns, link pins under the framers
      - FIFO head records run along the bottom, registered at both ends
    * - ``ctrl``
-     - right of the left stack, below table 0
-     - only port buffers stay in the top-left corner
+     - AXI slave beside the control port in the top-left corner, register file at the top centre between the receiver and group bands
+     - the register file has 1,007 status and 75 configuration nets to the other units, against 108 port pins (*Ctrl band* in runs/)
    * - ``timebase``
      - top centre, below the receiver band
      - ``time_gray`` pins at the centre of the top edge
@@ -555,7 +555,7 @@ The flow fixes the macros, their halos and the pins, and leaves the units to tim
      - 41.6 um
      - 1,430 to 1,548 um
 
-The order from the top down follows the plan (receivers, groups, tables, FIFO logic, crossbar), but the bands overlap and gather towards the centre. ``ctrl`` sits at the top centre, not right of the left stack below table 0, and the receivers' middle half starts 140 um below the top edge, not at it. That placement is at 56.1% utilization with setup met at the slow corner (+0.338 ns, estimated wires), so the plan's bands were not enforced.
+The order from the top down follows the plan (receivers, groups, tables, FIFO logic, crossbar), but the bands overlap and gather towards the centre. The receivers' middle half starts 140 um below the top edge, not at it. The ``ctrl`` band above is that of its register file, which holds 89% of the unit's cell area. The AXI slave with its 94 ``clk_ctrl`` registers lies beside the control port. That placement is at 56.1% utilization with setup met at the slow corner (+0.338 ns, estimated wires), so the plan's bands were not enforced. A region that held ``ctrl`` right of the left stack and below table 0, where the first plan put it, made the design's wires 12% longer and was left out (*Ctrl band* in runs/).
 
 The pin sides are:
 
@@ -743,7 +743,7 @@ The port budgets count from the mean clock arrival at our registers:
      - ``clk_ctrl``
      - 8.5 ns in and out
      - 8.27 ns
-     - AXI slave registers in ``ctrl``, up to about 1,300 um from the pins, with only buffers in the corner
+     - AXI slave registers in ``ctrl``, beside the pins
    * - ``scan_in``, ``scan_en``, ``scan_out``
      - ``clk_core``
      - 25% of the period

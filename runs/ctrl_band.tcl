@@ -402,6 +402,7 @@ foreach {title trees} [list "configuration, ctrl to" $config "status, to ctrl fr
     puts $channel $title
     puts $channel [format "  %-13s %5s %10s %8s %9s %8s %6s  %s" unit nets "HPWL total" worst farthest slack span "longest net; worst path"]
     set all_pins {}
+    set all_nets {}
     set sum 0.0
     foreach unit [lsort -dictionary [dict keys $trees]] {
         set entries [dict get $trees $unit]
@@ -410,6 +411,7 @@ foreach {title trees} [list "configuration, ctrl to" $config "status, to ctrl fr
         foreach entry $entries {
             set total [expr {$total + [lindex $entry 1]}]
             lappend pins {*}[lindex $entry 4]
+            dict set all_nets [lindex $entry 0] 1
         }
         set sum [expr {$sum + $total}]
         lappend all_pins {*}$pins
@@ -420,10 +422,10 @@ foreach {title trees} [list "configuration, ctrl to" $config "status, to ctrl fr
             [lindex $worst 1] [lindex $farthest 2] $slack $span [lindex $worst 0] $start $end]
     }
     lassign [worst_path -through [sta_pins $all_pins]] slack start end span
-    puts $channel [format "  %-13s %5s %10.0f %8s %9s %8s %6s  %s to %s" all "" $sum "" "" $slack $span $start $end]
+    puts $channel [format "  %-13s %5d %10.0f %8s %9s %8s %6s  %s to %s" all [dict size $all_nets] $sum "" "" $slack $span $start $end]
     puts $channel ""
 }
-puts $channel "A tree that reaches several units is counted once for each. HPWL total and worst are per unit, from the"
+puts $channel "A tree that reaches several units is counted once for each, and once in all. HPWL total and worst are per unit, from the"
 puts $channel "driver to the loads in that unit; farthest is the longest driver to load distance (x plus y). span is"
 puts $channel "the distance from the launching cell of the worst path to its capturing cell."
 close $channel
