@@ -53,7 +53,7 @@ The script's report of each run is ``place/ctrl_band.rpt`` in its build folder, 
 
 The region was set up in ``flow/gpl.tcl`` (commit 6ed4232, taken out again in the next commit) as an OpenDB region with a group of every ``u_ctrl.*`` instance, and removed before ``gpl.odb`` was written. The placer then fences the group in and keeps every other cell out. Two workarounds were needed:
 
-- The placer counts every placement blockage of the die against the region's free area. With the macro halos and the FIFO channels that area came out negative (``Utilization: -7.144 %``), and the region's cells were never spread. The blockages are lifted while the placer runs, and the channel rows are covered with 11,060 fixed filler cells in their place. ctrl-lift shows that this alone leaves the placement as it was.
+- The placer counts every placement blockage of the die against the region's free area. With the macro halos and the FIFO channels that area came out negative (``Utilization: -7.144 %``), and the region's cells were never spread. The blockages are lifted while the placer runs, and the channel rows are covered with 11,060 fixed filler cells in their place. ctrl-lift shows that this alone leaves the placement nearly as it was.
 - The resizer inside timing-driven placement then stopped with ``[CRITICAL RSZ-2008] buffering pin u_ctrl._2976_/Y: wire step options empty``. The nets of the fenced cells are marked do-not-touch while the placer runs, so they are first repaired by ``repair_design`` in the place stage.
 
 Results
