@@ -106,6 +106,7 @@ proc walk {net} {
     return [list $ends $buffers $depth]
 }
 
+# A full tree: ceil(n/8) buffers on every level, until the driver has 8 loads.
 proc least_buffers {count} {
     set total 0
     while {$count > 8} {
@@ -113,6 +114,12 @@ proc least_buffers {count} {
         incr total $count
     }
     return $total
+}
+
+# Each buffer takes one load off its driver and gives it 8, so no tree within
+# the limit has fewer than ceil((n-8)/7) buffers.
+proc bound_buffers {count} {
+    expr {$count > 8 ? ($count - 8 + 6) / 7 : 0}
 }
 
 proc pin_slew {name} {
@@ -203,7 +210,8 @@ foreach net [$block getNets] {
         set slew [expr {max($slew, [pin_slew [$inst getName]/A])}]
     }
     set class [class_of $net $driver $ends]
-    lappend rows [list $class [$net getName] [llength $ends] [llength $buffers] [least_buffers [llength $ends]] $area $slew $depth]
+    lappend rows [list $class [$net getName] [llength $ends] [llength $buffers] [least_buffers [llength $ends]] $area $slew $depth \
+        [bound_buffers [llength $ends]]]
 }
 
 # REPORT
@@ -217,7 +225,7 @@ set channel [open $::env(REPORT) w]
 puts $channel "$::env(DATABASE), slow corner, placement parasitics, $::env(SDC) with scan_en and test_mode free"
 puts $channel ""
 puts $channel "BY CLASS"
-puts $channel [format "%-18s %6s %8s %8s %8s %7s %10s %9s %6s" class nets ends buffers least ratio area_um2 slew_ns depth]
+puts $channel [format "%-18s %6s %8s %8s %8s %7s %8s %10s %9s %6s" class nets ends buffers least ratio bound area_um2 slew_ns depth]
 foreach class $order {
     set members [lsearch -all -inline -index 0 $rows $class]
     set nets [llength $members]
@@ -228,8 +236,10 @@ foreach class $order {
     set slew 0.0
     set depth 0
     set over 0
+    set bound 0
     foreach row $members {
-        lassign $row - - n b m a s d
+        lassign $row - - n b m a s d lower
+        incr bound $lower
         incr ends $n
         incr buffers $b
         incr least $m
@@ -241,7 +251,7 @@ foreach class $order {
         }
     }
     set ratio [expr {$least ? [format %.2f [expr {double($buffers) / $least}]] : "-"}]
-    puts $channel [format "%-18s %6d %8d %8d %8d %7s %10.1f %9.3f %6d" $class $nets $ends $buffers $least $ratio $area $slew $depth]
+    puts $channel [format "%-18s %6d %8d %8d %8d %7s %8d %10.1f %9.3f %6d" $class $nets $ends $buffers $least $ratio $bound $area $slew $depth]
     set over_limit($class) $over
 }
 puts $channel ""
@@ -251,11 +261,11 @@ foreach class $order {
 }
 puts $channel ""
 puts $channel "BY NET (ends over 8; ratio is buffers over the least count for the ends)"
-puts $channel [format "%-18s %-50s %6s %8s %6s %6s %9s %8s %6s" class net ends buffers least ratio area_um2 slew_ns depth]
+puts $channel [format "%-18s %-50s %6s %8s %6s %6s %6s %9s %8s %6s" class net ends buffers least ratio bound area_um2 slew_ns depth]
 foreach row $rows {
-    lassign $row class name n b m a s d
+    lassign $row class name n b m a s d lower
     set ratio [expr {$m ? [format %.2f [expr {double($b) / $m}]] : "-"}]
-    puts $channel [format "%-18s %-50s %6d %8d %6d %6s %9.1f %8.3f %6d" $class $name $n $b $m $ratio $a $s $d]
+    puts $channel [format "%-18s %-50s %6d %8d %6d %6s %6d %9.1f %8.3f %6d" $class $name $n $b $m $ratio $lower $a $s $d]
 }
 puts $channel ""
 puts $channel "WORST PATH FROM THE RESET PORTS"
