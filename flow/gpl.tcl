@@ -90,6 +90,292 @@ foreach inst [macro_instances $fifo_macro] {
 utl::report "blocked $channels FIFO channels below their capture rows"
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+# The first pass, on wirelength alone, places the loads that the fanout trees
+# below are clustered by.
+global_placement -density $place_density
+
+# FANOUT TREES
+# Every signal net over the fanout limit gets a tree of buffers here, planned
+# by location, before the timing-driven pass. The repair inside that pass and
+# in the placement stage then finds these nets within the limit.
+set tree_fanout 8                    ;# the kit's limit, as set_max_fanout
+set tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tree_max_slew 0.4                ;# ns at the slow corner, inside the trees
+set tree_driver_slew 1.0             ;# ns, at the top of a small tree
+set tree_count 0
+
+proc centre_of {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc median {values} {
+    lindex [lsort -integer $values] [expr {[llength $values] / 2}]
+}
+
+# Nodes are {x y term}. They are cut across the longer side of their box,
+# again and again, into the given number of groups, each of up to 8 nodes.
+proc cluster {nodes groups} {
+    if {$groups <= 1} {
+        return [list $nodes]
+    }
+    set xs [lmap node $nodes {lindex $node 0}]
+    set ys [lmap node $nodes {lindex $node 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $nodes]
+    set left_groups [expr {$groups / 2}]
+    set split [expr {round(double([llength $nodes]) * $left_groups / $groups)}]
+    concat [cluster [lrange $sorted 0 $split-1] $left_groups] \
+        [cluster [lrange $sorted $split end] [expr {$groups - $left_groups}]]
+}
+
+proc add_tree_buffer {x y} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster [lindex $::tree_buffers 0]]
+    set cell [odb::dbInst_create $block $master tree_[incr ::tree_count]]
+    set core [$block getCoreArea]
+    set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm X] connect [odb::dbNet_create $block tree_[set ::tree_count]_net]
+    return $cell
+}
+
+# A flop's own Q on its SCD stays on the driver, since the stitch moves it.
+proc own_scan_input {iterm driver} {
+    expr {[[$iterm getMTerm] getName] eq "SCD" && $driver ne "NULL" && [$iterm getInst] eq [$driver getInst]}
+}
+
+# The loads go behind buffers level by level, until the driver has room for
+# the rest. Top buffers whose loads fit on the driver in their place are taken
+# out again, fewest loads first. Returns the buffers and the number of levels.
+proc build_tree {net} {
+    set driver [$net getFirstOutput]
+    set nodes {}
+    set kept 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[own_scan_input $iterm $driver]} {
+            incr kept
+            continue
+        }
+        lappend nodes [list {*}[centre_of [[$iterm getInst] getBBox]] $iterm]
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend nodes [list {*}[centre_of [$bterm getBBox]] $bterm]
+        }
+    }
+
+    set room [expr {$::tree_fanout - $kept}]
+    set levels {}
+    while {[llength $nodes] > $room} {
+        set groups [expr {([llength $nodes] + $::tree_fanout - 1) / $::tree_fanout}]
+        set next {}
+        set level {}
+        foreach group [cluster $nodes $groups] {
+            set x [median [lmap node $group {lindex $node 0}]]
+            set y [median [lmap node $group {lindex $node 1}]]
+            set cell [add_tree_buffer $x $y]
+            set branch [[$cell findITerm X] getNet]
+            foreach node $group {
+                set term [lindex $node 2]
+                $term disconnect
+                $term connect $branch
+            }
+            lappend level [list $cell [llength $group]]
+            lappend next [list $x $y [$cell findITerm A]]
+        }
+        lappend levels $level
+        set nodes $next
+    }
+    foreach node $nodes {
+        [lindex $node 2] connect $net
+    }
+
+    set loads [expr {[llength $nodes] + $kept}]
+    set removed {}
+    foreach entry [lsort -integer -index 1 [lindex $levels end]] {
+        lassign $entry cell count
+        if {$loads - 1 + $count > $::tree_fanout} {
+            break
+        }
+        set branch [[$cell findITerm X] getNet]
+        foreach iterm [$branch getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        foreach bterm [$branch getBTerms] {
+            $bterm disconnect
+            $bterm connect $net
+        }
+        lappend removed $cell
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $branch
+        set loads [expr {$loads - 1 + $count}]
+    }
+    set buffers {}
+    foreach entry [concat {*}$levels] {
+        if {[lindex $entry 0] ni $removed} {
+            lappend buffers [lindex $entry 0]
+        }
+    }
+    return [list $buffers [llength $levels]]
+}
+
+proc pin_slew {inst pin} {
+    set object [get_pins [$inst getName]/$pin]
+    expr {max([get_property $object slew_max_rise], [get_property $object slew_max_fall])}
+}
+
+proc load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set worst [expr {max($worst, [pin_slew [$iterm getInst] [[$iterm getMTerm] getName]])}]
+        }
+    }
+    return $worst
+}
+
+# Each buffer over the slew goal takes the next size up, one step a pass,
+# since its larger input loads the level above.
+proc size_tree_buffers {buffers} {
+    for {set pass 0} {$pass < 6} {incr pass} {
+        set larger {}
+        foreach cell $buffers {
+            set size [lsearch $::tree_buffers [[$cell getMaster] getName]]
+            if {$size < [llength $::tree_buffers] - 1 && [load_slew [[$cell findITerm X] getNet]] > $::tree_max_slew} {
+                lappend larger [list $cell [lindex $::tree_buffers $size+1]]
+            }
+        }
+        if {![llength $larger]} {
+            break
+        }
+        foreach entry $larger {
+            lassign $entry cell master
+            $cell swapMaster [[ord::get_db] findMaster $master]
+        }
+        # A swap drops the parasitics of the cell's nets.
+        estimate_parasitics -placement
+    }
+}
+
+# NETS OVER THE LIMIT
+# Clock nets are left to the tree builder. Tie cells are never shared by more
+# than 8 loads (floorplan.tcl), which is checked here.
+set block [ord::get_db_block]
+set tie_cells [list [lindex $tie_high 0] [lindex $tie_low 0]]
+set targets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set loads 0
+    set clocked 0
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            incr loads
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+            if {[[$iterm getMTerm] getName] in {CLK A_CLK}} {
+                set clocked 1
+            }
+        }
+    }
+    if {$loads <= $tree_fanout || $clocked} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $tie_cells} {
+        utl::error FLW 53 "tie net [$net getName] has $loads loads"
+    }
+    lappend targets $net
+}
+
+# TREES
+set tree_cells {}
+foreach net $targets {
+    lassign [build_tree $net] buffers levels
+    lappend tree_cells {*}$buffers
+    set tree_levels($net) $levels
+}
+utl::report "fanout trees: [llength $targets] nets, [llength $tree_cells] buffers"
+
+# SIZES
+# The case analysis on scan_en and test_mode is lifted, so that their trees
+# are timed and sized as well.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+size_tree_buffers $tree_cells
+
+# A driver that cannot reach the top of its tree within the goal gets a buffer
+# beside it, if the tree has two levels or more and so spans a unit or the die.
+# The logic drivers of smaller trees are left to the repair, which can size
+# them, up to the higher driver slew.
+set drivers 0
+foreach net $targets {
+    set slew [load_slew $net]
+    if {$slew <= $tree_max_slew || ($tree_levels($net) < 2 && $slew <= $tree_driver_slew)} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        set origin [centre_of [[lindex [$net getBTerms] 0] getBBox]]
+    } else {
+        set origin [centre_of [[$driver getInst] getBBox]]
+    }
+    set cell [add_tree_buffer {*}$origin]
+    set branch [[$cell findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![own_scan_input $iterm $driver]} {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+    }
+    [$cell findITerm A] connect $net
+    lappend tree_cells $cell
+    incr drivers
+}
+estimate_parasitics -placement
+size_tree_buffers $tree_cells
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+set sizes [dict create]
+foreach cell $tree_cells {
+    dict incr sizes [[$cell getMaster] getName]
+}
+utl::report "fanout trees: $drivers drivers buffered, [llength $tree_cells] buffers in all ($sizes)"
+
+# TIMING-DRIVEN PLACEMENT
+# The second pass starts from the first. The incremental mode would skip it,
+# since it only places cells that have no location yet. Its repair takes out
+# and rebuilds the buffers behind every driver whose net it may touch, so the
+# trees' nets are marked untouchable for the pass and released after it.
+set tree_nets [lmap net $targets {$net getName}]
+foreach cell $tree_cells {
+    lappend tree_nets [[[$cell findITerm X] getNet] getName]
+}
+foreach name $tree_nets {
+    [$block findNet $name] setDoNotTouch true
+}
+global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density
+foreach name $tree_nets {
+    [$block findNet $name] setDoNotTouch false
+}
+
+# The second pass spreads some clusters, so the trees are sized again.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+size_tree_buffers $tree_cells
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 write_db $out/gpl.odb

@@ -10,8 +10,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # REPAIR
 # The mode's case analysis holds scan_en and test_mode at 0, which hides their
-# nets from the repair. It is lifted while the repair runs, so that the scan
-# enable tree is built within the fanout limit.
+# nets from the repair. It is lifted while the repair runs, so that their
+# trees from global placement are checked as well.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
@@ -31,7 +31,8 @@ foreach net {VDD VSS} {
 
 # CELLS BY UNIT
 # A cell belongs to the first unit (u_*) on its path. Buffers that placement
-# and repair added carry no path, and the rest is the top level's own logic.
+# and repair added carry no path, nor do the fanout trees of global placement
+# (tree_*), and the rest is the top level's own logic.
 proc unit_of {name} {
     set path [string map {\\ {}} $name]
     foreach part [split $path ./] {
@@ -41,6 +42,9 @@ proc unit_of {name} {
     }
     if {[regexp {^(place|fanout|wire|max_cap|max_length|split|rebuffer|buffer|clone|load_slew)\d+$} $path]} {
         return repair
+    }
+    if {[regexp {^tree_\d+$} $path]} {
+        return trees
     }
     return top
 }
