@@ -19,14 +19,37 @@ foreach inst [concat [macro_instances $fifo_macro] [macro_instances $table_macro
     $pin disconnect
 }
 
+# CLOCK GATE PINS
+# The clk_core gates come off the port net as well, so that the tree below
+# serves the ungated registers alone. Each gate's subtree is built in the
+# same run, and the gate is then hung on the register tree near its own
+# registers, at the point that brings them level with their neighbours.
+set core_net [[$block findBTerm clk_core] getNet]
+set gates {}
+foreach iterm [$core_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+        lappend gates $inst
+        $iterm disconnect
+    }
+}
+set tree_roots [list [$core_net getName] [[[$block findBTerm clk_ctrl] getNet] getName]]
+foreach gate $gates {
+    lappend tree_roots [[[$gate findITerm GCLK] getNet] getName]
+}
+
 # TREE
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters
-# have 8 sinks at most.
+# have 8 sinks at most. With -clk_nets the tool builds only the nets named,
+# so every gated net is named. It splits the names at spaces and looks each
+# up as it stands, so they go as one string and not as a Tcl list, whose
+# braces around the escaped brackets would not be found.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_buffer $cts_leaf_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
-    -repair_clock_nets -apply_ndr none
+    -clk_nets [join $tree_roots] -repair_clock_nets -apply_ndr none
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -49,28 +72,82 @@ proc pin_arrival {pin corner} {
     return $worst
 }
 
-# SRAM EARLY CLOCKS
-# Each SRAM's clock pin is driven by a buffer of its own, fed from the
-# ungated tree net whose arrival lies its type's advance ahead of the registers' mean.
-# The read path gains the advance, and the SRAM inputs, whose hold needs
-# reach about 1 ns at the slow corner, gain it in hold.
-set core_mean [mean_clock_arrival clk_core slow]
-set tree_nets {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
-        continue
+# The timer's name of a database pin. Flattened names keep their brackets
+# escaped in the database.
+proc pin_name {iterm} {
+    set name [[$iterm getInst] getName]
+    if {![string match {*\\\[*} $name]} {
+        set name [string map {[ \\[ ] \\]} $name]
     }
-    set output [$inst findITerm X]
-    set net [$output getNet]
-    if {[clock_port $net 0] ne "clk_core"} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    lappend tree_nets [list $net [$inst getName] [pin_arrival [$inst getName]/X slow] $x $y]
+    return $name/[[$iterm getMTerm] getName]
 }
 
-# A clock cell on a new net ahead of the given loads, placed at x y. The net
-# must not share the cell's name, which a Verilog reader refuses.
+proc is_register {inst} {
+    regexp {^sg13g2_s?df} [[$inst getMaster] getName]
+}
+
+# Register clock pins below a clock net, through tree buffers only.
+proc tree_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+            lappend sinks $iterm
+        } elseif {[string match clkbuf* [$inst getName]]} {
+            lappend sinks {*}[tree_sinks [[$inst getFirstOutput] getNet]]
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [pin_arrival [pin_name $iterm] slow]}]
+    }
+    expr {$sum / [llength $iterms]}
+}
+
+proc load_count {net} {
+    expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}
+}
+
+# Distance in um from a point to a net's pin box.
+proc net_distance {net x y} {
+    set box [$net getTermBBox]
+    set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
+    set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
+    ord::dbu_to_microns [expr {$dx + $dy}]
+}
+
+# Register tree nets, each with its driver's arrival and the mean arrival of
+# the registers below it, all late at the slow corner.
+proc register_tree_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf* [$inst getName]]} {
+            continue
+        }
+        set output [$inst getFirstOutput]
+        set net [$output getNet]
+        if {[clock_port $net 0] ne "clk_core"} {
+            continue
+        }
+        set sinks [tree_sinks $net]
+        if {![llength $sinks]} {
+            continue
+        }
+        lappend nets [list $net [pin_arrival [pin_name $output] slow] [mean_arrival $sinks]]
+    }
+    return $nets
+}
+
+# A clock cell on a new net ahead of the given loads, placed at x y, with its
+# input on the given net if there is one. The net must not share the cell's
+# name, which a Verilog reader refuses.
 proc add_clock_cell {net loads master name x y} {
     set block [ord::get_db_block]
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -80,10 +157,192 @@ proc add_clock_cell {net loads master name x y} {
         $load disconnect
         $load connect $output
     }
-    [$cell findITerm A] connect $net
+    if {$net ne ""} {
+        [$cell findITerm A] connect $net
+    }
     [$cell findITerm X] connect $output
     $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
     $cell setPlacementStatus PLACED
+}
+
+# CLOCK GATES
+# The gates hang on the register tree as units: a gate alone, or a feed
+# buffer with up to 8 gates of like latency close around it. A feed buffer
+# keeps the gates' wires off the tree net and lets neighbouring gates share
+# one tap. A unit's latency runs from its input to the mean of the registers
+# behind its gates. It is measured first with a clock of its own on each gate's
+# CLK pin and an estimate for the feed buffer, and again once the units hang
+# on the tree. Each unit goes on the register tree net, with room under the
+# fanout limit, whose arrival plus the unit's latency comes nearest the mean
+# of the ungated registers below that net, weighed against the wire to it.
+# Units with the longest latency choose first, since fewer nets are early
+# enough for them.
+proc gated_sinks {gates} {
+    set sinks {}
+    foreach gate $gates {
+        lappend sinks {*}[tree_sinks [[$gate findITerm GCLK] getNet]]
+    }
+    return $sinks
+}
+
+proc unit_latency {input gates} {
+    expr {[mean_arrival [gated_sinks $gates]] - [pin_arrival [pin_name $input] slow]}
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set gate_pins {}
+foreach gate $gates {
+    lappend gate_pins [get_pins [pin_name [$gate findITerm CLK]]]
+}
+create_clock -name gate_probe -period 10.0 $gate_pins
+set_propagated_clock [get_clocks gate_probe]
+sta::worst_slack -max
+set probe [dict create]
+foreach gate $gates {
+    dict set probe $gate [unit_latency [$gate findITerm CLK] [list $gate]]
+}
+delete_clock [get_clocks gate_probe]
+
+set free [lsort -real -decreasing -index 1 [lmap gate $gates {list $gate [dict get $probe $gate]}]]
+set units {}
+set latencies [dict create]
+set feed_radius [ord::microns_to_dbu $gate_feed_radius]
+while {[llength $free]} {
+    lassign [lindex $free 0] seed seed_latency
+    lassign [pin_centre [$seed findITerm CLK]] seed_x seed_y
+    set members [list $seed]
+    set rest {}
+    foreach entry [lrange $free 1 end] {
+        lassign $entry gate latency
+        lassign [pin_centre [$gate findITerm CLK]] x y
+        if {[llength $members] < $cts_cluster_size && abs($x - $seed_x) + abs($y - $seed_y) <= $feed_radius
+                && abs($latency - $seed_latency) <= $gate_feed_spread} {
+            lappend members $gate
+        } else {
+            lappend rest $entry
+        }
+    }
+    set free $rest
+    set latency [tcl::mathop::+ {*}[lmap gate $members {dict get $probe $gate}]]
+    set latency [expr {$latency / [llength $members]}]
+    if {[llength $members] == 1} {
+        set input [$seed findITerm CLK]
+    } else {
+        set sum_x 0
+        set sum_y 0
+        foreach gate $members {
+            lassign [pin_centre [$gate findITerm CLK]] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set name clkbuf_gate_[llength $units]
+        add_clock_cell "" [lmap gate $members {$gate findITerm CLK}] $gate_feed_buffer $name \
+            [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        set input [[$block findInst $name] findITerm A]
+        set latency [expr {$latency + $gate_feed_delay}]
+    }
+    lappend units [list $input $members]
+    dict set latencies $input $latency
+}
+set feeds [llength [lsearch -all -regexp [lmap unit $units {llength [lindex $unit 1]}] {^[2-9]}]]
+utl::report "[llength $gates] clock gates in [llength $units] units, $feeds of them behind a feed buffer"
+
+for {set pass 0} {$pass < 2} {incr pass} {
+    sta::worst_slack -max
+    if {$pass} {
+        foreach unit $units {
+            lassign $unit input members
+            dict set latencies $input [unit_latency $input $members]
+        }
+        foreach unit $units {
+            [lindex $unit 0] disconnect
+        }
+        estimate_parasitics -placement
+        sta::worst_slack -max
+    }
+    set register_nets [register_tree_nets]
+    set loads [dict create]
+    set shared [dict create]
+    foreach entry $register_nets {
+        dict set loads [lindex $entry 0] [load_count [lindex $entry 0]]
+        dict set shared [lindex $entry 0] 0
+    }
+    set order [lsort -real -decreasing -index 1 [lmap unit $units {list $unit [dict get $latencies [lindex $unit 0]]}]]
+    set hung {}
+    foreach entry $order {
+        lassign $entry unit latency
+        lassign $unit input members
+        lassign [pin_centre $input] x y
+        set best ""
+        foreach candidate $register_nets {
+            lassign $candidate net arrival below
+            if {[dict get $loads $net] >= $cts_cluster_size || [dict get $shared $net] >= $gates_per_net} {
+                continue
+            }
+            set distance [net_distance $net $x $y]
+            set error [expr {$arrival + $latency - $below}]
+            set cost [expr {abs($error) + $gate_wire_weight * $distance}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $net $distance]
+            }
+        }
+        if {$best eq ""} {
+            utl::error FLW 64 "no register tree net has room for [[$input getInst] getName]"
+        }
+        lassign $best cost net distance
+        $input connect $net
+        dict incr loads $net
+        dict incr shared $net
+        lappend hung [list $unit $net $distance]
+    }
+    estimate_parasitics -placement
+}
+
+# Each unit's registers against the ungated ones below its net, as hung.
+sta::worst_slack -max
+set channel [open $out/gates.rpt w]
+puts $channel [format "%-56s %5s %-28s %5s %6s %8s %8s %8s" "gate or feed buffer" gates "tree net" loads um latency gated error]
+set errors {}
+set rows {}
+foreach entry $hung {
+    lassign $entry unit net distance
+    lassign $unit input members
+    set gated [mean_arrival [gated_sinks $members]]
+    set error [expr {$gated - [mean_arrival [tree_sinks $net]]}]
+    lappend errors $error
+    lappend rows [format "%-56s %5d %-28s %5d %6.0f %8.3f %8.3f %8.3f" [[$input getInst] getName] [llength $members] \
+        [$net getName] [load_count $net] $distance [unit_latency $input $members] $gated $error]
+}
+puts $channel [join [lsort $rows] \n]
+set errors [lsort -real $errors]
+set summary [format "%d units hung, their registers against the ungated ones below the same net %.3f to %.3f ns, median %.3f ns (slow, late)" \
+    [llength $errors] [lindex $errors 0] [lindex $errors end] [lindex $errors [expr {[llength $errors] / 2}]]]
+puts $channel $summary
+close $channel
+utl::report $summary
+
+# SRAM EARLY CLOCKS
+# Each SRAM's clock pin is driven by a buffer of its own, fed from the
+# ungated tree net whose arrival lies its type's advance ahead of the registers' mean.
+# The read path gains the advance, and the SRAM inputs, whose hold needs
+# reach about 1 ns at the slow corner, gain it in hold.
+set core_mean [mean_clock_arrival clk_core slow]
+set tree_nets {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [string match clkbuf_gate_* [$inst getName]]} {
+        continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {[clock_port $net 0] ne "clk_core"} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    lappend tree_nets [list $net [$inst getName] [pin_arrival [$inst getName]/X slow] $x $y]
 }
 
 set sram_buffer_delay 0.15           ;# estimated, buffer and its short net

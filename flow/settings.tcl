@@ -60,9 +60,16 @@ set place_density 0.60
 # CLOCK TREE
 set cts_root_buffer sg13g2_buf_8
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_leaf_buffer sg13g2_buf_4     ;# the tool would take sg13g2_buf_8, sized for a wire across the die
 set cts_cluster_size 8               ;# the kit's fanout limit
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
+set gate_feed_buffer sg13g2_buf_4
+set gate_feed_radius 100.0           ;# um from the first gate of a feed group
+set gate_feed_spread 0.1             ;# ns of gate latency within a feed group
+set gate_feed_delay 0.15             ;# estimated, buffer and its net
+set gate_wire_weight 5e-4            ;# ns per um of wire from a tree net to a gate
+set gates_per_net 2                  ;# gates or feed buffers on one tree net
 set sram_clock_buffer sg13g2_buf_4
 set fifo_clock_advance 0.5
 set table_clock_advance 1.0
