@@ -251,9 +251,41 @@ while {[llength $free]} {
 set feeds [llength [lsearch -all -regexp [lmap unit $units {llength [lindex $unit 1]}] {^[2-9]}]]
 utl::report "[llength $gates] clock gates in [llength $units] units, $feeds of them behind a feed buffer"
 
+# Sign-off holds the registers on port paths near the clock's mean arrival,
+# so a unit with such registers aims at the mean of the whole register tree
+# instead of that of its neighbours. The gated registers are found on the
+# port paths once the units hang on the tree and their clocks arrive.
+proc port_units_of {units} {
+    set cells [dict create]
+    foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        if {![$end is_output_delay]} {
+            dict set cells [get_full_name [get_cells -of_objects [$end pin]]] 1
+        }
+    }
+    foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        foreach cell [get_cells -quiet -of_objects [[[$end path] start_path] pin]] {
+            dict set cells [get_full_name $cell] 1
+        }
+    }
+    set found [dict create]
+    foreach unit $units {
+        lassign $unit input members
+        foreach sink [gated_sinks $members] {
+            if {[dict exists $cells [string map [list \\ {}] [[$sink getInst] getName]]]} {
+                dict set found $input 1
+                break
+            }
+        }
+    }
+    return $found
+}
+
+set port_units [dict create]
 for {set pass 0} {$pass < 2} {incr pass} {
     sta::worst_slack -max
     if {$pass} {
+        set port_units [port_units_of $units]
+        utl::report "[dict size $port_units] units hold registers on port paths"
         foreach unit $units {
             lassign $unit input members
             dict set latencies $input [unit_latency $input $members]
@@ -271,12 +303,14 @@ for {set pass 0} {$pass < 2} {incr pass} {
         dict set loads [lindex $entry 0] [load_count [lindex $entry 0]]
         dict set shared [lindex $entry 0] 0
     }
+    set tree_mean [mean_arrival [tree_sinks $core_net]]
     set order [lsort -real -decreasing -index 1 [lmap unit $units {list $unit [dict get $latencies [lindex $unit 0]]}]]
     set hung {}
     foreach entry $order {
         lassign $entry unit latency
         lassign $unit input members
         lassign [pin_centre $input] x y
+        set reference [expr {[dict exists $port_units $input] ? $tree_mean : ""}]
         set best ""
         foreach candidate $register_nets {
             lassign $candidate net arrival below
@@ -284,42 +318,109 @@ for {set pass 0} {$pass < 2} {incr pass} {
                 continue
             }
             set distance [net_distance $net $x $y]
-            set error [expr {$arrival + $latency - $below}]
+            set error [expr {$arrival + $latency - ($reference eq "" ? $below : $reference)}]
             set cost [expr {abs($error) + $gate_wire_weight * $distance}]
             if {$best eq "" || $cost < [lindex $best 0]} {
-                set best [list $cost $net $distance]
+                set best [list $cost $net $distance $error]
             }
         }
         if {$best eq ""} {
             utl::error FLW 64 "no register tree net has room for [[$input getInst] getName]"
         }
-        lassign $best cost net distance
+        lassign $best cost net distance expected
         $input connect $net
         dict incr loads $net
         dict incr shared $net
-        lappend hung [list $unit $net $distance]
+        lappend hung [list $unit $net $distance $expected]
     }
     estimate_parasitics -placement
 }
 
-# Each unit's registers against the ungated ones below its net, as hung.
+# Units that came out more than the tolerance off their reference move to
+# the net that the measured error says is right. The error at another net is
+# the present one shifted by the difference of the two nets' arrivals.
+for {set round 0} {$round < $gate_refine_rounds} {incr round} {
+    sta::worst_slack -max
+    set register_nets [register_tree_nets]
+    set arrivals [dict create]
+    set loads [dict create]
+    set shared [dict create]
+    foreach entry $register_nets {
+        lassign $entry net arrival below
+        dict set arrivals $net [list $arrival $below]
+        dict set loads $net [load_count $net]
+        dict set shared $net 0
+    }
+    foreach entry $hung {
+        dict incr shared [lindex $entry 1]
+    }
+    set tree_mean [mean_arrival [tree_sinks $core_net]]
+    set moved 0
+    for {set index 0} {$index < [llength $hung]} {incr index} {
+        lassign [lindex $hung $index] unit net distance expected
+        lassign $unit input members
+        set reference [expr {[dict exists $port_units $input] ? $tree_mean : ""}]
+        set gated [mean_arrival [gated_sinks $members]]
+        lassign [dict get $arrivals $net] tap_arrival tap_below
+        set error [expr {$gated - ($reference eq "" ? $tap_below : $reference)}]
+        if {abs($error) <= $gate_tolerance} {
+            continue
+        }
+        lassign [pin_centre $input] x y
+        set best [list [expr {abs($error) + $gate_wire_weight * $distance}] $net $distance $error]
+        foreach candidate $register_nets {
+            lassign $candidate other arrival below
+            if {$other eq $net || [dict get $loads $other] >= $cts_cluster_size || [dict get $shared $other] >= $gates_per_net} {
+                continue
+            }
+            set other_distance [net_distance $other $x $y]
+            set predicted [expr {$gated + $arrival - $tap_arrival - ($reference eq "" ? $below : $reference)}]
+            set cost [expr {abs($predicted) + $gate_wire_weight * $other_distance}]
+            if {$cost < [lindex $best 0]} {
+                set best [list $cost $other $other_distance $predicted]
+            }
+        }
+        lassign $best cost other other_distance predicted
+        if {$other eq $net} {
+            continue
+        }
+        $input disconnect
+        $input connect $other
+        dict incr loads $net -1
+        dict incr shared $net -1
+        dict incr loads $other
+        dict incr shared $other
+        lset hung $index [list $unit $other $other_distance $predicted]
+        incr moved
+    }
+    estimate_parasitics -placement
+    utl::report "refinement round $round: $moved units moved"
+    if {!$moved} {
+        break
+    }
+}
+
+# Each unit's registers against their reference, as hung.
 sta::worst_slack -max
+set tree_mean [mean_arrival [tree_sinks $core_net]]
 set channel [open $out/gates.rpt w]
-puts $channel [format "%-56s %5s %-28s %5s %6s %8s %8s %8s" "gate or feed buffer" gates "tree net" loads um latency gated error]
+puts $channel [format "%-44s %-28s %5s %6s %8s %8s %8s %8s %4s  %s" "gate or feed buffer" "tree net" loads um latency gated expected error port gates]
 set errors {}
 set rows {}
 foreach entry $hung {
-    lassign $entry unit net distance
+    lassign $entry unit net distance expected
     lassign $unit input members
     set gated [mean_arrival [gated_sinks $members]]
-    set error [expr {$gated - [mean_arrival [tree_sinks $net]]}]
+    set port [dict exists $port_units $input]
+    set error [expr {$gated - ($port ? $tree_mean : [mean_arrival [tree_sinks $net]])}]
     lappend errors $error
-    lappend rows [format "%-56s %5d %-28s %5d %6.0f %8.3f %8.3f %8.3f" [[$input getInst] getName] [llength $members] \
-        [$net getName] [load_count $net] $distance [unit_latency $input $members] $gated $error]
+    lappend rows [format "%-44s %-28s %5d %6.0f %8.3f %8.3f %8.3f %8.3f %4s  %s" [[$input getInst] getName] \
+        [$net getName] [load_count $net] $distance [unit_latency $input $members] $gated $expected $error [expr {$port ? "yes" : ""}] \
+        [join [lmap gate $members {regsub {\.u_cell$} [$gate getName] {}}] " "]]
 }
 puts $channel [join [lsort $rows] \n]
 set errors [lsort -real $errors]
-set summary [format "%d units hung, their registers against the ungated ones below the same net %.3f to %.3f ns, median %.3f ns (slow, late)" \
+set summary [format "%d units hung, their registers against their reference %.3f to %.3f ns, median %.3f ns (slow, late)" \
     [llength $errors] [lindex $errors 0] [lindex $errors end] [lindex $errors [expr {[llength $errors] / 2}]]]
 puts $channel $summary
 close $channel

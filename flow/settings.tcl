@@ -70,6 +70,8 @@ set gate_feed_spread 0.1             ;# ns of gate latency within a feed group
 set gate_feed_delay 0.15             ;# estimated, buffer and its net
 set gate_wire_weight 5e-4            ;# ns per um of wire from a tree net to a gate
 set gates_per_net 2                  ;# gates or feed buffers on one tree net
+set gate_refine_rounds 3
+set gate_tolerance 0.05              ;# ns off its reference that moves a unit
 set sram_clock_buffer sg13g2_buf_4
 set fifo_clock_advance 0.5
 set table_clock_advance 1.0
