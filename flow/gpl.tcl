@@ -69,6 +69,7 @@ utl::report "fixed $fixed SRAM capture registers"
 # spare rows above a hard blockage, and its routing tracks stay free.
 set halo [ord::microns_to_dbu $macro_halo]
 set channels 0
+set channel_boxes {}
 foreach inst [macro_instances $fifo_macro] {
     set outline [$inst getBBox]
     set floor [$core yMin]
@@ -80,6 +81,7 @@ foreach inst [macro_instances $fifo_macro] {
     }
     set first_row [expr {[$core yMin] + ([$outline yMin] - $halo - [$core yMin]) / $row_height * $row_height - $row_height}]
     set ceiling [expr {$first_row - 3 * $row_height}]
+    lappend channel_boxes [list [expr {[$outline xMin] - $halo}] $floor [expr {[$outline xMax] + $halo}] [expr {[$outline yMin] + $halo}]]
     if {$ceiling > $floor} {
         create_blockage -region [list \
             [ord::dbu_to_microns [expr {[$outline xMin] - $halo}]] [ord::dbu_to_microns $floor] \
@@ -90,9 +92,11 @@ foreach inst [macro_instances $fifo_macro] {
 utl::report "blocked $channels FIFO channels below their capture rows"
 
 # GLOBAL PLACEMENT
-# The first pass, on wirelength alone, places the loads that the fanout trees
-# below are clustered by.
-global_placement -density $place_density
+# The first pass places the loads that the fanout trees below are clustered
+# by. It is routability-driven, because the second pass starts converged and
+# its routability loop reverts to its first snapshot, so congestion is only
+# relieved here.
+global_placement -routability_driven -density $place_density
 
 # FANOUT TREES
 # Every signal net over the fanout limit gets a tree of buffers here, planned
@@ -127,6 +131,47 @@ proc cluster {nodes groups} {
     set split [expr {round(double([llength $nodes]) * $left_groups / $groups)}]
     concat [cluster [lrange $sorted 0 $split-1] $left_groups] \
         [cluster [lrange $sorted $split end] [expr {$groups - $left_groups}]]
+}
+
+# A FIFO channel can only be left at its inner end, so a tree net that joins
+# loads in two channels, or in a channel and outside it, runs around the
+# FIFOs through that exit. Loads are therefore grouped within their channel
+# until one node is left there, and only that node joins the others.
+proc channel_of {x y} {
+    set index 0
+    foreach box $::channel_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return $index
+        }
+        incr index
+    }
+    return ""
+}
+
+proc tree_groups {nodes} {
+    set channels [dict create]
+    set open {}
+    foreach node $nodes {
+        set channel [channel_of [lindex $node 0] [lindex $node 1]]
+        if {$channel eq ""} {
+            lappend open $node
+        } else {
+            dict lappend channels $channel $node
+        }
+    }
+    set groups {}
+    dict for {channel members} $channels {
+        if {[llength $members] == 1} {
+            lappend open {*}$members
+        } else {
+            lappend groups {*}[cluster $members [expr {([llength $members] + $::tree_fanout - 1) / $::tree_fanout}]]
+        }
+    }
+    if {[llength $open]} {
+        lappend groups {*}[cluster $open [expr {([llength $open] + $::tree_fanout - 1) / $::tree_fanout}]]
+    }
+    return $groups
 }
 
 proc add_tree_buffer {x y} {
@@ -173,10 +218,9 @@ proc build_tree {net} {
     set room [expr {$::tree_fanout - $kept}]
     set levels {}
     while {[llength $nodes] > $room} {
-        set groups [expr {([llength $nodes] + $::tree_fanout - 1) / $::tree_fanout}]
         set next {}
         set level {}
-        foreach group [cluster $nodes $groups] {
+        foreach group [tree_groups $nodes] {
             set x [median [lmap node $group {lindex $node 0}]]
             set y [median [lmap node $group {lindex $node 1}]]
             set cell [add_tree_buffer $x $y]

@@ -64,7 +64,7 @@ if {$core_area <= 0} {
 
 # CLASSES
 # Names are those that the flow's tools give: the tree builder and the flow's own tree cells
-# (cts.tcl), repair_timing and repair_design, buffer_ports (stitch.tcl) and the ECO rounds
+# (cts.tcl), the fanout trees of global placement (gpl.tcl), repair_timing and repair_design, buffer_ports (stitch.tcl) and the ECO rounds
 # (eco.tcl). A repair cell inside a unit carries the unit's path before its own name.
 set classes {
     clock_tree   "clock tree"
@@ -79,7 +79,7 @@ set classes {
 set patterns {
     clock_tree {^(clkbuf_|clkload[0-9]|delaybuf_|sram_clock_[0-9]|clk_ctrl_delay_[0-9])}
     hold       {^hold[0-9]+$}
-    repair     {^(wire|rebuffer|split|fanout|max_cap|max_length|buffer|clone|load_slew|place)[0-9]+$}
+    repair     {^(wire|rebuffer|split|fanout|max_cap|max_length|buffer|clone|load_slew|place|tree_)[0-9]+$}
     ports      {^(input|output)[0-9]+$}
     eco        {^eco[0-9]*_(clock|net|pin)_[0-9]+$}
 }
