@@ -484,6 +484,42 @@ foreach net [lsort -unique [lmap entry $sram_clocks {lindex $entry 1}]] {
 detailed_placement
 estimate_parasitics -placement
 
+# CLOCK NET FANOUT
+# The tree builder can leave the root of a small tree over the fanout limit
+# (16 branches under clkbuf_0_clk_ctrl). The loads of such a net are split by
+# place under buffers of the root's size, and the delay below levels clk_ctrl
+# again.
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads [lsearch -all -inline -exact -not [lmap iterm [$net getITerms] \
+        {expr {[$iterm getIoType] eq "INPUT" ? $iterm : ""}}] ""]
+    if {[llength $loads] <= $cts_cluster_size} {
+        continue
+    }
+    set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] 1]}]]
+    set groups [expr {([llength $sorted] + $cts_cluster_size - 1) / $cts_cluster_size}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set first [expr {$group * [llength $sorted] / $groups}]
+        set last [expr {($group + 1) * [llength $sorted] / $groups - 1}]
+        set members [lmap entry [lrange $sorted $first $last] {lindex $entry 0}]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $members {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        add_clock_cell $net $members $cts_root_buffer clkbuf_split_$split \
+            [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        incr split
+    }
+}
+utl::report "$split buffers split clock nets over the fanout limit"
+estimate_parasitics -placement
+
 # CLK_CTRL DELAY
 # The clk_ctrl tree is small and early. Delay cells at its root bring its
 # registers' mean arrival to that of clk_core, for hold at the crossings.
