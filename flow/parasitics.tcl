@@ -53,3 +53,73 @@ proc read_corner_spefs {out} {
         read_spef -corner $corner $out/$::corner_rc($corner).spef
     }
 }
+
+# CAPACITANCE LIMITS
+# Liberty max_capacitance of every cell output per corner, in farads. An
+# output without a limit of its own takes its library's default. A bus keeps
+# one limit under its name for all its bits (the SRAM data outputs).
+proc read_capacitance_limits {} {
+    global cell_lib macro_lib fifo_macro table_macro capacitance_limit
+    array unset capacitance_limit
+    foreach corner $::corner_names {
+        foreach path [list $cell_lib($corner) $macro_lib($fifo_macro,$corner) $macro_lib($table_macro,$corner)] {
+            set unit 1e-12
+            set default ""
+            set cell ""
+            set pin ""
+            set outputs {}
+            set limits [dict create]
+            set channel [open $path r]
+            while {[gets $channel line] >= 0} {
+                if {[regexp {^\s*capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*(\w+)\s*\)} $line -> scale name]} {
+                    set unit [expr {$scale * [dict get {ff 1e-15 pf 1e-12} [string tolower $name]]}]
+                } elseif {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+                    set default $value
+                } elseif {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
+                    set pin ""
+                } elseif {[regexp {^\s*(pin|bus)\s*\(\s*"?([^")\s\[]+)} $line -> group pin]} {
+                } elseif {$pin ne "" && [regexp {^\s*direction\s*:\s*"?output\M} $line]} {
+                    lappend outputs [list $cell $pin]
+                } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+                    dict set limits $cell $pin $value
+                }
+            }
+            close $channel
+            foreach output $outputs {
+                lassign $output cell pin
+                if {[dict exists $limits $cell $pin]} {
+                    set capacitance_limit($corner,$cell,$pin) [expr {[dict get $limits $cell $pin] * $unit}]
+                } elseif {$default ne ""} {
+                    set capacitance_limit($corner,$cell,$pin) [expr {$default * $unit}]
+                }
+            }
+        }
+    }
+    if {[array size capacitance_limit] == 0} {
+        utl::error FLW 94 "no Liberty capacitance limit was read"
+    }
+}
+
+# Load of a driver pin over its limit at the corner where that is highest, as
+# {ratio corner load limit}, or an empty list for a pin without a limit.
+proc capacitance_use {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return {}
+    }
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    regsub {\[.*} [get_property $pin lib_pin_name] {} port
+    set worst {}
+    foreach corner $::corner_names {
+        if {![info exists ::capacitance_limit($corner,$cell,$port)]} {
+            continue
+        }
+        set limit $::capacitance_limit($corner,$cell,$port)
+        set load [sta::Net_capacitance $net [sta::find_scene $corner] max]
+        set ratio [expr {$load / $limit}]
+        if {$worst eq "" || $ratio > [lindex $worst 0]} {
+            set worst [list $ratio $corner $load $limit]
+        }
+    }
+    return $worst
+}
