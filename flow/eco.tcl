@@ -3,7 +3,7 @@ source flow/common.tcl
 source flow/parasitics.tcl
 
 # Two rounds of edits and repair, the first on the routed database and the
-# second on the first round's, and a third round of timing repair alone, each
+# second on the first round's, and two rounds of timing repair alone, each
 # with the extraction of its input.
 set stage $::env(STAGE)
 set out $build/$stage
@@ -136,9 +136,9 @@ proc split_clusters {loads span} {
 set cluster_span 100
 
 # CELL EDITS
-# The last round leaves the clock nets and the SRAM pins alone, since a
-# changed clock net is estimated with no wire until it is extracted. It still
-# buffers long nets (below), and repairs timing.
+# The timing-only rounds leave the clock nets and the SRAM pins alone, since a
+# changed clock net is estimated with no wire until it is extracted. They
+# still relieve long nets (below), the last round excepted, and repair timing.
 set timing_only [expr {[info exists ::env(TIMING_ONLY)] && $::env(TIMING_ONLY)}]
 if {!$timing_only} {
     # CLOCK GATE OUTPUTS
@@ -290,15 +290,59 @@ if {!$timing_only} {
 
 # LONG NETS
 # Global placement leaves some single-drive gates far from their loads,
-# mostly between the group and table bands. A net whose driver edge is
-# slow, or whose load is near the limit, gets a buffer beside its driver.
-# Every round does this, the last one too: a round's reroute can lengthen a
-# net that no later round then sees (run layout-8: the second round's reroute
-# took group_fifo_record[234] from 0.22 to 0.34 pF, and the last round, which
-# then left long nets alone, kept it over the 0.3 pF limit of its flop).
+# mostly between the group and table bands. A net is relieved when its driver
+# edge is slow or its load is over 90% of the driver's own Liberty limit. The
+# other 10% is kept for the reroute, which can lengthen a net that no later
+# round then sees (run layout-8: the second round's reroute took
+# group_fifo_record[234] from 0.22 to 0.34 pF).
+# A gate or register gets a buffer beside it. A buffer never gets another in
+# series. It steps up to the smallest size that holds its load, and one that
+# is already the largest gets a twin on the same input for its farther loads.
 set driver_slew_limit 1.5
-set driver_cap_limit 0.27
-set net_buffers 0
+set load_share 0.9
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+# The twin of a buffer takes the farther half of its loads and is placed at
+# their centre, so that no load passes one more buffer.
+proc split_loads {cell name} {
+    set inst [sta::sta_to_db_inst $cell]
+    set net [[$inst findITerm X] getNet]
+    lassign [$inst getLocation] driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+    }
+    if {[llength $loads] < 2} {
+        return 0
+    }
+    set farther [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    make_instance $name [lindex [get_lib_cells */[get_property $cell ref_name]] 0]
+    set output [make_net ${name}_out]
+    connect_pin [get_nets -of_objects [get_pins [get_full_name $cell]/A]] $name/A
+    connect_pin $output $name/X
+    set sum_x 0
+    set sum_y 0
+    foreach load $farther {
+        lassign $load distance iterm x y
+        set pin [sta_pin $iterm]
+        disconnect_pin [get_nets -of_objects $pin] $pin
+        connect_pin $output $pin
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set twin [[ord::get_db_block] findInst $name]
+    $twin setLocation [expr {$sum_x / [llength $farther]}] [expr {$sum_y / [llength $farther]}]
+    $twin setPlacementStatus PLACED
+    return 1
+}
+
+# Every net is judged before the first of these edits.
+read_capacitance_limits
+set long_nets {}
 foreach pin [get_pins -filter "direction == output" */*] {
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
@@ -308,21 +352,69 @@ foreach pin [get_pins -filter "direction == output" */*] {
     if {$db_net eq "NULL" || [$db_net getSigType] in {CLOCK POWER GROUND}} {
         continue
     }
-    set slew [get_property $pin slew_max]
-    set load [sta::Net_capacitance $net [sta::cmd_scene] max]
-    if {$slew <= $driver_slew_limit && $load <= $driver_cap_limit * 1e-12} {
-        continue
-    }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
         continue
     }
-    set location [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name $net] -location $location \
-        -buffer_name ${stage}_net_$net_buffers -net_name ${stage}_net_${net_buffers}_out
-    puts $report [format "%s buffered by ${stage}_net_%d, %.3f ns, %.3f pF" [get_full_name $pin] $net_buffers $slew [expr {$load * 1e12}]]
-    incr net_buffers
+    set slew [get_property $pin slew_max]
+    set use [capacitance_use $pin]
+    if {$use eq ""} {
+        set use [list 0.0 [lindex $corner_names 0] [sta::Net_capacitance $net [sta::cmd_scene] max] 0.0]
+    }
+    if {$slew > $driver_slew_limit || [lindex $use 0] > $load_share} {
+        lappend long_nets [list $pin $slew {*}$use]
+    }
 }
+
+# The fourth round is the last (mk/flow.mk). It only lists these nets, since
+# no hold repair on extracted wires follows it, and a new buffer or a larger
+# driver makes the paths behind it faster (run layout-9: hold -0.016 ns after
+# the then last round). The final stage fails on a load that stays over 90%.
+set last_round [expr {$stage eq "eco4"}]
+set net_buffers 0
+set resized 0
+set split 0
+set left 0
+foreach entry $long_nets {
+    lassign $entry pin slew ratio corner load limit
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set line [format "%s (%s), %.3f ns, %.3f pF, %.0f%% of its limit at %s" [get_full_name $pin] $master \
+        $slew [expr {$load * 1e12}] [expr {100 * $ratio}] $corner]
+    set position [lsearch $buffer_sizes $master]
+    if {$last_round} {
+        puts $report "$line, left"
+        incr left
+    } elseif {$position < 0} {
+        set inst [sta::sta_to_db_inst $cell]
+        set location [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects $pin]] -location $location \
+            -buffer_name ${stage}_net_$net_buffers -net_name ${stage}_net_${net_buffers}_out
+        puts $report "$line, buffered by ${stage}_net_$net_buffers"
+        incr net_buffers
+    } else {
+        set larger ""
+        foreach size [lrange $buffer_sizes [expr {$position + 1}] end] {
+            if {$load <= $load_share * $capacitance_limit($corner,$size,X)} {
+                set larger $size
+                break
+            }
+        }
+        if {$larger ne ""} {
+            replace_cell [get_full_name $cell] $larger
+            puts $report "$line, resized to $larger"
+            incr resized
+        } elseif {[split_loads $cell ${stage}_net_$net_buffers]} {
+            puts $report "$line, split by ${stage}_net_$net_buffers"
+            incr net_buffers
+            incr split
+        } else {
+            puts $report "$line, left"
+            incr left
+        }
+    }
+}
+puts $report "long nets [llength $long_nets]: buffered [expr {$net_buffers - $split}], resized $resized, split $split, left $left"
 
 if {!$timing_only} {
     # SRAM INPUT SLEW
