@@ -62,6 +62,41 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end > 
 report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack -format end > $out/hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 
+# CAPACITANCE MARGIN
+# Every driver must stay within 90% of its own Liberty limit at each corner,
+# the share that the ECO rounds leave. On a miss the database is removed
+# before the error, since make would otherwise take the stage as done.
+read_capacitance_limits
+set load_share 0.9
+set uses {}
+foreach pin [get_pins -filter "direction == output" */*] {
+    set use [capacitance_use $pin]
+    if {$use ne ""} {
+        lappend uses [list [get_full_name $pin] [get_property [get_cells -of_objects $pin] ref_name] {*}$use]
+    }
+}
+set uses [lsort -real -decreasing -index 2 $uses]
+set over 0
+foreach use $uses {
+    if {[lindex $use 2] > $load_share} {
+        incr over
+    }
+}
+set channel [open $out/capacitance.rpt w]
+puts $channel [format "driver pins with a limit %d, over %.0f%% of it %d" [llength $uses] [expr {100 * $load_share}] $over]
+puts $channel [format "%-60s %-18s %-5s %9s %9s %6s" pin cell corner "load fF" "limit fF" share]
+foreach use [lrange $uses 0 19] {
+    lassign $use name cell ratio corner load limit
+    puts $channel [format "%-60s %-18s %-5s %9.1f %9.1f %5.1f%%" $name $cell $corner \
+        [expr {$load * 1e15}] [expr {$limit * 1e15}] [expr {100 * $ratio}]]
+}
+close $channel
+puts [exec cat $out/capacitance.rpt]
+if {$over > 0} {
+    file delete $out/final.odb
+    utl::error FLW 81 "$over driver pins are loaded over [expr {round(100 * $load_share)}]% of their capacitance limit, see $out/capacitance.rpt"
+}
+
 # PICTURE
 save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/Names false} $out/final.png
