@@ -358,10 +358,7 @@ foreach pin [get_pins -filter "direction == output" */*] {
     }
     set slew [get_property $pin slew_max]
     set use [capacitance_use $pin]
-    if {$use eq ""} {
-        set use [list 0.0 [lindex $corner_names 0] [sta::Net_capacitance $net [sta::cmd_scene] max] 0.0]
-    }
-    if {$slew > $driver_slew_limit || [lindex $use 0] > $load_share} {
+    if {$use ne "" && ($slew > $driver_slew_limit || [lindex $use 0] > $load_share)} {
         lappend long_nets [list $pin $slew {*}$use]
     }
 }
