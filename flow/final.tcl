@@ -64,8 +64,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/elec
 
 # CAPACITANCE MARGIN
 # Every driver must stay within 90% of its own Liberty limit at each corner,
-# the share that the ECO rounds leave. On a miss the database is removed
-# before the error, since make would otherwise take the stage as done.
+# the share that the ECO rounds leave. The report is judged by
+# scripts/check_capacitance.py (make check-final-layout), so that a miss
+# keeps the database for the ECO that mends it.
 read_capacitance_limits
 set load_share 0.9
 set uses {}
@@ -92,10 +93,6 @@ foreach use [lrange $uses 0 19] {
 }
 close $channel
 puts [exec cat $out/capacitance.rpt]
-if {$over > 0} {
-    file delete $out/final.odb
-    utl::error FLW 81 "$over driver pins are loaded over [expr {round(100 * $load_share)}]% of their capacitance limit, see $out/capacitance.rpt"
-}
 
 # PICTURE
 save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \

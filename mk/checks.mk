@@ -43,8 +43,9 @@ reset-xcheck:
 
 # The floorplan check on the final database. Utilization is judged on the
 # placement checkpoint of the same build, and the final figure is reported
-# beside it, with the growth after placement by class in GROWTH_REPORT. Both
-# scripts run, and the target fails if either failed.
+# beside it, with the growth after placement by class in GROWTH_REPORT, and
+# the final stage's capacitance report is judged against 90% of each pin's
+# limit. All three run, and the target fails if any failed.
 FINAL_DB := $(BUILD)/final/final.odb
 PLACED_DB := $(BUILD)/place/place.odb
 GROWTH_REPORT := $(BUILD)/final/growth.rpt
@@ -55,6 +56,8 @@ check-final-layout:
 	$(FINAL_CHECK_ENV) OUTLINE_FROZEN=1 $(CHECK_OPENROAD) scripts/check_floorplan.tcl || failed=1; \
 	echo "$(FINAL_CHECK_ENV) REPORT=$(GROWTH_REPORT) $(CHECK_OPENROAD) scripts/growth.tcl"; \
 	$(FINAL_CHECK_ENV) REPORT=$(GROWTH_REPORT) $(CHECK_OPENROAD) scripts/growth.tcl || failed=1; \
+	echo "python3 scripts/check_capacitance.py $(BUILD)/final/capacitance.rpt"; \
+	python3 scripts/check_capacitance.py $(BUILD)/final/capacitance.rpt || failed=1; \
 	exit $$failed
 
 # Where each unit's cells lie on the final layout, for the floorplan notes.
