@@ -8,7 +8,7 @@ The routed layout of run layout-10 (3,078 x 1,026 um), written by `flow/final.tc
 
 ## Status
 
-**SIGNOFF PASS; release 1.0** (commit e89cfbc). `signoff`, the machine's sign-off command, is the tool that signs the block off, and only its SIGNOFF PASS counts.
+**SIGNOFF PASS; release 1.0** (commit e89cfbc), which stays the hand-off. The flow on main has changed since, towards a release 1.1 on the same RTL, bench, outline and pins (clock gates on their registers' branch of the tree, planned fanout trees at placement, a long-net rule per driver limit in the ECO rounds, scan enable timed in the shift mode); none of it is signed off yet, and the figures below are release-1's. `signoff`, the machine's sign-off command, is the tool that signs the block off, and only its SIGNOFF PASS counts.
 
 Run release-1 is the release run: `make signoff SIGNOFF_ARGS=--release` in a clean clone of commit dc876d1 beside the project checkout, with its build folder a link to a new, empty folder, OpenROAD at 8 threads. It rebuilt every stage from the cell list to the GDS in 5 h 12 min, and the sign-off step and the own scripts followed in the same target. Every report of every stage, the final netlist and the final parasitics (apart from their date line) are those of layout-10, the run that closed the design (`runs/layout.rst`, layout-8 to layout-10), compared file by file; the GDS files differ in their bytes, and KLayout's LayoutDiff finds the two layouts the same. On the build of release-1:
 
@@ -52,8 +52,9 @@ Worst paths of each mode are in `runs/worst_paths.rst`, written by `make path-ex
 | `make views` | the hand-off views from the final database: GDS, LEF abstract, Liberty at three corners, netlist, SPEF, SDC and pin order |
 | `make model` | the Murphi protocol models (needs the Debian package rumur; not in CI) |
 | `make signoff` | rebuilds everything from a clean checkout to GDS and runs the whole sign-off and the own scripts (on this machine at 8 threads 5 h 12 min to GDS in release-1, where global route took 90 minutes and the ECO rounds 39, 61, 35 and 32 minutes, then the sign-off step: about 90 minutes, or 21 with `--release`); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
+| `make frozen-start` | rebuilds release 1.0's floorplan database from commit e89cfbc in `build/release_1_0`, the start that sign-off's `[frozen]` section compares the outline and pins with; `make signoff` makes it first |
 | `make path-excerpts RUN=name` | the worst setup and hold path of each mode from a sign-off run's timing reports into `runs/worst_paths.rst` |
-| `make own-checks` | the own scripts alone: cell list on every checkpoint, floorplan at global placement and on the final layout, scan shift (on `SCAN_DB`, the stitched database unless given; `make signoff` gives the final one), model self-test, four-state reset, upset injection; each runs even after a failure |
+| `make own-checks` | the own scripts alone: cell list on every checkpoint, floorplan at global placement and on the final layout (with the growth by class and every driver within 90% of its capacitance limit), scan shift (on `SCAN_DB`, the stitched database unless given; `make signoff` gives the final one), model self-test, four-state reset, upset injection; each runs even after a failure |
 
 The flow needs these tools on the path: `yosys` (with read_slang), `openroad`, `sta`, `verilator`, `iverilog`, `klayout`, `magic`, `netgen`, and `signoff`, the project's sign-off command, which is configured in `signoff/coyote_rdo.toml` with the specification's limits in `signoff/coyote_rdo.limits.toml`. `PDK_ROOT` must hold `ihp-sg13g2`. Only SIGNOFF PASS from that command counts as signed off.
 
