@@ -69,11 +69,19 @@ bands:
 stage-counts:
 	BUILD=$(BUILD) REPORT=$(BUILD)/final/stage_counts.rpt $(CHECK_OPENROAD) scripts/stage_counts.tcl
 
-# Worst-path excerpts of a sign-off run for runs/, written only if every report reads.
+# Worst-path excerpts of a sign-off run for runs/, with the worst paths from
+# scan_en in the shift mode timed on the build's final netlist and its own
+# extraction, one corner a session; written only if every report reads.
 SIGNOFF_OUT ?= build/signoff/coyote_rdo
+SCAN_EN_DIR := $(BUILD)/final/scan_en
 path-excerpts:
 	@test -n "$(RUN)" || { echo "FAIL path-excerpts: give RUN=name"; exit 1; }
-	python3 scripts/path_excerpts.py $(SIGNOFF_OUT) $(RUN) > runs/worst_paths.rst.new || { rm -f runs/worst_paths.rst.new; exit 1; }
+	@mkdir -p $(SCAN_EN_DIR)
+	CORNER=slow NETLIST=$(BUILD)/final/final.v SPEF=$(BUILD)/final/max.spef REPORT=$(SCAN_EN_DIR)/scan_en_slow.rpt \
+	    sta -no_init -no_splash -exit scripts/scan_en_paths.tcl
+	CORNER=fast NETLIST=$(BUILD)/final/final.v SPEF=$(BUILD)/final/min.spef REPORT=$(SCAN_EN_DIR)/scan_en_fast.rpt \
+	    sta -no_init -no_splash -exit scripts/scan_en_paths.tcl
+	python3 scripts/path_excerpts.py $(SIGNOFF_OUT) $(RUN) $(SCAN_EN_DIR) > runs/worst_paths.rst.new || { rm -f runs/worst_paths.rst.new; exit 1; }
 	mv runs/worst_paths.rst.new runs/worst_paths.rst
 
 # The own scripts of a whole sign-off run, on the final database. Every one

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Short excerpts of the worst timing paths of a sign-off run.
 
-Usage: path_excerpts.py SIGNOFF_OUT RUN_NAME > runs/worst_paths.rst
+Usage: path_excerpts.py SIGNOFF_OUT RUN_NAME [SCAN_EN_DIR] > runs/worst_paths.rst
 
 Reads the timing reports that the sign-off command writes under
 SIGNOFF_OUT/timing/MODE/CORNER/{setup,hold}.rpt and prints, for setup at the
@@ -65,10 +65,44 @@ def excerpt(lines):
     return header, [columns] + body, [line for _, line in seen]
 
 
+SCAN_EN = [
+    ("scan_en_slow.rpt", "Setup from scan_en, scan shift mode, slow corner"),
+    ("scan_en_fast.rpt", "Hold from scan_en, scan shift mode, fast corner"),
+]
+
+
+def worst(path):
+    if not os.path.isfile(path):
+        sys.exit(f"FAIL path_excerpts: {path} is missing")
+    with open(path) as channel:
+        found = paths(channel.read())
+    scored = [(slack_of(lines), lines) for lines in found]
+    scored = [(slack, lines) for slack, lines in scored if slack is not None]
+    if not scored:
+        sys.exit(f"FAIL path_excerpts: {path} holds no path with a slack")
+    slack, lines = min(scored, key=lambda item: item[0])
+    return len(scored), slack, lines
+
+
+def show(heading, source, lines):
+    header, body, summary = excerpt(lines)
+    print()
+    print(heading)
+    print("-" * len(heading))
+    print()
+    print(source)
+    print()
+    print("::")
+    print()
+    for line in header + [""] + body + [""] + summary:
+        print("   " + line if line else "")
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: path_excerpts.py SIGNOFF_OUT RUN_NAME")
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: path_excerpts.py SIGNOFF_OUT RUN_NAME [SCAN_EN_DIR]")
     out, run = sys.argv[1], sys.argv[2]
+    scan_en = sys.argv[3] if len(sys.argv) == 4 else None
     title = f"Worst paths of run {run}"
     print(title)
     print("=" * len(title))
@@ -77,28 +111,15 @@ def main():
           "For each mode, the path of least setup slack at the slow corner and of least hold slack at the fast corner, "
           "with the data path from the launching clock pin (the clock tree before it is left out). Delays in ns, capacitance in fF.")
     for mode, corner, kind, heading in SELECTION:
-        path = os.path.join(out, "timing", mode, corner, f"{kind}.rpt")
-        if not os.path.isfile(path):
-            sys.exit(f"FAIL path_excerpts: {path} is missing")
-        with open(path) as channel:
-            found = paths(channel.read())
-        scored = [(slack_of(lines), lines) for lines in found]
-        scored = [(slack, lines) for slack, lines in scored if slack is not None]
-        if not scored:
-            sys.exit(f"FAIL path_excerpts: {path} holds no path with a slack")
-        slack, lines = min(scored, key=lambda item: item[0])
-        header, body, summary = excerpt(lines)
-        print()
-        print(heading)
-        print("-" * len(heading))
-        print()
-        print(f"From ``timing/{mode}/{corner}/{kind}.rpt``, {len(scored)} paths in the report, least slack {slack:+.4f} ns.")
-        print()
-        print("::")
-        print()
-        for line in header + [""] + body + [""] + summary:
-            print("   " + line if line else "")
-
+        count, slack, lines = worst(os.path.join(out, "timing", mode, corner, f"{kind}.rpt"))
+        show(heading, f"From ``timing/{mode}/{corner}/{kind}.rpt``, {count} paths in the report, least slack {slack:+.4f} ns.",
+             lines)
+    if scan_en:
+        for name, heading in SCAN_EN:
+            count, slack, lines = worst(os.path.join(scan_en, name))
+            show(heading, f"From ``scripts/scan_en_paths.tcl`` on the final netlist with the flow's own extraction of run "
+                 f"{run}, one corner loaded, least slack {slack:+.4f} ns. The shift SDC holds ``test_mode`` at 1 and "
+                 "times ``scan_en`` as an input with the mode's port budget.", lines)
 
 if __name__ == "__main__":
     main()
