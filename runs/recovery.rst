@@ -1,0 +1,123 @@
+Recovery runs towards release 1.1
+=================================
+
+These runs take release 1.0's RTL, bench, outline and pins (commit e89cfbc) through the flow with the changes of the power and area recovery: clock gates hung on their registers' branch of the tree (*Clock tree of clk_core*), planned fanout trees at global placement (*Fanout trees*), the ECO long-net rule against each driver's own Liberty limit, and ``scan_en`` timed in the shift mode. Every run is at 8 OpenROAD threads unless it says otherwise. Release-1's figures are those of its records (*Layout*, *Utilization*) and of the release note.
+
+recover-1 and recover-2
+-----------------------
+
+The fanout trees (commit 191ce25) and the clock gates on the register tree (commit 77bbfff) together, before commit 9878e9f. Global routing left 55 and then 18 overflows, all by the left FIFO stack. The planned trees had made 466 nets that touch a FIFO channel and another zone (release-1: 356): a tree net that joins two channels must leave both by their inner ends. Both build folders were lost when the machine was replaced, so these figures stand only as the message of commit 9878e9f gives them.
+
+recover-3
+---------
+
+Commit 9878e9f: the fanout trees group loads within their FIFO channel before joining others, and the first placement pass is routability-driven (196 such nets at placement). Global routing converged with no overflow after 9 extra iterations. The run stopped in the repair of the global-route stage when the machine was shut down, and its build folder was lost with it. Its tree stage, read by ``runs/clock_tree.tcl``: setup WNS +0.666 ns (slow), hold WNS +0.050 ns (fast), 3,067 tree cells of 61,844 um2 (release-1: 3,224 and 71,457 um2), 301 hold buffers, and ``clkbuf_0_clk_ctrl`` at fanout 16, which the stage's electrical report gave as a violation.
+
+recover-4
+---------
+
+Commit 767ec9d, ``make gds`` in a new build folder: recover-3 with the clock nets over the fanout limit split after the tree (``CLOCK NET FANOUT`` in ``flow/cts.tcl``: 2 buffers under ``clk_ctrl``), the ECO long-net rule against each driver's own limit (``flow/eco.tcl``) and the final stage's capacitance report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Figures
+   * - gpl
+     - 389
+     - two passes with the planned trees
+   * - place
+     - 105
+     - 44,588 cells, 991,225 um2 of cells, utilization 56.1%, setup WNS +0.995 ns (slow)
+   * - cts
+     - 573
+     - setup WNS +0.646 ns (slow), hold WNS +0.050 ns (fast); 304 hold buffers inserted; no electrical violation but four SRAM ``A_DIN`` slews (0.66 to 0.83 ns against 0.60), which the first ECO round's SRAM input rule takes
+   * - grt
+     - 2,491
+     - no overflow after 8 extra iterations, 4,758,825 um of wire; 124 hold buffers; setup WNS +0.108 ns (slow), hold WNS -0.011 ns (fast, one endpoint); 1,791,876 um2 with the SRAMs (58.5% of the core); no antenna violation
+
+The tree of recover-4 after the tree stage, by ``runs/clock_tree.tcl`` (placement parasitics, default activity; for comparing trees, not a sign-off figure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Area (um2)
+   * - root and trunk
+     - 901
+     - 21,252.1
+   * - gate feeds
+     - 47
+     - 682.2
+   * - leaf buffers over ungated registers
+     - 602
+     - 8,955.9
+   * - leaf buffers over gated registers
+     - 1,192
+     - 28,115.9
+   * - delay cells
+     - 0
+     - 0
+   * - load cells
+     - 310
+     - 2,654.5
+   * - SRAM clock buffers
+     - 10
+     - 145.2
+   * - ``clk_ctrl`` delay cells
+     - 7
+     - 85.3
+   * - total
+     - 3,069
+     - 61,891.0
+
+Largest clock fanout 8; hold buffers 301 by name (``hold*``), 42 of the 1,184 receiver entry D pins behind one; mean register arrival of ``clk_core`` 2.600 ns (slow), 1.692 ns (typical), 1.179 ns (fast), of ``clk_ctrl`` 2.559, 1.615 and 1.104 ns; the port register farthest from the ``clk_core`` mean 0.187 ns (slow); worst register clock pin slew 85.8 ps and worst clock gate ``CLK`` slew 125.2 ps at the typical corner; clock network power 16.7 mW of 96.2 mW at the default activity.
+
+Leaf size of the gated branches
+-------------------------------
+
+In recover-4, 1,043 tree buffers of ``sg13g2_buf_8`` drive only register clock pins: where a branch ends on 8 sinks or fewer, the tree builder lets its last branch buffer drive the registers itself, sized for the branch wire, and in the gated subtrees that is nearly every buffer above the registers. The cluster buffers of the ungated tree are ``sg13g2_buf_4`` (``cts_leaf_buffer``). Trials on recover-4's stitched database, the tree stage alone by ``openroad flow/cts.tcl``, on branch ``leafsize``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - recover-4
+     - leaf-1, all 1,043
+     - leaf-2, within 120 um
+   * - tree area (um2)
+     - 61,891
+     - 52,400
+     - 54,329
+   * - hold buffers (``hold*``)
+     - 301
+     - 332
+     - 299
+   * - receiver entry D pins behind a hold buffer
+     - 42
+     - 66
+     - 17
+   * - port register farthest from the ``clk_core`` mean, slow (ns)
+     - 0.187
+     - 0.346
+     - 0.170
+   * - worst register clock pin slew, typical (ps)
+     - 85.8
+     - 144.7
+     - 85.8
+   * - worst clock gate ``CLK`` slew, typical (ps)
+     - 125.2
+     - 139.5
+     - 142.8
+   * - clock network power (mW)
+     - 16.7
+     - 16.0
+     - 16.1
+   * - setup WNS after the tree, slow (ns)
+     - +0.646
+     - +0.609
+     - +0.628
+
+leaf-1 takes every such buffer and puts a port register over sign-off's 300 ps from the mean and a register clock pin near the 150 ps limit. leaf-2 takes only the 832 whose pins lie within twice the cluster diameter (120 um, half perimeter). Its worst gate ``CLK`` slew comes from a gate hung on a leaf-size buffer's net, which recover-4 allows as well; leaf-3 (commit f004241) therefore gives any leaf-size tree buffer that receives a gate unit or an SRAM clock buffer the branch size. leaf-3 runs on from recover-4's stitched database as a layout run of its own.
