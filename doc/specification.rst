@@ -455,6 +455,8 @@ Clock gates are instances of ``clock_gate`` on ``sg13g2_slgcp_1``, each enabled 
 
 Triplicated registers, reset synchronizers and the time count are never gated, because they must scrub or count in every cycle. ``scan_en`` is the test enable of every gate, so every gate is open in shift. The clock tree places its own buffers below each gate to respect the fanout limit of 8.
 
+Each gate hangs on the ``clk_core`` tree of the ungated registers among which its own registers sit, not on a tree of gates of its own. The tree stage takes the gates' clock pins off the port net, builds the ungated tree and every gated subtree in one run, and then hangs each gate, or a feed buffer shared by up to 8 nearby gates of like latency, on the register tree net whose arrival plus the gate's latency meets the mean arrival of the ungated registers below that net. A gated register and its ungated neighbours therefore share the tree down to the gate's tap, so paths between them carry the on-chip variation of the branch below the tap only, not of two trees from the port. Gates whose registers are on port paths aim at the mean of the whole tree instead, since the port budgets count from it. The tree and its figures are recorded in runs/ (*Clock tree of clk_core*).
+
 Scan
 ----
 
