@@ -319,6 +319,17 @@ proc split_loads {cell name} {
     if {[llength $loads] < 2} {
         return 0
     }
+    # The twin loads the buffer's input net by one more pin, which must stay
+    # within the fanout limit of 8.
+    set inputs 0
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr inputs
+        }
+    }
+    if {$inputs >= 8} {
+        return 0
+    }
     set farther [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
     make_instance $name [lindex [get_lib_cells */[get_property $cell ref_name]] 0]
     set output [make_net ${name}_out]
