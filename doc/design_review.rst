@@ -1,7 +1,7 @@
 Coyote-RDO design review
 ========================
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. Cases R1 to R12 come from that review. Cases S1 to S6 come from a second review of the revised plan. Every case was held against the plan and led to the fix shown, which is now in *Coyote-RDO specification* and *Coyote-RDO interface*. The status gives the run that covers the case. Bench runs are those of the bench on the RTL of the commit that set ``SKID_DEPTH`` to 1 (signoff lock, design and bench: PASS). Runs named trial-3000, trial-skid1 and outline-3228 are in the run table.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. Cases R1 to R12 come from that review. Cases S1 to S6 come from a second review of the revised plan. Cases F1 to F4 were found while the block was built for release 1.0, and cases G1 to G8 in the power and area recovery towards release 1.1, from release 1.0's layout and the recovery runs (*Recovery runs towards release 1.1* in runs/). Every case was held against the plan and led to the fix shown, which is now in *Coyote-RDO specification* and *Coyote-RDO interface*. The status gives the run that covers the case. Bench runs are those of the bench on the RTL of the commit that set ``SKID_DEPTH`` to 1 (signoff lock, design and bench: PASS). Runs named trial-3000, trial-skid1 and outline-3228 are in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -151,5 +151,53 @@ The plan was reviewed against the requirements before design work started, by wo
      - Probes in the bench measure both latencies without contention in every run, and fail above the bounds.
      - ``make probes``
      - ``make probes`` passes in CI: 8 cycles from the stop bit to the FIFO write and 2 cycles from grant to first byte, the longest seen in the 11 bench runs (CI on commit a664624)
+   * - G1
+     - The tree builder hung the 237 clock gates on one ``clk_core`` tree and the 4,358 ungated registers on another, joined only at the port, so a path from an ungated register into a gated one carried the derates of both whole trees. Release 1.0 has 1,332 functional hold buffers, 1,026 of them on the receivers, one on almost every bit between a frame shift register and its skid entry.
+     - medium
+     - The tree stage takes the gates off the port net, builds the ungated tree and the gated subtrees in one run, and hangs each gate or gate feed buffer on the register tree net whose arrival plus the gate's latency meets its neighbours' mean (specification, Clock gating).
+     - ``runs/clock_tree.tcl`` (tree by kind of cell, hold buffers, arrivals, slews, power), the growth report's chain-end table on the final layout
+     - recover-4 after the tree: 301 hold buffers and 42 of the 1,184 receiver entry bits behind one (release-1's tree stage: 873 and 508); the final layout and the sign-off power have not been read yet
+   * - G2
+     - The ECO long-net rule compared every driver with 0.27 pF, 90% of the smallest cells' limit, so rounds 3 and 4 buffered outputs of earlier rounds' ``sg13g2_buf_4`` (limit 1.2 pF), and release 1.0's worst shift path passes four such buffers in series.
+     - low
+     - Each driver is compared with 90% of its own Liberty limit at the binding corner; a buffer steps up a size or gets a twin for its farther loads instead of a buffer in series; the last round only lists, so the third round's edits get the fourth's hold repair; the final capacitance report is judged by the own final-layout check.
+     - ``make check-final-layout`` (capacitance margin, growth by class)
+     - the check fails on made-up reports with a pin over 90%, a missing report and an unparsed line; no recovery run has reached the final layout yet
+   * - G3
+     - Global placement's repair and the placement stage buffered the nets over the fanout limit net by net, and neither planned a whole tree: ``scan_en`` took 1,958 buffers where 1,546 suffice, the resets 1,734 for 1,510, with branches of ``sg13g2_buf_1`` at fanout 8 and slews up to 1.4 ns.
+     - low
+     - Global placement builds each such net as a tree planned by location, ceil(n/8) sized buffers a level, between a wirelength pass and the timing-driven pass, which may not touch it.
+     - ``runs/fanout_trees.tcl`` (buffers against the least count, area and worst slew per net)
+     - at placement (*Fanout trees*): ``scan_en`` 1,547 buffers, resets 1,511, worst slews 0.514 and 0.436 ns; five small nets of the other class stay more than 15% over their least count
+   * - G4
+     - The functional mode holds ``scan_en`` at 0 and the shift mode at 1, so no path from ``scan_en``, its tree to every scan flop and gate included, was timed in any mode.
+     - medium
+     - The shift mode holds only ``test_mode`` by case analysis and times ``scan_en`` as an input with the mode's port budget.
+     - sign-off ``sdc``, ``constrained`` and ``exceptions`` in the shift mode; ``make path-excerpts`` puts the worst path from ``scan_en`` in runs/
+     - sign-off's early run on the recovery placement passes ``sdc``, ``constrained`` and ``exceptions`` with ``scan_en`` free in shift; the worst path from ``scan_en`` on a final layout is not yet in runs/
+   * - G5
+     - The hand-off netlist, SDC and the flow's own SPEF read setup WNS 0.455 ns (slow) and hold 0.083 ns (fast) where sign-off signed off +0.634 and +0.101 ns, so the chip would time the block with figures that nothing explained.
+     - medium
+     - The cause is to be parted by ``runs/readback_gap.tcl`` (corners in one session or one at a time, the flow's SPEF or sign-off's); the fix follows the cause.
+     - ``runs/readback_gap.tcl``, ``make views``
+     - open: no final layout of the recovery has been read yet
+   * - G6
+     - Global placement puts ``ctrl`` at the top centre, not in its planned band by the control port on the left edge.
+     - low
+     - The plan follows the placement: a region that held ``ctrl`` in its band cost 12% more wire on its nets and a region beside the port failed setup (*ctrl band* in runs/).
+     - ``runs/ctrl_band.tcl``
+     - the specification's floorplan gives ``ctrl`` at the top centre, with the placed figures of ``runs/ctrl_band.rst``
+   * - G7
+     - The planned fanout trees joined loads across the FIFO channels, 466 nets touching a channel and another zone against release-1's 356, and global routing overflowed by the left stack (55, then 18).
+     - medium
+     - Tree loads are grouped within their FIFO channel first, and the first placement pass is routability-driven.
+     - global route's overflow in every run
+     - recover-3 and recover-4: no overflow at global route
+   * - G8
+     - With the changed placement, the tree builder left the root of the ``clk_ctrl`` tree at fanout 16.
+     - low
+     - After the tree, any clock net with more than 8 loads is split by place under buffers of the root's size, ahead of the ``clk_ctrl`` delay.
+     - the tree stage's electrical report, sign-off ``electrical``
+     - recover-4 after the tree: largest clock fanout 8
 
 The plan's link capacity figures had also left out the idle byte between packets. With it, full packets carry 1.14 hits per cycle and one-record packets 0.89, and the design is unchanged because packets grow under load.
