@@ -572,7 +572,7 @@ The outline is frozen from the trial placement. With A\ :sub:`cells` the measure
 The die is rounded up to whole rows (3.78 um) and sites (0.48 um). With the cell area of trial-skid1 (991,239 um2) the core is (991,239 + 726,239) / 0.56 = 3,066,925 um2, and (3H - 20.16)(H - 22.68) = 3,066,925 um2 gives a die height H of 1,025.8 um, so the die is 3,078 x 1,026 um (3,158,028 um2). The die is frozen there, and the sign-off command holds it by its die-area goal of at most 3,158,100 um2. ``SKID_DEPTH`` was chosen in the same step to come nearest 31,000 placed cells. No depth comes near it: the trial placed 45,614 cells at depth 1 and 53,392 at depth 2, because the RTL of the trial mapped to 38,269 cells at depth 1 against the plan's estimate of 27,700. Depth 1 was therefore chosen. It leaves one frame of burst tolerance per line, which is enough for the sustained load of one frame per line every 40 cycles, and the longest skid wait derived above is shortest at depth 1.
 
 Planned size
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 The plan estimated 27,700 cells at synthesis, about 11,000 of them scan flops, and 20% or more of growth to placement. The requirement's "about 31,000 placed cells" is that estimate. The design maps to 38,853 cells with 10,572 flops at ``SKID_DEPTH`` 1 (synthesis of run layout-8, which layout-10 reuses):
 
@@ -665,7 +665,7 @@ The buffers at global placement and placement come from the kit's fanout limit o
 The locked ceiling of 62,000 cells holds the design with its growth.
 
 Utilization
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 Utilization is the area of the standard cells and the macros over the core area. The 56% target is set for die cost, so it is judged where it sets the die: on the placed design, that is the cells after global and detailed placement and the repair of those stages, before the clock tree. The outline above is sized from exactly that figure, and the own floorplan check judges it on the placement checkpoint.
 
