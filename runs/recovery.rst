@@ -121,3 +121,59 @@ In recover-4, 1,043 tree buffers of ``sg13g2_buf_8`` drive only register clock p
      - +0.628
 
 leaf-1 takes every such buffer and puts a port register over sign-off's 300 ps from the mean and a register clock pin near the 150 ps limit. leaf-2 takes only the 832 whose pins lie within twice the cluster diameter (120 um, half perimeter). Its worst gate ``CLK`` slew comes from a gate hung on a leaf-size buffer's net, which recover-4 allows as well; leaf-3 (commit f004241) therefore gives any leaf-size tree buffer that receives a gate unit or an SRAM clock buffer the branch size. leaf-3 runs on from recover-4's stitched database as a layout run of its own.
+
+Fanout trees of recover-4
+-------------------------
+
+``runs/fanout_trees.tcl`` on recover-4's placement (slow corner, placement parasitics, ``scan_en`` and ``test_mode`` free), against release-1's placement (*Fanout trees*, baseline). The least count is a full tree, ceil(n/8) buffers on every level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Loads
+     - Least
+     - Buffers, release-1
+     - Buffers, recover-4
+     - Area, release-1 (um2)
+     - Area, recover-4 (um2)
+     - Worst slew, release-1 (ns)
+     - Worst slew, recover-4 (ns)
+   * - ``scan_en``
+     - 10,809
+     - 1,546
+     - 1,958
+     - 1,563
+     - 14,210
+     - 11,656
+     - 1.441
+     - 0.667
+   * - resets
+     - 10,554
+     - 1,510
+     - 1,734
+     - 1,528
+     - 12,755
+     - 11,630
+     - 1.003
+     - 0.773
+   * - clock gate enables
+     - 275
+     - 54
+     - 29
+     - 36
+     - 220
+     - 330
+     - 1.314
+     - 1.144
+   * - other
+     - 13,427
+     - 2,042
+     - 1,808
+     - 1,865
+     - 13,280
+     - 14,920
+     - 1.626
+     - 1.048
+
+``scan_en`` and ``core_rst_n`` are 1.1% and 1.2% over their least counts (17 and 18 buffers; the grouping within the FIFO channels of recover-3 adds these to the 1,547 and 1,511 of the trees run). Four nets are more than 15% over theirs, each by one buffer: ``u_ctrl._99_`` (34 loads, 6 buffers against 5), ``u_ctrl._743_`` (33, 6 against 5), ``u_ctrl._730_`` and ``u_ctrl._732_`` (32, 5 against 4). No ``test_mode`` or tie net has more than 8 loads.
