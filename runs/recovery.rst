@@ -176,4 +176,4 @@ Fanout trees of recover-4
      - 1.626
      - 1.048
 
-``scan_en`` and ``core_rst_n`` are 1.1% and 1.2% over their least counts (17 and 18 buffers; the grouping within the FIFO channels of recover-3 adds these to the 1,547 and 1,511 of the trees run). Four nets are more than 15% over theirs, each by one buffer: ``u_ctrl._99_`` (34 loads, 6 buffers against 5), ``u_ctrl._743_`` (33, 6 against 5), ``u_ctrl._730_`` and ``u_ctrl._732_`` (32, 5 against 4). No ``test_mode`` or tie net has more than 8 loads.
+``scan_en`` and ``core_rst_n`` are 1.1% and 1.2% over their least counts (17 and 18 buffers over; the trees run of *Fanout trees*, before the grouping within the FIFO channels, had 1,547 and 1,511). Four nets are more than 15% over theirs, each by one buffer: ``u_ctrl._99_`` (34 loads, 6 buffers against 5), ``u_ctrl._743_`` (33, 6 against 5), ``u_ctrl._730_`` and ``u_ctrl._732_`` (32, 5 against 4). No ``test_mode`` or tie net has more than 8 loads.
