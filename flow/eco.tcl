@@ -136,9 +136,10 @@ proc split_clusters {loads span} {
 set cluster_span 100
 
 # CELL EDITS
-# The timing-only rounds leave the clock nets and the SRAM pins alone, since a
-# changed clock net is estimated with no wire until it is extracted. They
-# still relieve long nets (below), the last round excepted, and repair timing.
+# The timing-only rounds leave the clock nets alone, since a changed clock net
+# is estimated with no wire until it is extracted. They still relieve long
+# nets and slow SRAM inputs (below), the last round excepted, and repair
+# timing.
 set timing_only [expr {[info exists ::env(TIMING_ONLY)] && $::env(TIMING_ONLY)}]
 if {!$timing_only} {
     # CLOCK GATE OUTPUTS
@@ -424,30 +425,37 @@ foreach entry $long_nets {
 }
 puts $report "long nets [llength $long_nets]: buffered [expr {$net_buffers - $split}], resized $resized, split $split, left $left"
 
-if {!$timing_only} {
-    # SRAM INPUT SLEW
-    # The SRAM inputs allow 0.6 ns of slew. A pin whose long wire slows its edge
-    # gets a buffer beside it, below the macro's halo.
-    set macro_slew_limit 0.45
-    set pin_buffers 0
-    foreach inst [concat [macro_instances $fifo_macro] [macro_instances $table_macro]] {
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
-                continue
-            }
-            set pin [sta_pin $iterm]
-            set slew [get_property $pin slew_max]
-            if {$slew <= $macro_slew_limit} {
-                continue
-            }
-            set box [$iterm getBBox]
-            set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo - 2.0}]]
-            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location $location \
-                -buffer_name ${stage}_pin_$pin_buffers -net_name ${stage}_pin_${pin_buffers}_out
-            puts $report [format "%s buffered by ${stage}_pin_%d, %.3f ns" [get_full_name $pin] $pin_buffers $slew]
-            incr pin_buffers
+# SRAM INPUT SLEW
+# The SRAM inputs allow 0.6 ns of slew. A pin whose long wire slows its edge
+# gets a buffer beside it, below the macro's halo. Every round but the last
+# does this, since a round's hold repair can slow an SRAM input's edge (run
+# recover-4: after the second round, u_fifo[3] A_DIN[31] at 1.18 ns, driven
+# by a hold delay cell 140 um away, which the third round, then without this
+# rule, left); the last round lists such pins for the final stage's
+# electrical report.
+set macro_slew_limit 0.45
+set pin_buffers 0
+foreach inst [concat [macro_instances $fifo_macro] [macro_instances $table_macro]] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+            continue
         }
+        set pin [sta_pin $iterm]
+        set slew [get_property $pin slew_max]
+        if {$slew <= $macro_slew_limit} {
+            continue
+        }
+        if {$last_round} {
+            puts $report [format "%s at %.3f ns, left" [get_full_name $pin] $slew]
+            continue
+        }
+        set box [$iterm getBBox]
+        set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo - 2.0}]]
+        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location $location \
+            -buffer_name ${stage}_pin_$pin_buffers -net_name ${stage}_pin_${pin_buffers}_out
+        puts $report [format "%s buffered by ${stage}_pin_%d, %.3f ns" [get_full_name $pin] $pin_buffers $slew]
+        incr pin_buffers
     }
 }
 
