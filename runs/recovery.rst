@@ -177,3 +177,10 @@ Fanout trees of recover-4
      - 1.048
 
 ``scan_en`` and ``core_rst_n`` are 1.1% and 1.2% over their least counts (17 and 18 buffers over; the trees run of *Fanout trees*, before the grouping within the FIFO channels, had 1,547 and 1,511). Four nets are more than 15% over theirs, each by one buffer: ``u_ctrl._99_`` (34 loads, 6 buffers against 5), ``u_ctrl._743_`` (33, 6 against 5), ``u_ctrl._730_`` and ``u_ctrl._732_`` (32, 5 against 4). No ``test_mode`` or tie net has more than 8 loads.
+
+Read-back against sign-off (item of the hand-off parasitics)
+------------------------------------------------------------
+
+Release 1.0's views read back setup WNS 0.455 ns at the slow corner and hold 0.083 ns at the fast corner where its sign-off gave +0.634 and +0.101 ns. On recover-4's final layout, ``runs/readback_gap.tcl`` timed the final netlist with the committed ``func`` SDC as the read-back does, six ways: with the flow's SPEFs and with sign-off's (``signoff run --only slack,clocks,electrical,parasitics,corners``, its ``parasitics/*.spef``), each with both corners loaded in one session and with each corner alone. All six give the same figures, setup WNS +0.0828 ns (slow) and hold WNS +0.0948 ns (fast), on the same worst paths, and sign-off gives +0.2601 and +0.0917 ns on the same setup path (``u_grp[2].grp.body_odd`` to ``u_fifo[2].hfifo.input_record[4]``). Neither the extraction nor the corners in one session nor the reference registers make the gap: the reference register of ``clk_core`` changes with the corners loaded, but no worst path here runs through a port.
+
+The cause is the Liberty. Sign-off times the standard cells with the copy in OpenROAD-flow-scripts' IHP platform (``sg13g2_stdcell_slow_1p08V_125C.lib``, revision 0.1.3 of June 2025) and the FIFO SRAM with that platform's view, as its ``sta.tcl`` lists them; the flow, the views and the read-back use the kit's ``libs.ref`` Liberty (revision 0.1.4 of November 2025). With the platform's views put in place of the kit's in a copy of the script, the read-back gives +0.2601 ns (slow setup) and +0.0921 ns (fast hold), sign-off's figures within 0.4 ps. The kit's later revision is slower: the same path arrives 0.167 ns later, about 1.5% on each cell.
