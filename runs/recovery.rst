@@ -184,3 +184,116 @@ Read-back against sign-off (item of the hand-off parasitics)
 Release 1.0's views read back setup WNS 0.455 ns at the slow corner and hold 0.083 ns at the fast corner where its sign-off gave +0.634 and +0.101 ns. On recover-4's final layout, ``runs/readback_gap.tcl`` timed the final netlist with the committed ``func`` SDC as the read-back does, six ways: with the flow's SPEFs and with sign-off's (``signoff run --only slack,clocks,electrical,parasitics,corners``, its ``parasitics/*.spef``), each with both corners loaded in one session and with each corner alone. All six give the same figures, setup WNS +0.0828 ns (slow) and hold WNS +0.0948 ns (fast), on the same worst paths, and sign-off gives +0.2601 and +0.0917 ns on the same setup path (``u_grp[2].grp.body_odd`` to ``u_fifo[2].hfifo.input_record[4]``). Neither the extraction nor the corners in one session nor the reference registers make the gap: the reference register of ``clk_core`` changes with the corners loaded, but no worst path here runs through a port.
 
 The cause is the Liberty. Sign-off times the standard cells with the copy in OpenROAD-flow-scripts' IHP platform (``sg13g2_stdcell_slow_1p08V_125C.lib``, revision 0.1.3 of June 2025) and the FIFO SRAM with that platform's view, as its ``sta.tcl`` lists them; the flow, the views and the read-back use the kit's ``libs.ref`` Liberty (revision 0.1.4 of November 2025). With the platform's views put in place of the kit's in a copy of the script, the read-back gives +0.2601 ns (slow setup) and +0.0921 ns (fast hold), sign-off's figures within 0.4 ps. The kit's later revision is slower: the same path arrives 0.167 ns later, about 1.5% on each cell.
+
+recover-4 after routing
+-----------------------
+
+Detailed routing took 3,036 s and left one antenna violation on ``tree_3167_net``, which the first ECO round repaired. The extraction after routing read setup WNS -1.469 ns (slow) and hold -0.093 ns (fast), 101 slew and 62 capacitance violations, and 48 register clock pins over 150 ps at the typical corner (worst 0.285 ns, the gated leaves of ``u_rx`` entries and ``u_grp`` request registers); the first round's clock driver rule relieved them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Time (s)
+     - Long nets: buffered, resized, split
+     - SRAM pin buffers
+     - Hold buffers inserted
+     - Input, setup WNS slow / hold WNS fast (ns)
+   * - eco
+     - 2,368
+     - 402, 46, 0
+     - 116
+     - 560
+     - -1.469 / -0.093
+   * - eco2
+     - 2,085
+     - 40, 7, 0
+     - 9
+     - 110
+     - -0.350 / -0.063
+   * - eco3
+     - 762
+     - 3, 1, 0
+     - (rule not in the timing-only rounds then)
+     - 8
+     - -0.153 / +0.071
+   * - eco4
+     - 787
+     - none listed
+     - none
+     - 0
+     - after eco3's repair: +0.117 / +0.100 (estimated)
+
+No round buffered a net driven by a buffer under 90% of its own limit, and no round twinned a buffer. The fourth round stopped at its last line, after its work, because ``flow/eco.tcl`` was edited while it ran: OpenROAD reads a script as it runs it, and the edit moved the text under it. The round and the final stage were run again by hand with the earlier script (``flow/eco.tcl`` of commit 65cc81a's parent, copied outside the checkout) into the same build folder, so recover-4's final layout is that flow's; ``make`` would now rerun the ECO rounds, whose script has changed since. The final stage's own extraction: setup WNS +0.083 ns (slow), hold WNS +0.100 ns (fast), +0.207 ns (slow hold); ``capacitance.rpt``: 50,225 driver pins with a limit, none over 90% (worst 79.2%, a FIFO output register).
+
+Final layout against release-1
+------------------------------
+
+``make check-final-layout`` on recover-4: placed 56.1% (judged, passes), final 59.2% (release-1: 60.4%), growth after placement 3.13 points (release-1: 4.28), every class accounted; the capacitance check passes. By class, against release-1's (layout-10's) figures in *Utilization*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - release-1 cells
+     - release-1 points
+     - recover-4 cells
+     - recover-4 points
+   * - clock tree
+     - 3,224
+     - 2.333
+     - 3,069
+     - 2.021
+   * - hold buffers
+     - 2,377
+     - 1.267
+     - 1,211
+     - 0.646
+   * - setup and design repair
+     - 104
+     - 0.045
+     - 96
+     - 0.042
+   * - port buffers
+     - 219
+     - 0.052
+     - 219
+     - 0.052
+   * - ECO
+     - 1,042
+     - 0.499
+     - 602
+     - 0.295
+   * - tie cells
+     - -8
+     - -0.002
+     - -8
+     - -0.002
+   * - antenna diodes
+     - 494
+     - 0.088
+     - 365
+     - 0.065
+   * - resizing
+     - 9
+     - 0.001
+     - 85
+     - 0.008
+   * - growth after placement
+     - 7,452
+     - 4.284
+     - 5,554
+     - 3.126
+
+Hold buffers by chain end on recover-4: scan links 232, SRAM inputs 281, clock domain crossings 15, ports 81, and functional 602 (``u_ctrl`` 9, ``u_dtab`` 12, ``u_fifo`` 73, ``u_grp`` 92, ``u_rx`` 416), against release-1's functional 1,332 (``u_rx`` 1,026). The tree stage left 42 receiver entry bits behind a hold buffer; the rounds after routing added most of the rest, after the first round's clock driver rule had put 27 ``eco_clock`` buffers into the receivers' gated leaves, which makes those entry registers later than their frame registers. Not yet read path by path.
+
+Sign-off on recover-4
+---------------------
+
+Parts of sign-off on recover-4's final layout, each with an ``--out`` of its own:
+
+- ``--only slack,clocks,electrical,parasitics,corners``: slack 39 of 39 (``func`` setup +0.2601 ns slow, +3.5947 typical; hold +0.0917 ns fast, +0.1616 typical, +0.2705 slow; ``shift`` setup +5.9938 ns slow, hold +0.0917 ns fast), parasitics 3 of 3, corners 12 of 12; electrical 13 of 19, failing on one pin, ``u_fifo[3].hfifo.u_store.u_macro/A_DIN[31]`` at 1.165 ns (slow; limit 0.595) in both modes and every corner, driven by a hold delay cell 140 um away. The ECO rounds now relieve slow SRAM inputs in the third round as well (commit 65cc81a); that has not run yet. The ``clocks`` check had not reported when the run was read.
+- ``--only power,ir``: both ERROR, because the workload bench fails on the final netlist.
+- ``--only gatesim``: FAIL, 11 of 22. The synthesized netlist passes every run; the final netlist fails every run from every start (``control port ready (110) during a reset`` at cycle 5).
+
+The same ``gatesim`` on earlier checkpoints of recover-4, each linked as the final database of a build folder of its own (``-D build=``): the power grid checkpoint passes 22 of 22; global placement, placement, the tree stage and routing fail as the final netlist does. So the global placement stage of the recovery flow (the planned fanout trees and the two-pass placement) gives a netlist that fails the bench in gate-level simulation. A connectivity scan of the global placement database finds no floating, undriven or multiply driven cell input. The cause is not found; until it is, the recovery flow cannot make a release.
