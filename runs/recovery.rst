@@ -292,7 +292,7 @@ Sign-off on recover-4
 
 Parts of sign-off on recover-4's final layout, each with an ``--out`` of its own:
 
-- ``--only slack,clocks,electrical,parasitics,corners``: slack 39 of 39 (``func`` setup +0.2601 ns slow, +3.5947 typical; hold +0.0917 ns fast, +0.1616 typical, +0.2705 slow; ``shift`` setup +5.9938 ns slow, hold +0.0917 ns fast), parasitics 3 of 3, corners 12 of 12; electrical 13 of 19, failing on one pin, ``u_fifo[3].hfifo.u_store.u_macro/A_DIN[31]`` at 1.165 ns (slow; limit 0.595) in both modes and every corner, driven by a hold delay cell 140 um away. The ECO rounds now relieve slow SRAM inputs in the third round as well (commit 65cc81a); that has not run yet. The ``clocks`` check had not reported when the run was read.
+- ``--only slack,clocks,electrical,parasitics,corners``: slack 39 of 39 (``func`` setup +0.2601 ns slow, +3.5947 typical; hold +0.0917 ns fast, +0.1616 typical, +0.2705 slow; ``shift`` setup +5.9938 ns slow, hold +0.0917 ns fast), parasitics 3 of 3, corners 12 of 12; electrical 13 of 19, failing on one pin, ``u_fifo[3].hfifo.u_store.u_macro/A_DIN[31]`` at 1.165 ns (slow; limit 0.595) in both modes and every corner, driven by a hold delay cell 140 um away. The ECO rounds now relieve slow SRAM inputs in the third round as well (commit 65cc81a); that has not run yet. ``clocks`` 16 of 16: worst clock pin slew 124.6 ps at the typical corner (release-1: 137.7 ps); mean register arrival of ``clk_core`` 2.881 ns (slow), 1.796 ns (typical), 1.198 ns (fast), against release-1's 2.875, 1.828 and 1.245 ns, and of ``clk_ctrl`` 2.584, 1.623 and 1.105 ns, against 2.534, 1.593 and 1.085 ns.
 - ``--only power,ir``: both ERROR, because the workload bench fails on the final netlist.
 - ``--only gatesim``: FAIL, 11 of 22. The synthesized netlist passes every run; the final netlist fails every run from every start (``control port ready (110) during a reset`` at cycle 5).
 
