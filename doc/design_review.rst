@@ -1,7 +1,7 @@
 Coyote-RDO design review
 ========================
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. Cases R1 to R12 come from that review. Cases S1 to S6 come from a second review of the revised plan. Cases F1 to F4 were found while the block was built for release 1.0, and cases G1 to G8 in the power and area recovery towards release 1.1, from release 1.0's layout and the recovery runs (*Recovery runs towards release 1.1* in runs/). Every case was held against the plan and led to the fix shown, which is now in *Coyote-RDO specification* and *Coyote-RDO interface*. The status gives the run that covers the case. Bench runs are those of the bench on the RTL of the commit that set ``SKID_DEPTH`` to 1 (signoff lock, design and bench: PASS). Runs named trial-3000, trial-skid1 and outline-3228 are in the run table.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. Cases R1 to R12 come from that review. Cases S1 to S6 come from a second review of the revised plan. Cases F1 to F4 were found while the block was built for release 1.0, and cases G1 to G9 in the power and area recovery towards release 1.1, from release 1.0's layout and the recovery runs (*Recovery runs towards release 1.1* in runs/). Every case was held against the plan and led to the fix shown, which is now in *Coyote-RDO specification* and *Coyote-RDO interface*. The status gives the run that covers the case. Bench runs are those of the bench on the RTL of the commit that set ``SKID_DEPTH`` to 1 (signoff lock, design and bench: PASS). Runs named trial-3000, trial-skid1 and outline-3228 are in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -156,13 +156,13 @@ The plan was reviewed against the requirements before design work started, by wo
      - medium
      - The tree stage takes the gates off the port net, builds the ungated tree and the gated subtrees in one run, and hangs each gate or gate feed buffer on the register tree net whose arrival plus the gate's latency meets its neighbours' mean (specification, Clock gating).
      - ``runs/clock_tree.tcl`` (tree by kind of cell, hold buffers, arrivals, slews, power), the growth report's chain-end table on the final layout
-     - recover-4 after the tree: 301 hold buffers and 42 of the 1,184 receiver entry bits behind one (release-1's tree stage: 873 and 508); the final layout and the sign-off power have not been read yet
+     - recover-4: 301 hold buffers after the tree, 42 of the 1,184 receiver entry bits behind one (release-1's tree stage: 873 and 508); 602 functional hold buffers on the final layout, 416 of them on the receivers (release-1: 1,332 and 1,026), against the target of 300; sign-off power could not run (G9)
    * - G2
      - The ECO long-net rule compared every driver with 0.27 pF, 90% of the smallest cells' limit, so rounds 3 and 4 buffered outputs of earlier rounds' ``sg13g2_buf_4`` (limit 1.2 pF), and release 1.0's worst shift path passes four such buffers in series.
      - low
      - Each driver is compared with 90% of its own Liberty limit at the binding corner; a buffer steps up a size or gets a twin for its farther loads instead of a buffer in series; the last round only lists, so the third round's edits get the fourth's hold repair; the final capacitance report is judged by the own final-layout check.
      - ``make check-final-layout`` (capacitance margin, growth by class)
-     - the check fails on made-up reports with a pin over 90%, a missing report and an unparsed line; no recovery run has reached the final layout yet
+     - the check fails on made-up reports with a pin over 90%, a missing report and an unparsed line; recover-4: no ECO buffer on a buffer under 90% of its limit, no pin over 90% on the final layout (worst 79.2%), ECO class 0.295 points (release-1: 0.499)
    * - G3
      - Global placement's repair and the placement stage buffered the nets over the fanout limit net by net, and neither planned a whole tree: ``scan_en`` took 1,958 buffers where 1,546 suffice, the resets 1,734 for 1,510, with branches of ``sg13g2_buf_1`` at fanout 8 and slews up to 1.4 ns.
      - low
@@ -178,9 +178,9 @@ The plan was reviewed against the requirements before design work started, by wo
    * - G5
      - The hand-off netlist, SDC and the flow's own SPEF read setup WNS 0.455 ns (slow) and hold 0.083 ns (fast) where sign-off signed off +0.634 and +0.101 ns, so the chip would time the block with figures that nothing explained.
      - medium
-     - The cause is to be parted by ``runs/readback_gap.tcl`` (corners in one session or one at a time, the flow's SPEF or sign-off's); the fix follows the cause.
+     - The cause is the Liberty: sign-off times the standard cells with OpenROAD-flow-scripts' platform copy (revision 0.1.3), the flow and the views with the kit's (revision 0.1.4), which is slower. The integration notes are to give both read-backs and say which the chip sees.
      - ``runs/readback_gap.tcl``, ``make views``
-     - open: no final layout of the recovery has been read yet
+     - recover-4: the read-back gives +0.0828 ns setup (slow) and +0.0948 ns hold (fast) with either SPEF and one or both corners loaded, and +0.2601 and +0.0921 ns with the platform's Liberty, against sign-off's +0.2601 and +0.0917 ns (*Recovery runs towards release 1.1*); the integration notes are not yet updated
    * - G6
      - Global placement puts ``ctrl`` at the top centre, not in its planned band by the control port on the left edge.
      - low
@@ -193,6 +193,12 @@ The plan was reviewed against the requirements before design work started, by wo
      - Tree loads are grouped within their FIFO channel first, and the first placement pass is routability-driven.
      - global route's overflow in every run
      - recover-3 and recover-4: no overflow at global route
+   * - G9
+     - The bench fails in gate-level simulation on every netlist of the recovery flow from global placement on (sign-off ``gatesim`` 11 of 22: ``control port ready during a reset`` at cycle 5 in every run), while the power grid checkpoint before it and the synthesized netlist pass; the workload for power and IR cannot run on the final netlist.
+     - high
+     - Open: the cause in the global placement stage (planned fanout trees, two-pass placement) is not found; the stage's netlist has no floating, undriven or multiply driven input.
+     - sign-off ``gatesim``, ``power`` and ``ir`` on each checkpoint
+     - open; no release can be made from this flow until it passes
    * - G8
      - With the changed placement, the tree builder left the root of the ``clk_ctrl`` tree at fanout 16.
      - low
