@@ -75,6 +75,13 @@ The views of layout-10 (``make views`` in its build, written in 340 s and read b
 
 The differences from the committed SDC come from the reference register of ``clk_core``. OpenROAD, which writes the SDC, and OpenSTA rank two registers of nearly the same arrival apart.
 
+Read-back and sign-off figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-back of release 1.0 gives setup WNS 0.455 ns (slow) and hold WNS 0.083 ns (fast), where its sign-off gave +0.634 and +0.101 ns. The parasitics are not the cause. On the final layout of run recover-4 the read-back gave the same slack with the flow's SPEFs and with sign-off's own extraction, and with both corners loaded in one session or each alone; it matched sign-off within 0.4 ps once the standard cells and the FIFO SRAM were read from the Liberty that sign-off uses (*Recovery runs towards release 1.1* in runs/). Sign-off times the standard cells with the copy in OpenROAD-flow-scripts' IHP platform (revision 0.1.3), while the flow, the Liberty models of the block and the read-back use the kit's own Liberty (revision 0.1.4), which is about 1.5% slower a cell.
+
+The chip sees the read-back figures when it times the block with the kit's Liberty, as the views do: for release 1.0, setup WNS 0.455 ns and hold WNS 0.083 ns. Sign-off's +0.634 and +0.101 ns hold for the platform's Liberty. Both are met. The SPEFs handed off are the flow's, since sign-off's give the same slack.
+
 Pins and sides
 --------------
 

@@ -28,6 +28,7 @@ Figures are sign-off's, with its own extraction, unless the last column names an
 | Control clock | 17.02 ns, synchronous with the core clock | timed with the core paths above, no exception between them | layout-10, release-1 |
 | Scan shift | 40 ns (25 MHz), both clocks | setup +2.864 ns (slow), hold +0.101 ns (fast) | layout-10, release-1 |
 | Hold | 50 ps uncertainty, every corner | met at every corner, worst +0.101 ns (fast; +0.178 typical, +0.278 slow) | layout-10, release-1 |
+| Read-back of the views | the chip times the block with the kit's Liberty | setup WNS 0.455 ns (slow), hold WNS 0.083 ns (fast): sign-off's figures above come from the OpenROAD-flow-scripts platform's copy of the Liberty, an earlier revision (integration notes, Read-back and sign-off figures) | release-1 views; cause read on recover-4 |
 | Port budgets | drain 3.0 ns in, time bus 3.0 ns out, links 3.4 ns out, control 8.5 ns each way | SDC written through mean clock arrival; sign-off `sdc`, `constrained`, `exceptions` and the port skew of `clocks` pass; the Liberty model leaves the chip at least 3.66 ns of spare beyond each outside share (links, slow corner) | layout-10, release-1, views |
 | Clock pin slew | 150 ps at the typical corner | worst 137.7 ps, no pin over | layout-10, release-1 |
 | Capacitance, slew, fanout | Liberty's limits, fanout 8 | no pin over at any corner in either mode | layout-10, release-1 |
