@@ -209,9 +209,14 @@ proc build_tree {net} {
         }
         lappend nodes [list {*}[centre_of [[$iterm getInst] getBBox]] $iterm]
     }
+    # An output port stays on the root net. The netlist names a port's net
+    # after the port, so a port moved onto a branch would leave the root net
+    # under the port's name, and the written netlist would join the two (run
+    # recover-4: a loop through ctrl_awready, which the equivalence check
+    # found and the bench failed on in gate-level simulation).
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT"} {
-            lappend nodes [list {*}[centre_of [$bterm getBBox]] $bterm]
+            incr kept
         }
     }
 
