@@ -196,9 +196,9 @@ The plan was reviewed against the requirements before design work started, by wo
    * - G9
      - The bench fails in gate-level simulation on every netlist of the recovery flow from global placement on (sign-off ``gatesim`` 11 of 22: ``control port ready during a reset`` at cycle 5 in every run), while the power grid checkpoint before it and the synthesized netlist pass; the workload for power and IR cannot run on the final netlist.
      - high
-     - Open: the cause in the global placement stage (planned fanout trees, two-pass placement) is not found; the stage's netlist has no floating, undriven or multiply driven input.
-     - sign-off ``gatesim``, ``power`` and ``ir`` on each checkpoint
-     - open; no release can be made from this flow until it passes
+     - The tree builder moved an output port onto a tree branch, and the written netlist, which names a port's net after the port, joined the root net and the branch (sign-off ``equiv``: a loop through ``ctrl_awready``). Output ports now stay on the root net.
+     - sign-off ``equiv``, ``gatesim``, ``power`` and ``ir`` on each checkpoint
+     - the global placement stage with the fix passes ``equiv`` (6 of 6); the whole flow has not run with it yet
    * - G8
      - With the changed placement, the tree builder left the root of the ``clk_ctrl`` tree at fanout 16.
      - low
