@@ -120,7 +120,7 @@ In recover-4, 1,043 tree buffers of ``sg13g2_buf_8`` drive only register clock p
      - +0.609
      - +0.628
 
-leaf-1 takes every such buffer and puts a port register over sign-off's 300 ps from the mean and a register clock pin near the 150 ps limit. leaf-2 takes only the 832 whose pins lie within twice the cluster diameter (120 um, half perimeter). Its worst gate ``CLK`` slew comes from a gate hung on a leaf-size buffer's net, which recover-4 allows as well; leaf-3 (commit f004241) therefore gives any leaf-size tree buffer that receives a gate unit or an SRAM clock buffer the branch size. leaf-3 runs on from recover-4's stitched database as a layout run of its own.
+leaf-1 takes every such buffer and puts a port register over sign-off's 300 ps from the mean and a register clock pin near the 150 ps limit. leaf-2 takes only the 832 whose pins lie within twice the cluster diameter (120 um, half perimeter). Its worst gate ``CLK`` slew comes from a gate hung on a leaf-size buffer's net, which recover-4 allows as well; leaf-3 (commit f004241) therefore gives any leaf-size tree buffer that receives a gate unit or an SRAM clock buffer the branch size. leaf-3 ran on from recover-4's stitched database as a layout run of its own (8 threads, in a worktree): after the tree 55,154 um2 of tree cells (recover-4: 61,891), 304 hold buffers inserted, 19 receiver entry bits behind one, the worst gate ``CLK`` slew still 142.8 ps, clock power 16.6 mW; at global route setup WNS -0.475 ns (recover-4: +0.108) and 191 hold buffers (124). It was stopped in the first ECO round, since it shares recover-4's global placement and so the port fault below.
 
 Fanout trees of recover-4
 -------------------------
