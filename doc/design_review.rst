@@ -198,7 +198,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - high
      - The tree builder moved an output port onto a tree branch, and the written netlist, which names a port's net after the port, joined the root net and the branch (sign-off ``equiv``: a loop through ``ctrl_awready``). Output ports now stay on the root net.
      - sign-off ``equiv``, ``gatesim``, ``power`` and ``ir`` on each checkpoint
-     - the global placement stage with the fix passes ``equiv`` (6 of 6); the whole flow has not run with it yet
+     - the global placement stage with the fix passes ``equiv`` (6 of 6) and ``gatesim`` (22 of 22); the whole flow has not run with it yet
    * - G8
      - With the changed placement, the tree builder left the root of the ``clk_ctrl`` tree at fanout 16.
      - low

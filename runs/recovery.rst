@@ -298,4 +298,4 @@ Parts of sign-off on recover-4's final layout, each with an ``--out`` of its own
 
 The same ``gatesim`` on earlier checkpoints of recover-4, each linked as the final database of a build folder of its own (``-D build=``): the power grid checkpoint passes 22 of 22; global placement, placement, the tree stage and routing fail as the final netlist does. So the global placement stage of the recovery flow (the planned fanout trees and the two-pass placement) gives a netlist that fails the bench in gate-level simulation. A connectivity scan of the global placement database finds no floating, undriven or multiply driven cell input, but sign-off's ``equiv`` on the same checkpoint fails: ``ctrl_awready`` and ``ctrl_wready`` differ from the synthesized netlist, 11 ``u_ctrl.u_axi`` registers' next states differ, and a loop through ``ctrl_awready`` appears only in the placed netlist.
 
-The cause is the tree builder's handling of output ports. The net that drives ``ctrl_awready`` has more than 8 loads, and ``build_tree`` moved the port onto a tree branch. In the database that is sound, but the root net keeps the port's name, and the written netlist, which names a port's net after the port, joins the root net and the branch into one, a loop through the port. The fix (commit 22ab573) leaves every output port on its root net, where it counts against the root's room. The global placement stage alone, run on recover-4's power grid checkpoint with the fix (``build/gpltest``, 8 threads), passes ``equiv``, 6 of 6. The whole flow has not run with it yet.
+The cause is the tree builder's handling of output ports. The net that drives ``ctrl_awready`` has more than 8 loads, and ``build_tree`` moved the port onto a tree branch. In the database that is sound, but the root net keeps the port's name, and the written netlist, which names a port's net after the port, joins the root net and the branch into one, a loop through the port. The fix (commit 22ab573) leaves every output port on its root net, where it counts against the root's room. The global placement stage alone, run on recover-4's power grid checkpoint with the fix (``build/gpltest``, 8 threads), passes ``equiv``, 6 of 6, and ``gatesim``, 22 of 22. The whole flow has not run with it yet.
