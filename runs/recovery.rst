@@ -285,7 +285,7 @@ Final layout against release-1
      - 5,554
      - 3.126
 
-Hold buffers by chain end on recover-4: scan links 232, SRAM inputs 281, clock domain crossings 15, ports 81, and functional 602 (``u_ctrl`` 9, ``u_dtab`` 12, ``u_fifo`` 73, ``u_grp`` 92, ``u_rx`` 416), against release-1's functional 1,332 (``u_rx`` 1,026). The tree stage left 42 receiver entry bits behind a hold buffer; the rounds after routing added most of the rest, after the first round's clock driver rule had put 27 ``eco_clock`` buffers into the receivers' gated leaves, which makes those entry registers later than their frame registers. Not yet read path by path. The three slowest clock drivers after routing (``clkbuf_3_6_0`` and ``clkbuf_3_7_0`` of the ``u_rx[6]`` and ``u_rx[4]`` entry clocks, ``clkbuf_3_5__f`` of ``u_grp[1]``'s request clock) are ``sg13g2_buf_8`` branch buffers of gated subtrees that drive 5 registers each over 383 to 391 um (half perimeter of their pins on the routed database): the tree builder ends a gated subtree's branches on regions of up to 8 sinks, some of them about 265 x 72 um (``cts.log``, sub-region 14.77 x 4.00 units of 18 um), without a cluster buffer under 60 um. Placement parasitics gave their registers 86 ps at most; routed, up to 285 ps. This is where the next attempt on the hold target starts.
+Hold buffers by chain end on recover-4: scan links 232, SRAM inputs 281, clock domain crossings 15, ports 81, and functional 602 (``u_ctrl`` 9, ``u_dtab`` 12, ``u_fifo`` 73, ``u_grp`` 92, ``u_rx`` 416), against release-1's functional 1,332 (``u_rx`` 1,026). The tree stage left 42 receiver entry bits behind a hold buffer; the rounds after routing added most of the rest, after the first round's clock driver rule had put 27 ``eco_clock`` buffers into the receivers' gated leaves, which makes those entry registers later than their frame registers. Not yet read path by path. The three slowest clock drivers after routing (``clkbuf_3_6_0`` and ``clkbuf_3_7_0`` of the ``u_rx[6]`` and ``u_rx[4]`` entry clocks, ``clkbuf_3_5__f`` of ``u_grp[1]``'s request clock) are ``sg13g2_buf_8`` branch buffers of gated subtrees that drive 5 registers each over 383 to 391 um (half perimeter of their pins on the routed database): the tree builder ends a gated subtree's branches on regions of up to 8 sinks, which can be wide (in ``cts.log``, the first level of ``u_fifo[0]``'s input clock has sub-regions of 14.77 x 4.00 units of 18 um, about 265 x 72 um), and these leaves have no cluster buffer under 60 um. Placement parasitics gave their registers 86 ps at most; routed, up to 285 ps. This is where the next attempt on the hold target starts.
 
 Sign-off on recover-4
 ---------------------
