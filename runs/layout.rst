@@ -434,7 +434,7 @@ layout-7 is the final database: ``make signoff SIGNOFF_ARGS=--record`` on a clea
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS coyote_rdo: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Its lock check read ``there is no ../shared/lock, so nothing was compared``: the clean checkout had no copy of the locked limits beside it. The lock check of the working checkout, on the same limits file, passed (2 of 2). ``signoff/pending`` held only the planned-size row, which names no check.
+Its lock check read that no lock lay beside the checkout, so nothing was compared: the clean checkout had no copy of the locked limits beside it. The lock check of the working checkout, on the same limits file, passed (2 of 2). ``signoff/pending`` held only the planned-size row, which names no check.
 
 Main figures of the run: setup slack +0.588 ns (slow), hold slack +0.069 ns (fast; +0.169 typical, +0.307 slow; the worst path is ``drain[25]`` into its line register), shift mode setup +4.066 ns and hold +0.069 ns, clock pin slew 131.1 ps, port skew 0.162 ns, power 62.6 mW (clock 19.7, macros 8.6), IR drop 2.01 mV (0.17%) on VDD and 0.54 mV on VSS, 54,200 placed cells, 1.141 mm2 of cells, 61.0% utilization, 3,651 mm of wire, DRC 0 markers (2,346 s), LVS 11 of 11 (551 s), line coverage 99.0% and branch coverage 98.4%, mutants 26 of 30 and 19 of 20.
 
