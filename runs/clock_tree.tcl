@@ -263,9 +263,12 @@ proc chain_ends {net} {
             lappend ends "SRAM inputs"
         } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
             lappend ends "scan links"
-        } else {
-            regexp {^([a-z_]+)} [$inst getName] -> unit
+        } elseif {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+            # an antenna diode on the chain's net ends nothing
+        } elseif {[regexp {^([a-z_]+)} [$inst getName] -> unit]} {
             lappend ends "data, $unit"
+        } else {
+            lappend ends "data, [$inst getName]"
         }
     }
     if {[llength [$net getBTerms]]} {
