@@ -194,6 +194,89 @@ proc pin_centre {iterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# GATED LEAVES
+# The tree builder clusters sinks only on nets of over 200 sinks, so each
+# gated subtree ends on branch buffers that drive their registers directly,
+# up to 700 um apart (run recover-4's tree: 62 such leaves over 250 um).
+# Placement parasitics gave those registers 86 ps of slew at most; routed,
+# up to 285 ps, and the first ECO round's clock driver rule then buffered
+# them, after the hold repair of the tree stage, so the entry registers of the
+# receivers came later than the registers that feed them and the later rounds
+# added hold buffers. A gated leaf whose pins span more than the limit is split
+# here into groups of up to the group span, each behind a leaf buffer, so the
+# tree is timed and repaired as it will be routed.
+set gated_leaf_limit 250             ;# um, half perimeter of a leaf net's pins
+set gated_leaf_span 120              ;# um, half perimeter of a group's pins
+set leaf_count 0
+
+proc subtree_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match clkbuf* [$inst getName]]} {
+            lappend nets {*}[subtree_nets [[$inst getFirstOutput] getNet]]
+        }
+    }
+    return $nets
+}
+
+proc node_span {nodes} {
+    set xs [lmap node $nodes {lindex $node 0}]
+    set ys [lmap node $nodes {lindex $node 1}]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Nodes {x y iterm} are cut in half across the longer side of their box
+# until each group spans the given half perimeter at most.
+proc split_by_span {nodes span} {
+    if {[llength $nodes] <= 1 || [node_span $nodes] <= $span} {
+        return [list $nodes]
+    }
+    set xs [lmap node $nodes {lindex $node 0}]
+    set ys [lmap node $nodes {lindex $node 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $nodes]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_by_span [lrange $sorted 0 $half-1] $span] [split_by_span [lrange $sorted $half end] $span]
+}
+
+proc median {values} {
+    lindex [lsort -integer $values] [expr {[llength $values] / 2}]
+}
+
+set split_leaves 0
+foreach gate $gates {
+    foreach net [subtree_nets [[$gate findITerm GCLK] getNet]] {
+        set nodes {}
+        set branch 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[string match clkbuf* [[$iterm getInst] getName]]} {
+                set branch 1
+                break
+            }
+            lappend nodes [list {*}[pin_centre $iterm] $iterm]
+        }
+        if {$branch || [llength $nodes] < 2 || [node_span $nodes] <= [ord::microns_to_dbu $gated_leaf_limit]} {
+            continue
+        }
+        incr split_leaves
+        foreach group [split_by_span $nodes [ord::microns_to_dbu $gated_leaf_span]] {
+            add_clock_cell $net [lmap node $group {lindex $node 2}] $cts_leaf_buffer clkbuf_span_$leaf_count \
+                [median [lmap node $group {lindex $node 0}]] [median [lmap node $group {lindex $node 1}]]
+            incr leaf_count
+        }
+    }
+}
+utl::report "$split_leaves gated leaves over $gated_leaf_limit um split behind $leaf_count leaf buffers"
+estimate_parasitics -placement
+
 set gate_pins {}
 foreach gate $gates {
     lappend gate_pins [get_pins [pin_name [$gate findITerm CLK]]]
