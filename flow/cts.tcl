@@ -197,7 +197,7 @@ proc pin_centre {iterm} {
 # GATED LEAVES
 # The tree builder clusters sinks only on nets of over 200 sinks, so each
 # gated subtree ends on branch buffers that drive their registers directly,
-# up to 700 um apart (run recover-4's tree: 62 such leaves over 250 um).
+# up to 700 um apart (the tree of recover-5: 62 leaves whose registers span over 250 um).
 # Placement parasitics gave those registers 86 ps of slew at most; routed,
 # up to 285 ps, and the first ECO round's clock driver rule then buffered
 # them, after the hold repair of the tree stage, so the entry registers of the
