@@ -198,7 +198,7 @@ proc pin_centre {iterm} {
 # The tree builder clusters sinks only on nets of over 200 sinks, so each
 # gated subtree ends on branch buffers that drive their registers directly,
 # up to 700 um apart (the tree of recover-5: 62 leaves whose registers span over 250 um).
-# Placement parasitics gave those registers 86 ps of slew at most; routed,
+# In recover-4, placement parasitics gave such registers 86 ps of slew at most; routed,
 # up to 285 ps, and the first ECO round's clock driver rule then buffered
 # them, after the hold repair of the tree stage, so the entry registers of the
 # receivers came later than the registers that feed them and the later rounds
