@@ -299,3 +299,66 @@ Parts of sign-off on recover-4's final layout, each with an ``--out`` of its own
 The same ``gatesim`` on earlier checkpoints of recover-4, each linked as the final database of a build folder of its own (``-D build=``): the power grid checkpoint passes 22 of 22; global placement, placement, the tree stage and routing fail as the final netlist does. So the global placement stage of the recovery flow (the planned fanout trees and the two-pass placement) gives a netlist that fails the bench in gate-level simulation. A connectivity scan of the global placement database finds no floating, undriven or multiply driven cell input, but sign-off's ``equiv`` on the same checkpoint fails: ``ctrl_awready`` and ``ctrl_wready`` differ from the synthesized netlist, 11 ``u_ctrl.u_axi`` registers' next states differ, and a loop through ``ctrl_awready`` appears only in the placed netlist.
 
 The cause is the tree builder's handling of output ports. The net that drives ``ctrl_awready`` has more than 8 loads, and ``build_tree`` moved the port onto a tree branch. In the database that is sound, but the root net keeps the port's name, and the written netlist, which names a port's net after the port, joins the root net and the branch into one, a loop through the port. The fix (commit 22ab573) leaves every output port on its root net, where it counts against the root's room. The global placement stage alone, run on recover-4's power grid checkpoint with the fix (``build/gpltest``, 8 threads), passes ``equiv``, 6 of 6, and ``gatesim``, 22 of 22. The whole flow has not run with it yet.
+
+recover-5 and the gated leaves (hold-1, hold-2)
+-----------------------------------------------
+
+recover-5 is ``make signoff SIGNOFF_ARGS=--record`` on commit 818d00b (the flow of commit 22ab573, with the port fix), started in the project checkout with every stage removed, 8 threads on 8 cores. It is the first whole run of the port fix and of the ECO changes since recover-4. Its stages up to the stitch took the times of recover-4; global routing took 8,295 s (recover-4: 2,491 s), most of it in the hold repair, which started from 426 endpoints and -0.528 ns (fast corner, the ``A_DIN`` pins of ``u_fifo[0]``) and ended at -0.129 ns. Detailed routing took 3,033 s and the first ECO round 3,338 s. The run was still in the second ECO round when this session ended, so it has no final layout and no sign-off; its figures below are the stages' own and ``runs/clock_tree.tcl``'s (placement parasitics).
+
+hold-1 (branch ``holdfix``, commit 4533771) adds a block to ``flow/cts.tcl`` before the clock gates are hung: the tree builder clusters sinks only on nets of over 200 sinks, so a gated subtree ends on ``sg13g2_buf_8`` branch buffers that drive their registers directly, and a leaf whose registers span over 250 um (half perimeter) is split into groups of up to 120 um, each behind a ``sg13g2_buf_4`` leaf buffer (``clkbuf_span_*``). It ran from recover-5's stitched database in a worktree with a build folder of its own, 8 threads on 7 cores, at the same time as recover-5. hold-2 (branch ``holdfix2``, commit e5487b5) counts the leaf's driver in the span as well, since hold-1 left four leaves whose registers lie within 145 um but 300 um from their branch buffer; it ran from the same database and reached detailed routing when the session ended.
+
+.. list-table:: recover-5 against hold-1 and hold-2 (8 threads each)
+   :header-rows: 1
+
+   * - Stage, figure
+     - recover-5
+     - hold-1
+     - hold-2
+   * - tree: gated leaves split, leaf buffers
+     - 0
+     - 62, 210
+     - 88, 274
+   * - tree: tree cells, area (``runs/clock_tree.tcl``)
+     - 3,057, 61,771 um2
+     - 3,268, 64,834 um2
+     - 3,332, 65,763 um2
+   * - tree: hold buffers (receiver entry D pins behind one)
+     - 266 (29)
+     - 333 (67)
+     - 360 (90)
+   * - tree: setup WNS slow, hold WNS fast (ns)
+     - +0.596, +0.050
+     - +0.596, +0.050
+     - +0.596, +0.050
+   * - global route: time
+     - 8,295 s
+     - 4,594 s
+     - 3,776 s
+   * - global route: hold buffers in all (added at this stage)
+     - 660 (394)
+     - 573 (246)
+     - 621 (261)
+   * - global route: setup WNS slow, hold WNS fast (ns)
+     - +0.170, -0.129
+     - +0.202, -0.025
+     - +0.042, -0.008
+   * - routed and extracted: register clock pins over 150 ps, clock drivers over the rule
+     - 44, 15
+     - 19, 4
+     - not reached
+   * - first ECO round: routed setup WNS slow, hold WNS and TNS fast (ns)
+     - -1.854, -0.113, -4.323
+     - -2.314, -0.119, -2.411
+     - not reached
+   * - first ECO round: clock buffers, hold buffers added
+     - 29, 605
+     - 9, 580
+     - not reached
+   * - after the first round: hold buffers in all; chains ending at ``u_rx`` data; entry D pins behind one
+     - 1,246; 412; 373
+     - 1,129; 262; 217
+     - not reached
+
+hold-1 went on through the four ECO rounds (2,988, 1,818, 910 and 948 s; the second round added 64 hold buffers, the third 7) and the final stage (249 s). ``make check-final-layout`` on its final layout: placed 56.1%, final 59.3% (target 59.7%), growth 3.19 points after placement (clock tree 2.117, hold buffers 0.657, ECO 0.263, antenna diodes 0.054), capacitance PASS (worst 78.8% of a pin's limit); the final stage's own extraction gives setup WNS +0.154 ns (slow) and hold WNS +0.100 ns (fast). Hold buffers by chain end: 1,233 in all; scan links 306, SRAM inputs 258, clock domain crossings 23, ports 93, and functional 553 (``u_ctrl`` 13, ``u_dtab`` 15, ``u_fifo`` 114, ``u_grp`` 93, ``u_rx`` 315, ``u_timebase`` 3), against recover-4's 602 (``u_rx`` 416). recover-5 has no final layout to set beside it; after the first ECO round hold-1 had 150 fewer receiver chains than recover-5.
+
+So splitting the wide gated leaves does what it was meant to do after routing (4 slow clock drivers instead of 15, 9 ECO clock buffers instead of 29) and takes about a third of the receivers' hold chains away, at 3,063 um2 of tree cells (0.10 points). It does not bring the functional hold buffers near the target of 300: the first ECO round still repairs about 580 endpoints, most of them because the routed and extracted nets read up to 0.12 ns worse in hold than their estimates at global routing, and the round repairs to twice the flow's margin (*REPAIR* in ``flow/eco.tcl``, from run layout-5). The receivers' entry bits sit at the end of a gated path of four to five cells that parts from the frame bit's path about 0.95 ns (slow, median) before the register, so the estimate error of that path lands in their hold. Main takes hold-1 (merge commit 3577084); hold-2 stays on its branch until its routed figures are read.
