@@ -303,7 +303,7 @@ The cause is the tree builder's handling of output ports. The net that drives ``
 recover-5 and the gated leaves (hold-1, hold-2)
 -----------------------------------------------
 
-recover-5 is ``make signoff SIGNOFF_ARGS=--record`` on commit 818d00b (the flow of commit 22ab573, with the port fix), started in the project checkout with every stage removed, 8 threads on 8 cores. It is the first whole run of the port fix and of the ECO changes since recover-4. Its stages up to the stitch took the times of recover-4; global routing took 8,295 s (recover-4: 2,491 s), most of it in the hold repair, which started from 426 endpoints and -0.528 ns (fast corner, the ``A_DIN`` pins of ``u_fifo[0]``) and ended at -0.129 ns. Detailed routing took 3,033 s and the first ECO round 3,338 s. The run was still in the second ECO round when this session ended, so it has no final layout and no sign-off; its figures below are the stages' own and ``runs/clock_tree.tcl``'s (placement parasitics).
+recover-5 is ``make signoff SIGNOFF_ARGS=--record`` on commit 818d00b (the flow of commit 22ab573, with the port fix), started in the project checkout with every stage removed, 8 threads on 8 cores. It is the first whole run of the port fix and of the ECO changes since recover-4. Global placement took 274 s and the tree stage 635 s; global routing took 8,295 s (recover-4: 2,491 s), most of it in the hold repair, which started from 426 endpoints and -0.528 ns (fast corner, the ``A_DIN`` pins of ``u_fifo[0]``) and ended at -0.129 ns. Detailed routing took 3,033 s and the first ECO round 3,338 s. The run was still in the second ECO round when this session ended, so it has no final layout and no sign-off; its figures below are the stages' own and ``runs/clock_tree.tcl``'s (placement parasitics).
 
 hold-1 (branch ``holdfix``, commit 4533771) adds a block to ``flow/cts.tcl`` before the clock gates are hung: the tree builder clusters sinks only on nets of over 200 sinks, so a gated subtree ends on ``sg13g2_buf_8`` branch buffers that drive their registers directly, and a leaf whose registers span over 250 um (half perimeter) is split into groups of up to 120 um, each behind a ``sg13g2_buf_4`` leaf buffer (``clkbuf_span_*``). It ran from recover-5's stitched database in a worktree with a build folder of its own, 8 threads on 7 cores, at the same time as recover-5. hold-2 (branch ``holdfix2``, commit e5487b5) counts the leaf's driver in the span as well, since hold-1 left four leaves whose registers lie within 145 um but 300 um from their branch buffer; it ran from the same database and reached detailed routing when the session ended.
 
@@ -361,4 +361,4 @@ hold-1 (branch ``holdfix``, commit 4533771) adds a block to ``flow/cts.tcl`` bef
 
 hold-1 went on through the four ECO rounds (2,988, 1,818, 910 and 948 s; the second round added 64 hold buffers, the third 7) and the final stage (249 s). ``make check-final-layout`` on its final layout: placed 56.1%, final 59.3% (target 59.7%), growth 3.19 points after placement (clock tree 2.117, hold buffers 0.657, ECO 0.263, antenna diodes 0.054), capacitance PASS (worst 78.8% of a pin's limit); the final stage's own extraction gives setup WNS +0.154 ns (slow) and hold WNS +0.100 ns (fast). Hold buffers by chain end: 1,233 in all; scan links 306, SRAM inputs 258, clock domain crossings 23, ports 93, and functional 553 (``u_ctrl`` 13, ``u_dtab`` 15, ``u_fifo`` 114, ``u_grp`` 93, ``u_rx`` 315, ``u_timebase`` 3), against recover-4's 602 (``u_rx`` 416). recover-5 has no final layout to set beside it; after the first ECO round hold-1 had 150 fewer receiver chains than recover-5.
 
-So splitting the wide gated leaves does what it was meant to do after routing (4 slow clock drivers instead of 15, 9 ECO clock buffers instead of 29) and takes about a third of the receivers' hold chains away, at 3,063 um2 of tree cells (0.10 points). It does not bring the functional hold buffers near the target of 300: the first ECO round still repairs about 580 endpoints, most of them because the routed and extracted nets read up to 0.12 ns worse in hold than their estimates at global routing, and the round repairs to twice the flow's margin (*REPAIR* in ``flow/eco.tcl``, from run layout-5). The receivers' entry bits sit at the end of a gated path of four to five cells that parts from the frame bit's path about 0.95 ns (slow, median) before the register, so the estimate error of that path lands in their hold. Main takes hold-1 (merge commit 3577084); hold-2 stays on its branch until its routed figures are read.
+So splitting the wide gated leaves does what it was meant to do after routing (4 slow clock drivers instead of 15, 9 ECO clock buffers instead of 29) and takes about a third of the receivers' hold chains away, at 3,063 um2 of tree cells (0.10 points). It does not bring the functional hold buffers near the target of 300: the first ECO round still repairs about 580 endpoints, most of them because the routed and extracted nets read about 0.1 ns worse in hold at the fast corner than at global routing (hold-1: -0.025 ns there, -0.119 ns routed), and the round repairs to twice the flow's margin (*REPAIR* in ``flow/eco.tcl``, from run layout-5). The receivers' entry bits sit at the end of a gated path of four to five cells that parts from the frame bit's path about 0.95 ns (slow, median) before the register, so the estimate error of that path lands in their hold. Main takes hold-1 (merge commit 3577084); hold-2 stays on its branch until its routed figures are read.
