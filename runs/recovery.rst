@@ -303,7 +303,7 @@ The cause is the tree builder's handling of output ports. The net that drives ``
 recover-5 and the gated leaves (hold-1, hold-2)
 -----------------------------------------------
 
-recover-5 is ``make signoff SIGNOFF_ARGS=--record`` on commit 818d00b (the flow of commit 22ab573, with the port fix), started in the project checkout with every stage removed, 8 threads on 8 cores. It is the first whole run of the port fix and of the ECO changes since recover-4. Global placement took 274 s and the tree stage 635 s; global routing took 8,295 s (recover-4: 2,491 s), most of it in the hold repair, which started from 426 endpoints and -0.528 ns (fast corner, the ``A_DIN`` pins of ``u_fifo[0]``) and ended at -0.129 ns. Detailed routing took 3,033 s and the first ECO round 3,338 s. The run was still in the second ECO round when this session ended, so it has no final layout and no sign-off; its figures below are the stages' own and ``runs/clock_tree.tcl``'s (placement parasitics).
+recover-5 is ``make signoff SIGNOFF_ARGS=--record`` on commit 818d00b (the flow of commit 22ab573, with the port fix), started in the project checkout with every stage removed, 8 threads on 8 cores. It is the first whole run of the port fix and of the ECO changes since recover-4. Global placement took 274 s and the tree stage 635 s; global routing took 8,295 s (recover-4: 2,491 s), most of it in the hold repair, which started from 426 endpoints and -0.528 ns (fast corner, the ``A_DIN`` pins of ``u_fifo[0]``) and ended at -0.129 ns. Detailed routing took 3,033 s and the first ECO round 3,338 s. Its second ECO round (2,798 s) added 98 hold buffers (hold-1's: 64). The run was stopped in its third ECO round to land this record, so it has no final layout and no sign-off; its figures below are the stages' own and ``runs/clock_tree.tcl``'s (placement parasitics).
 
 hold-1 (branch ``holdfix``, commit 4533771) adds a block to ``flow/cts.tcl`` before the clock gates are hung: the tree builder clusters sinks only on nets of over 200 sinks, so a gated subtree ends on ``sg13g2_buf_8`` branch buffers that drive their registers directly, and a leaf whose registers span over 250 um (half perimeter) is split into groups of up to 120 um, each behind a ``sg13g2_buf_4`` leaf buffer (``clkbuf_span_*``). It ran from recover-5's stitched database in a worktree with a build folder of its own, 8 threads on 7 cores, at the same time as recover-5. hold-2 (branch ``holdfix2``, commit e5487b5) counts the leaf's driver in the span as well, since hold-1 left four leaves whose registers lie within 145 um but 300 um from their branch buffer; it ran from the same database and reached detailed routing when the session ended.
 
@@ -361,6 +361,6 @@ hold-1 (branch ``holdfix``, commit 4533771) adds a block to ``flow/cts.tcl`` bef
 
 hold-1 went on through the four ECO rounds (2,988, 1,818, 910 and 948 s; the second round added 64 hold buffers, the third 7) and the final stage (249 s). ``make check-final-layout`` on its final layout: placed 56.1%, final 59.3% (target 59.7%), growth 3.19 points after placement (clock tree 2.117, hold buffers 0.657, ECO 0.263, antenna diodes 0.054), capacitance PASS (worst 78.8% of a pin's limit); the final stage's own extraction gives setup WNS +0.154 ns (slow) and hold WNS +0.100 ns (fast). Hold buffers by chain end: 1,233 in all; scan links 306, SRAM inputs 258, clock domain crossings 23, ports 93, and functional 553 (``u_ctrl`` 13, ``u_dtab`` 15, ``u_fifo`` 114, ``u_grp`` 93, ``u_rx`` 315, ``u_timebase`` 3), against recover-4's 602 (``u_rx`` 416). recover-5 has no final layout to set beside it; after the first ECO round hold-1 had 150 fewer receiver chains than recover-5.
 
-So splitting the wide gated leaves does what it was meant to do after routing (4 slow clock drivers instead of 15, 9 ECO clock buffers instead of 29) and takes about a third of the receivers' hold chains away, at 3,063 um2 of tree cells (0.10 points). It does not bring the functional hold buffers near the target of 300: the first ECO round still repairs about 580 endpoints, most of them because the routed and extracted nets read about 0.1 ns worse in hold at the fast corner than at global routing (hold-1: -0.025 ns there, -0.119 ns routed), and the round repairs to twice the flow's margin (*REPAIR* in ``flow/eco.tcl``, from run layout-5). The receivers' entry bits sit at the end of a gated path of four to five cells that parts from the frame bit's path about 0.95 ns (slow, median) before the register, so the estimate error of that path lands in their hold. Main takes hold-1 (merge commit 3577084). hold-2's detailed routing took 2,615 s, and its extraction found no register clock pin over 150 ps and no clock driver over the rule (worst 0.112 ns at the typical corner), so its first ECO round has no clock buffer to add; it was stopped in that round, and it stays on its branch until a run reads its hold buffers.
+So splitting the wide gated leaves does what it was meant to do after routing (4 slow clock drivers instead of 15, 9 ECO clock buffers instead of 29) and takes about a third of the receivers' hold chains away, at 3,063 um2 of tree cells (0.10 points). It does not bring the functional hold buffers near the target of 300: the first ECO round still repairs about 580 endpoints, most of them because the routed and extracted nets read about 0.1 ns worse in hold at the fast corner than at global routing (hold-1: -0.025 ns there, -0.119 ns routed), and the round repairs to twice the flow's margin (*REPAIR* in ``flow/eco.tcl``, from run layout-5). The receivers' entry bits sit at the end of a gated path of four to five cells that parts from the frame bit's path about 0.95 ns (slow, median) before the register, so the estimate error of that path lands in their hold. Main takes hold-1 (merge commit 3577084). hold-2's detailed routing took 2,615 s, and its extraction found no register clock pin over 150 ps and no clock driver over the rule (worst 0.112 ns at the typical corner), so its first ECO round has no clock buffer to add; it was stopped in that round to land this record, and it stays on its branch until a run reads its hold buffers.
 
 Parts of sign-off on hold-1's final layout (``signoff run signoff/coyote_rdo.toml --only slack,clocks,electrical`` in its worktree, ``--out`` of its own; the worktree has no lock beside it, so ``lock`` was not compared): slack 39 of 39 (``func`` setup +0.2931 ns, hold +0.0916 ns), clocks 16 of 16 (worst register clock pin slew 121.7 ps at the typical corner; mean register arrival of ``clk_core`` 2.848 ns slow, 1.777 ns typical, 1.180 ns fast, of ``clk_ctrl`` 2.581, 1.621 and 1.104 ns; the port register farthest from the ``clk_core`` mean 0.340 ns in the ``func`` mode, slow, limit 0.5), electrical 19 of 19: the SRAM input that failed on recover-4 is relieved by the third round's rule. The other checks (power, IR drop, gate-level simulation, equivalence, DRC, LVS, record) were not run on it.

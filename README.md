@@ -8,7 +8,7 @@ The routed layout of run layout-10 (3,078 x 1,026 um), written by `flow/final.tc
 
 ## Status
 
-**SIGNOFF PASS; release 1.0** (commit e89cfbc), which stays the hand-off. The flow on main has changed since, towards a release 1.1 on the same RTL, bench, outline and pins (clock gates on their registers' branch of the tree, planned fanout trees at placement, a long-net rule per driver limit in the ECO rounds, scan enable timed in the shift mode); none of it is signed off yet, and the figures below are release-1's. The first layout of that flow, run recover-4 (`runs/recovery.rst`), reached 59.2% on the final layout against 60.4%, with sign-off's slack, clocks, parasitics and corners passing on it and its electrical check failing on one SRAM input slew, which the ECO rounds now relieve in the third round as well; but the bench failed in gate-level simulation on its netlists from global placement on (sign-off `gatesim`): the fanout trees had moved an output port onto a branch, which the written netlist turned into a loop (design review G9). The fix passes sign-off's `equiv` and `gatesim` on the global placement stage. The whole flow with it (run recover-5, the record run) was stopped in its ECO rounds when the session ended, so it has neither a final layout nor sign-off. Main now also splits the wide leaves of the gated subtrees behind leaf buffers at the tree stage (trial hold-1, which reached its final layout: 59.3%, 553 functional hold buffers against recover-4's 602 and the target of 300; sign-off's slack, clocks and electrical checks pass on it, the others were not run). `signoff`, the machine's sign-off command, is the tool that signs the block off, and only its SIGNOFF PASS counts.
+**SIGNOFF PASS; release 1.0** (commit e89cfbc), which stays the hand-off. The flow on main has changed since, towards a release 1.1 on the same RTL, bench, outline and pins (clock gates on their registers' branch of the tree, planned fanout trees at placement, a long-net rule per driver limit in the ECO rounds, scan enable timed in the shift mode); none of it is signed off yet, and the figures below are release-1's. The first layout of that flow, run recover-4 (`runs/recovery.rst`), reached 59.2% on the final layout against 60.4%, with sign-off's slack, clocks, parasitics and corners passing on it and its electrical check failing on one SRAM input slew, which the ECO rounds now relieve in the third round as well; but the bench failed in gate-level simulation on its netlists from global placement on (sign-off `gatesim`): the fanout trees had moved an output port onto a branch, which the written netlist turned into a loop (design review G9). The fix passes sign-off's `equiv` and `gatesim` on the global placement stage. The whole flow with it (run recover-5, the record run) was stopped in its third ECO round to land this record, so it has neither a final layout nor sign-off. Main now also splits the wide leaves of the gated subtrees behind leaf buffers at the tree stage (trial hold-1, which reached its final layout: 59.3%, 553 functional hold buffers against recover-4's 602 and the target of 300; sign-off's slack, clocks and electrical checks pass on it, the others were not run). `signoff`, the machine's sign-off command, is the tool that signs the block off, and only its SIGNOFF PASS counts.
 
 Run release-1 is the release run: `make signoff SIGNOFF_ARGS=--release` in a clean clone of commit dc876d1 beside the project checkout, with its build folder a link to a new, empty folder, OpenROAD at 8 threads. It rebuilt every stage from the cell list to the GDS in 5 h 12 min, and the sign-off step and the own scripts followed in the same target. Every report of every stage, the final netlist and the final parasitics (apart from their date line) are those of layout-10, the run that closed the design (`runs/layout.rst`, layout-8 to layout-10), compared file by file; the GDS files differ in their bytes, and KLayout's LayoutDiff finds the two layouts the same. On the build of release-1:
 
