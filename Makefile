@@ -8,4 +8,4 @@ include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help
 help:
-	@echo "targets: ci bench model cells synth floorplan scan pdn gpl place stitch cts grt route extract eco extract2 eco2 extract3 eco3 extract4 eco4 final gds views scan-shift own-checks signoff"
+	@echo "targets: ci bench model cells synth floorplan scan pdn gpl place stitch cts grt route extract eco extract2 eco2 extract3 eco3 extract4 eco4 extract5 ports final gds views scan-shift own-checks signoff"

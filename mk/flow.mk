@@ -10,7 +10,7 @@ FLOW_ENV := BUILD=$(BUILD) SDC=$(SDC) TMPDIR=/tmp
 
 export RTL_FILES SKID_DEPTH
 
-.PHONY: cells synth floorplan scan pdn gpl place stitch cts grt route extract eco extract2 eco2 extract3 eco3 extract4 eco4 final gds signoff FORCE
+.PHONY: cells synth floorplan scan pdn gpl place stitch cts grt route extract eco extract2 eco2 extract3 eco3 extract4 eco4 extract5 ports final gds signoff FORCE
 FORCE:
 
 cells: $(BUILD)/cells/dont_use.txt
@@ -32,6 +32,8 @@ extract3: $(BUILD)/extract3/clock_slew.txt
 eco3: $(BUILD)/eco3/eco.odb
 extract4: $(BUILD)/extract4/clock_slew.txt
 eco4: $(BUILD)/eco4/eco.odb
+extract5: $(BUILD)/extract5/clock_slew.txt
+ports: $(BUILD)/ports/ports.odb
 final: $(BUILD)/final/final.odb
 gds: $(BUILD)/final/final.gds
 
@@ -157,8 +159,23 @@ $(eval $(call eco_round,extract3,eco3,$(BUILD)/eco2/eco.odb,TIMING_ONLY=1))
 # out at -0.016 ns at the fast corner on the final extraction (run layout-9, stopped before its sign-off).
 $(eval $(call eco_round,extract4,eco4,$(BUILD)/eco3/eco.odb,TIMING_ONLY=1))
 
+# PORT PATHS
+# The last ECO round's database, extracted, and each functional port's worst
+# path made as fast as its hold margin allows (flow/ports.tcl).
+$(BUILD)/extract5/inputs.hash: $(BUILD)/eco4/eco.odb FORCE
+	$(call inputs_hash,flow/extract.tcl flow/parasitics.tcl flow/common.tcl flow/settings.tcl $(SDC) $<)
+
+$(BUILD)/extract5/clock_slew.txt: $(BUILD)/extract5/inputs.hash
+	$(call run_stage,extract5,STAGE=extract5 SOURCE_DB=$(BUILD)/eco4/eco.odb $(OPENROAD) flow/extract.tcl)
+
+$(BUILD)/ports/inputs.hash: $(BUILD)/extract5/clock_slew.txt FORCE
+	$(call inputs_hash,flow/ports.tcl flow/parasitics.tcl flow/common.tcl flow/settings.tcl $(SDC) $(BUILD)/eco4/eco.odb $(BUILD)/extract5/max.spef $(BUILD)/extract5/min.spef)
+
+$(BUILD)/ports/ports.odb: $(BUILD)/ports/inputs.hash
+	$(call run_stage,ports,SOURCE_DB=$(BUILD)/eco4/eco.odb EXTRACTION=$(BUILD)/extract5 $(OPENROAD) flow/ports.tcl)
+
 # FINAL VIEWS
-$(BUILD)/final/inputs.hash: $(BUILD)/eco4/eco.odb FORCE
+$(BUILD)/final/inputs.hash: $(BUILD)/ports/ports.odb FORCE
 	$(call inputs_hash,flow/final.tcl flow/parasitics.tcl flow/common.tcl flow/settings.tcl $(SDC) $<)
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.hash
@@ -196,7 +213,7 @@ $(FROZEN_START):
 
 # SIGN-OFF
 # The whole run, from a clean build of every stage. It takes hours.
-STAGES := cells synth floorplan scan pdn gpl place stitch cts grt route extract eco extract2 eco2 extract3 eco3 extract4 eco4 final
+STAGES := cells synth floorplan scan pdn gpl place stitch cts grt route extract eco extract2 eco2 extract3 eco3 extract4 eco4 extract5 ports final
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 # The project's own scripts run after the command, whatever its verdict, and the target fails if either failed.

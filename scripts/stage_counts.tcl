@@ -25,6 +25,7 @@ set stages {
     eco2      eco2/eco.odb
     eco3      eco3/eco.odb
     eco4      eco4/eco.odb
+    ports     ports/ports.odb
     final     final/final.odb
 }
 
