@@ -14,7 +14,8 @@ source flow/parasitics.tcl
 # each functional port's worst setup path at the slow corner and
 # - gives each hold delay cell on it the fastest master that keeps the hold
 #   slack through it at the ECO rounds' margin at every corner, and
-# - steps each other gate on it up in size while the port's slack gains.
+# - steps each other cell on it, the register at its end included, up in
+#   size while the port's slack gains.
 # No cell is added, and no change may leave a pin's hold slack under the
 # ECO margin (or lower than it was), the design's setup WNS lower, or a slew
 # or capacitance limit broken. Only nets whose pins changed are rerouted.
@@ -135,12 +136,11 @@ proc limits_broken {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
-set registers [dict create]
-foreach cell [all_registers -cells] {
-    dict set registers [get_full_name $cell] 1
-}
-
-# Cells of the data part of a port's worst setup path, registers and macros left out.
+# Cells of a port's worst setup path, macros left out. The register at its
+# other end counts, since its drive is part of the path: on trial ports-2 the
+# worst control output, ctrl_awready, started at a sg13g2_sdfrbpq_1 at
+# fanout 7, and the interface stayed 3 ps under release 1.0's time at the
+# fast corner.
 proc path_cells {port} {
     if {[get_property $port direction] eq "input"} {
         set paths [find_timing_paths -from $port -path_delay max -group_path_count 1]
@@ -156,7 +156,7 @@ proc path_cells {port} {
             }
             set inst [get_cells -of_objects $pin]
             set name [get_full_name $inst]
-            if {[dict exists $::registers $name] || [[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+            if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
                 continue
             }
             if {$name ni $cells} {
