@@ -361,6 +361,376 @@ hold-1 (branch ``holdfix``, commit 4533771) adds a block to ``flow/cts.tcl`` bef
 
 hold-1 went on through the four ECO rounds (2,988, 1,818, 910 and 948 s; the second round added 64 hold buffers, the third 7) and the final stage (249 s). ``make check-final-layout`` on its final layout: placed 56.1%, final 59.3% (target 59.7%), growth 3.19 points after placement (clock tree 2.117, hold buffers 0.657, ECO 0.263, antenna diodes 0.054), capacitance PASS (worst 78.8% of a pin's limit); the final stage's own extraction gives setup WNS +0.154 ns (slow) and hold WNS +0.100 ns (fast). Hold buffers by chain end: 1,233 in all; scan links 306, SRAM inputs 258, clock domain crossings 23, ports 93, and functional 553 (``u_ctrl`` 13, ``u_dtab`` 15, ``u_fifo`` 114, ``u_grp`` 93, ``u_rx`` 315, ``u_timebase`` 3), against recover-4's 602 (``u_rx`` 416). recover-5 has no final layout to set beside it; after the first ECO round hold-1 had 150 fewer receiver chains than recover-5.
 
-So splitting the wide gated leaves does what it was meant to do after routing (4 slow clock drivers instead of 15, 9 ECO clock buffers instead of 29) and takes about a third of the receivers' hold chains away, at 3,063 um2 of tree cells (0.10 points). It does not bring the functional hold buffers near the target of 300: the first ECO round still repairs about 580 endpoints, most of them because the routed and extracted nets read about 0.1 ns worse in hold at the fast corner than at global routing (hold-1: -0.025 ns there, -0.119 ns routed), and the round repairs to twice the flow's margin (*REPAIR* in ``flow/eco.tcl``, from run layout-5). The receivers' entry bits sit at the end of a gated path of four to five cells that parts from the frame bit's path about 0.95 ns (slow, median) before the register, so the estimate error of that path lands in their hold. Main takes hold-1 (merge commit 3577084). hold-2's detailed routing took 2,615 s, and its extraction found no register clock pin over 150 ps and no clock driver over the rule (worst 0.112 ns at the typical corner), so its first ECO round has no clock buffer to add; it was stopped in that round to land this record, and it stays on its branch until a run reads its hold buffers.
+So splitting the wide gated leaves does what it was meant to do after routing (4 slow clock drivers instead of 15, 9 ECO clock buffers instead of 29) and takes about a third of the receivers' hold chains away, at 3,063 um2 of tree cells (0.10 points). It does not bring the functional hold buffers near the target of 300: the first ECO round still repairs about 580 endpoints, most of them because the routed and extracted nets read about 0.1 ns worse in hold at the fast corner than at global routing (hold-1: -0.025 ns there, -0.119 ns routed), and the round repairs to twice the flow's margin (*REPAIR* in ``flow/eco.tcl``, from run layout-5). The receivers' entry bits sit at the end of a gated path of four to five cells that parts from the frame bit's path about 0.95 ns (slow, median) before the register, so the estimate error of that path lands in their hold. Main takes hold-1 (merge commit 3577084). hold-2's detailed routing took 2,615 s, and its extraction found no register clock pin over 150 ps and no clock driver over the rule (worst 0.112 ns at the typical corner), so its first ECO round has no clock buffer to add; it was stopped in that round to land this record; it was resumed later from its routed database, and its first ECO round stopped in global routing (*hold-1's sign-off, hold-2's first ECO round* below).
 
 Parts of sign-off on hold-1's final layout (``signoff run signoff/coyote_rdo.toml --only slack,clocks,electrical`` in its worktree, ``--out`` of its own; the worktree has no lock beside it, so ``lock`` was not compared): slack 39 of 39 (``func`` setup +0.2931 ns, hold +0.0916 ns), clocks 16 of 16 (worst register clock pin slew 121.7 ps at the typical corner; mean register arrival of ``clk_core`` 2.848 ns slow, 1.777 ns typical, 1.180 ns fast, of ``clk_ctrl`` 2.581, 1.621 and 1.104 ns; the port register farthest from the ``clk_core`` mean 0.340 ns in the ``func`` mode, slow, limit 0.5), electrical 19 of 19: the SRAM input that failed on recover-4 is relieved by the third round's rule. The other checks (power, IR drop, gate-level simulation, equivalence, DRC, LVS, record) were not run on it.
+
+hold-1's sign-off, hold-2's first ECO round
+-------------------------------------------
+
+hold-1's stages were taken into main's build folder. ``make cts`` on main (commit 3d5bee2), whose ``flow/cts.tcl`` differs from hold-1's only in two comment lines, wrote a tree database equal to hold-1's byte for byte (8 threads, 584 s), so every later stage's inputs were unchanged and the stages stood. The sign-off step of ``make signoff SIGNOFF_ARGS=--record`` then ran by hand on that build, ``signoff run signoff/coyote_rdo.toml --out build/signoff/coyote_rdo --record`` and ``make own-checks SCAN_DB=build/coyote_rdo/final/final.odb`` (8 cores): **SIGNOFF PASS**, 30 checks passed (DRC with the kit's main and extra rules 0 markers in 4,566 s, LVS 11 of 11 in 1,344 s), and ``own checks: all passed``. Its figures, against release-1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-1
+     - hold-1
+   * - setup WNS, ``func``, slow (ns)
+     - +0.634
+     - +0.2931
+   * - hold WNS, fast (ns)
+     - +0.101
+     - +0.0916 (``drain[20]`` into ``u_rx[20]``'s line register)
+   * - power on the workload, typical corner (mW)
+     - 63.6
+     - 57.6
+   * - of it, clock network, SRAMs (mW)
+     - 20.1, 8.6
+     - 15.0, 8.6
+   * - IR drop, VDD and VSS (mV)
+     - 1.73, 0.57
+     - 1.51, 0.51
+   * - worst register clock pin slew, typical (ps)
+     - 137.7
+     - 121.7
+   * - mean register arrival of ``clk_core``, slow, typical, fast (ns)
+     - 2.875, 1.828, 1.245
+     - 2.848, 1.777, 1.180
+   * - mean register arrival of ``clk_ctrl``, slow, typical, fast (ns)
+     - 2.534, 1.593, 1.085
+     - 2.581, 1.621, 1.104
+   * - cells on the final layout, cell area, utilization
+     - 52,490, 1.124 mm2, 60.4%
+     - 50,252, 1.089 mm2, 59.3%
+
+hold-2 went on from its routed database in its own worktree (7 cores). Its first ECO round inserted 610 hold buffers (hold-1's: 580) and then stopped in global routing with ``GRT-0232`` (routing congestion too high) as it routed the round's changes. With more hold buffers than hold-1 at the same point, it was not pursued.
+
+So the functional hold target of 300 buffers stays missed after three attempts: the gates hung on their registers' branch (recover-4, 602 functional hold buffers), the gated leaf split (hold-1, 553) and the split that counts the leaf's driver (hold-2, 610 hold buffers in its first ECO round against hold-1's 580, and no route). What limits it is the first ECO round, as read on hold-1 above: routed nets read about 0.1 ns worse in hold at the fast corner than global routing estimated, and the round repairs to twice the flow's margin, which the constraints of this job keep.
+
+Port paths (ports-1, ports-2, ports-3)
+--------------------------------------
+
+hold-1's views (``make views`` on the same build) leave the chip less time than release 1.0's on three interfaces. The port table gives, for the worst pin of each interface, the time left to the chip (period plus or minus the model's arc and the mean register arrival; *Coyote-RDO integration notes*, Model against the budgets). Release-1's figures at the typical and fast corners are worked out from the arcs and mean arrivals in its integration notes.
+
+Reading hold-1's worst paths (slow corner, its own extraction) gave three causes, none of them in the function:
+
+- ``time_gray``: every bit passes a hold delay cell (``sg13g2_dlygate4sd3_1``, 0.68 ns at the slow corner) between its register and its output buffer, inserted by an earlier repair. On the final layout the bit's hold slack at the fast corner with the cell is 0.32 to 0.34 ns, so most of the cell is no longer needed.
+- ``drain``: each input buffer is a ``sg13g2_buf_1`` that drives 170 to 215 fF to its receiver's line register, 1.0 ns and a slew of 1.36 ns at the slow corner, which also lengthens the register's setup time (0.61 ns). On 13 lines a hold delay cell sits on the same path.
+- ``ctrl_*`` outputs: ``ctrl_awready`` runs from its register through an ``sg13g2_o21ai_1`` at fanout 8, an ``sg13g2_nand2_1`` at fanout 5 and a fanout tree buffer ``sg13g2_buf_1`` at fanout 7; the interface's clock-to-output arc is 0.36 ns longer than release-1's (slow).
+
+``flow/ports.tcl`` is a stage after the last ECO round, on that round's extraction (``extract5``). For each functional port it takes the worst setup path at the slow corner, gives each hold delay cell on it the fastest master that keeps the hold slack through it at the ECO rounds' margin (0.10 ns), and steps the other cells on it up in size while the port gains at least 10 ps. It adds no cell, and a change stands only if no pin of the cell falls under that margin (or under its slack before), the design's setup WNS does not fall under the flow's margin, and no slew or capacitance limit breaks. Only the nets whose pins changed are rerouted. Each trial ran from hold-1's last ECO round in a worktree with a build folder of its own (8 threads).
+
+- ports-1 (the script as first written): the SDC is read before the parasitics, as in the ECO rounds, so each budget's reference register is chosen on unextracted timing. 98 hold cells made faster, 234 cells made larger, 496 nets rerouted, 2,277 s. ``time_gray`` stayed about 30 ps under release 1.0's time at every corner: the stage refused ``sg13g2_buf_1`` on them for the hold margin and kept ``sg13g2_dlygate4sd1_1``, while on the final layout, counted from the final timing's reference registers, their hold slack with it is 0.15 to 0.17 ns at the fast corner. The views' read-back gave hold WNS 0.042 ns at the fast corner (hold-1: 0.061).
+- ports-2 (commit 465aa93): the extracted parasitics are read before the SDC, as for the hand-off SDC, so the reference registers are those of the final timing. 97 hold cells made faster (73 to ``sg13g2_buf_1``), 224 cells larger, 502 nets rerouted, 2,399 s. Every interface gained, but the control outputs stayed 3 ps under release 1.0's time at the fast corner: the worst, ``ctrl_awready``, starts at an ``sg13g2_sdfrbpq_1`` register driving 52 fF at fanout 7, which the stage left out.
+- ports-3 (commit 2898182): the register at the far end of the path is sized as well. 97 hold cells made faster, 292 cells made larger (69 of them registers, ``sg13g2_sdfrbpq_1`` to ``_2``), 665 nets rerouted, 2,566 s. Every interface at every corner now leaves the chip at least release 1.0's time.
+
+.. list-table:: Time left to the chip, worst pin of each interface (ns); release-1's typical and fast figures worked out from its arcs and mean arrivals
+   :header-rows: 1
+
+   * - Interface
+     - Corner
+     - release-1
+     - hold-1
+     - ports-1
+     - ports-2
+     - ports-3
+   * - ``drain``
+     - slow
+     - 6.837
+     - 6.600 (under)
+     - 7.431
+     - 7.362
+     - 7.361
+   * - ``drain``
+     - typical
+     - 7.510
+     - 7.394 (under)
+     - 7.886
+     - 7.795
+     - 7.794
+   * - ``drain``
+     - fast
+     - 7.876
+     - 7.841 (under)
+     - 8.128
+     - 8.043
+     - 8.043
+   * - ``ctrl_*`` inputs
+     - slow
+     - 14.381
+     - 14.415
+     - 14.705
+     - 14.722
+     - 14.696
+   * - ``ctrl_*`` inputs
+     - typical
+     - 15.399
+     - 15.419
+     - 15.587
+     - 15.596
+     - 15.584
+   * - ``ctrl_*`` inputs
+     - fast
+     - 15.976
+     - 15.986
+     - 16.084
+     - 16.089
+     - 16.082
+   * - ``time_gray``
+     - slow
+     - 7.958
+     - 7.537 (under)
+     - 7.928 (under)
+     - 8.061
+     - 8.066
+   * - ``time_gray``
+     - typical
+     - 8.169
+     - 7.897 (under)
+     - 8.141 (under)
+     - 8.225
+     - 8.227
+   * - ``time_gray``
+     - fast
+     - 8.288
+     - 8.089 (under)
+     - 8.256 (under)
+     - 8.310
+     - 8.311
+   * - ``link_data``
+     - slow
+     - 7.061
+     - 7.246
+     - 7.204
+     - 7.246
+     - 7.589
+   * - ``link_data``
+     - typical
+     - 7.665
+     - 7.774
+     - 7.751
+     - 7.774
+     - 7.967
+   * - ``link_data``
+     - fast
+     - 7.987
+     - 8.044
+     - 8.059
+     - 8.070
+     - 8.173
+   * - ``ctrl_*`` outputs
+     - slow
+     - 14.716
+     - 14.426 (under)
+     - 14.795
+     - 14.776
+     - 14.823
+   * - ``ctrl_*`` outputs
+     - typical
+     - 15.602
+     - 15.424 (under)
+     - 15.636
+     - 15.625
+     - 15.654
+   * - ``ctrl_*`` outputs
+     - fast
+     - 16.115
+     - 15.993 (under)
+     - 16.118
+     - 16.112 (under)
+     - 16.129
+
+The views of ports-3 read back with setup WNS 0.157 ns (slow) and hold WNS 0.057 ns (fast) in the ``func`` mode (hold-1: 0.154 and 0.061), and its final stage's own extraction gives setup +0.157 ns and hold +0.067 ns (hold-1: +0.154 and +0.100, with the reference registers chosen before the parasitics). Main takes ports-3 (fast-forward to commit 2898182), and its final layout is the record run's (*The record run* below). The stage adds about 45 minutes to a run from an empty build folder. It shares ``net_signatures`` and the placement and routing steps of the ECO rounds with ``flow/eco.tcl`` as a copy, since moving them into a common file would have changed the rounds' script and rerun them; a later change to the ECO rounds should move them.
+
+The record run
+--------------
+
+ports-3's build is main's build folder: its stages up to ``eco4`` are hold-1's, and ``extract5``, ``ports`` and ``final`` were written by ports-3 on commit 2898182 and taken into it, after which ``make gds`` on main found nothing to redo. On that build (8 cores for each part):
+
+- ``signoff run signoff/coyote_rdo.toml --record --only`` every check but ``drc``, ``--out build/signoff/coyote_rdo``: ``SIGNOFF PARTIAL``, 29 checks passed, none failed (lock compared, LVS 11 of 11 in 1,184 s, ``rtl`` and ``equiv`` against the unchanged RTL, ``gatesim`` 22 of 22, ``frozen`` 3 of 3), and its 16 figures written to ``runs/signoff.csv``.
+- ``signoff run signoff/coyote_rdo.toml --only drc`` on the same GDS, ``--out`` of its own, beside it: still running when this record was committed.
+- ``make own-checks SCAN_DB=build/coyote_rdo/final/final.odb``: ``own checks: all passed``.
+- ``make path-excerpts RUN=ports-3``: ``runs/worst_paths.rst``, with the worst paths from ``scan_en`` in the shift mode (setup +25.157 ns at the slow corner, hold +0.221 ns at the fast one).
+- ``make views``: see the port table above; every view read back (lef, sdc func, sdc shift, gds).
+
+The sign-off step ran in two parts, with DRC apart, so that the record would land in this session; the release run (``make signoff SIGNOFF_ARGS=--release`` from a clean clone with an empty build folder) runs every check in one command and compares the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off unless named)
+     - release-1
+     - ports-3
+   * - setup WNS ``func``, slow (ns)
+     - +0.634
+     - +0.2960 (typical +3.5921, fast +3.7412)
+   * - hold WNS ``func``, fast; typical; slow (ns)
+     - +0.101; +0.178; +0.278
+     - +0.0880 (``drain[10]`` into ``u_rx[10]``'s line register); +0.1897; +0.2903
+   * - setup WNS ``shift``, slow (ns)
+     - +2.864 (``scan_en`` held at 1)
+     - +6.4921 (``scan_en`` timed as an input)
+   * - power on the workload, typical corner (mW)
+     - 63.6
+     - 57.6
+   * - of it, clock network (share); SRAMs (mW)
+     - 20.1 (31.6%); 8.6
+     - 15.0 (26.1%); 8.6
+   * - IR drop, VDD and VSS (mV)
+     - 1.73, 0.57
+     - 1.51, 0.51
+   * - worst register clock pin slew, typical (ps)
+     - 137.7
+     - 121.7
+   * - port register farthest from the ``clk_core`` mean, slow (ns)
+     - 0.200
+     - 0.341
+   * - mean register arrival of ``clk_core``, slow, typical, fast (ns)
+     - 2.875, 1.828, 1.245
+     - 2.848, 1.777, 1.179
+   * - mean register arrival of ``clk_ctrl``, slow, typical, fast (ns)
+     - 2.534, 1.593, 1.085
+     - 2.583, 1.623, 1.105
+   * - wire length (m)
+     - 3.753
+     - 3.661
+   * - cells on the final layout; cell area (mm2)
+     - 52,490; 1.124
+     - 50,252; 1.089
+   * - utilization placed (judged); final (``make check-final-layout``)
+     - 56.1%; 60.4%
+     - 56.1%; 59.3%
+
+The growth after placement by class (``scripts/growth.tcl``, own final-layout check), against release-1's (layout-10's, *Utilization*):
+
+::
+
+   class                          release-1 cells   area um2   points     ports-3 cells   area um2   points
+   clock tree                               3224    71456.5    2.333              3268    64834.0    2.117
+   hold buffers                             2377    38815.5    1.267              1233    19428.6    0.634
+   setup and design repair                   104     1375.3    0.045                98     1378.9    0.045
+   port buffers                              219     1589.4    0.052               219     2037.6    0.067
+   ECO                                      1042    15288.1    0.499               548     8054.1    0.263
+   tie cells                                  -8      -58.1   -0.002                -8      -58.1   -0.002
+   antenna diodes                            494     2688.9    0.088               305     1660.2    0.054
+   resizing                                    9       45.4    0.001               191      517.1    0.017
+   growth after placement                   7452   131201.1    4.284              5663    97852.4    3.195
+
+Hold buffers by chain end on ports-3 (the same cells as hold-1's, some with faster masters): scan links 306, SRAM inputs 258, clock domain crossings 23, ports 93, functional 553 (``u_ctrl`` 13, ``u_dtab`` 15, ``u_fifo`` 114, ``u_grp`` 93, ``u_rx`` 315, ``u_timebase`` 3), against release-1's functional 1,332 (``u_rx`` 1,026). The clock tree class counts the tree as the tree stage left it; the 9 ``eco_clock`` buffers of the first ECO round are in the ECO class.
+
+The clock tree by kind of cell, by ``runs/clock_tree.tcl`` (release-1's figures are those of its tree stage, *Clock tree of clk_core*; ports-3's at its tree stage, which is hold-1's, and on its final layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - release-1, tree stage
+     - ports-3, tree stage
+     - ports-3, final
+     - Reason
+   * - root and trunk
+     - 954, 22,502 um2
+     - 987, 23,045 um2
+     - 991, 23,139 um2
+     - from the port to the leaf buffers
+   * - gate feeds
+     - 34, 802 um2
+     - 46, 668 um2
+     - 46, 668 um2
+     - ``sg13g2_buf_4`` that drive only clock gates, up to 8 gates of like latency each
+   * - leaf buffers, ungated
+     - 613, 14,459 um2
+     - 602, 8,974 um2
+     - 602, 8,974 um2
+     - 8 register clock pins at most, ``sg13g2_buf_4`` but for 26
+   * - leaf buffers, gated
+     - 1,192, 28,116 um2
+     - 1,314, 29,324 um2
+     - 1,310, 29,230 um2
+     - below the gates, with the leaf buffers of the gated leaf split
+   * - delay cells
+     - 93, 2,194 um2
+     - none
+     - none
+     - the tool's balancing of a gate tree against the register tree, which the gates on their registers' branch no longer need
+   * - load cells
+     - 324, 3,181 um2
+     - 302, 2,593 um2
+     - 302, 2,593 um2
+     - the tool's dummy loads on light leaves
+   * - SRAM clock buffers
+     - 10, 145 um2
+     - 10, 145 um2
+     - 10, 145 um2
+     - early clock of each SRAM
+   * - ``clk_ctrl`` delay cells
+     - 4, 58 um2
+     - 7, 85 um2
+     - 7, 85 um2
+     - bring the ``clk_ctrl`` mean to that of ``clk_core``
+   * - ECO clock buffers
+     - not counted
+     - none
+     - 9, 212 um2
+     - the first ECO round's buffers on slow clock drivers
+   * - total
+     - 3,224, 71,457 um2
+     - 3,268, 64,834 um2
+     - 3,277, 65,046 um2
+     -
+
+Release-1's ECO clock buffers are not in its row, since the figures of its final layout were not read by this script.
+
+The fanout trees of ports-3's placement (hold-1's, by ``runs/fanout_trees.tcl``: slow corner, placement parasitics, ``scan_en`` and ``test_mode`` free), against release-1's placement (*Fanout trees*, baseline); the least count is a full tree, ceil(n/8) buffers on every level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Loads
+     - Least
+     - Buffers, release-1
+     - Buffers, ports-3
+     - Area, release-1 (um2)
+     - Area, ports-3 (um2)
+     - Worst slew, release-1 (ns)
+     - Worst slew, ports-3 (ns)
+   * - ``scan_en``
+     - 10,809
+     - 1,546
+     - 1,958
+     - 1,563
+     - 14,210
+     - 11,654
+     - 1.441
+     - 0.637
+   * - resets
+     - 10,554
+     - 1,510
+     - 1,734
+     - 1,528
+     - 12,755
+     - 11,598
+     - 1.003
+     - 0.771
+   * - clock gate enables
+     - 275
+     - 54
+     - 29
+     - 36
+     - 220
+     - 330
+     - 1.314
+     - 1.151
+   * - other
+     - 13,427
+     - 2,042
+     - 1,808
+     - 1,866
+     - 13,280
+     - 14,943
+     - 1.626
+     - 1.024
+
+No ``test_mode`` or tie net has more than 8 loads. The same four ``u_ctrl`` nets as on recover-4 are more than 15% over their least count, each by one buffer (``u_ctrl._99_``, ``_743_``, ``_730_``, ``_732_``).

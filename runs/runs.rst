@@ -259,20 +259,68 @@ The trial runs are ``make place`` from a clean build folder, at 8 OpenROAD threa
      - 0
      - not run
    * - hold-1
-     - ``make gds`` on main with the gated leaf split (branch ``holdfix``, commit 4533771), from recover-5's stitched database; no sign-off
+     - ``make gds`` with the gated leaf split (branch ``holdfix``, commit 4533771), from recover-5's stitched database; its stages were taken into main's build, and sign-off (``--record``, DRC with the extra rules) passed on it
      - 3,078 x 1,026
      - 1
      - 50,252
      - 1.089
      - 59.3%
-     - 0.154
+     - 0.293
      - 0
-     - 0.100
+     - 0.092
      - 0
+     - 0
+   * - hold-2
+     - the leaf split counting the leaf's driver (branch ``holdfix2``), resumed from its routed database: its first ECO round stopped in global routing (``GRT-0232``, congestion)
+     - 3,078 x 1,026
+     - 1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
      - not run
+   * - ports-1
+     - the port paths stage (first version) on hold-1's last ECO round, final stage, GDS, views; no sign-off
+     - 3,078 x 1,026
+     - 1
+     - -
+     - -
+     - -
+     - 0.157
+     - 0
+     - 0.085
+     - -
+     - not run
+   * - ports-2
+     - commit 465aa93, the same, with the budgets' references read after the parasitics; sign-off without DRC
+     - 3,078 x 1,026
+     - 1
+     - 50,253
+     - 1.089
+     - 59.3%
+     - 0.296
+     - 0
+     - 0.086
+     - -
+     - not run
+   * - ports-3
+     - commit 2898182, the same, with the register at the path's end sized; release 1.1's record run: sign-off ``--record`` without DRC, and DRC apart
+     - 3,078 x 1,026
+     - 1
+     - 50,252
+     - 1.089
+     - 59.3%
+     - 0.296
+     - 0
+     - 0.088
+     - -
+     - not finished
 
 The records of the runs are in *Trial placement* and *Layout*. The figures of layout-1, layout-2, layout-3, layout-5, layout-6 and layout-7 are sign-off's, with its own extraction, and their hold is the worst over all corners. Those of eco-1, eco-2 and layout-4 are the flow's own extraction of the final database (setup at the slow corner, hold at the fast one, except layout-4's, which is its worse slow-corner hold), since those databases were not taken to sign-off. The route stage of every ECO run is the same database, rebuilt by ``make route`` with the same figures as layout-1. layout-7 rebuilt every stage from an empty build folder; its global and detailed routes are byte for byte those in layout-5's build folder, from which layout-6 started, and its final netlist is byte for byte layout-6's.
 
-recover-4's cells are those of its final layout (44,588 placed and 5,554 added after placement), and its slack is sign-off's (``--only slack``); its record is *Recovery runs towards release 1.1*. hold-1's cells are those of its final layout (44,589 at placement and 5,663 added after, by ``scripts/growth.tcl``), and its slack is the final stage's own extraction (setup at the slow corner, hold at the fast one); its record, with recover-5's, which was stopped in its ECO rounds, is in the same document. layout-9's figures are the flow's own extraction of its final database (setup at the slow corner, hold at the fast one), since its sign-off was stopped; layout-8's, layout-10's and release-1's are sign-off's. release-1 rebuilt layout-10 from an empty build folder, and every stage report came out byte for byte the same.
+recover-4's cells are those of its final layout (44,588 placed and 5,554 added after placement), and its slack is sign-off's (``--only slack``); its record is *Recovery runs towards release 1.1*. hold-1's cells are those of its final layout (44,589 at placement and 5,663 added after, by ``scripts/growth.tcl``), and its slack is sign-off's; its record, with recover-5's and hold-2's, is in the same document. ports-1's slack is its final stage's own extraction (setup at the slow corner, hold at the fast one), ports-2's and ports-3's sign-off's; the port paths stage adds no cell, and the three share hold-1's stages up to the last ECO round. Their record is *Recovery runs towards release 1.1*, Port paths and The record run. layout-9's figures are the flow's own extraction of its final database (setup at the slow corner, hold at the fast one), since its sign-off was stopped; layout-8's, layout-10's and release-1's are sign-off's. release-1 rebuilt layout-10 from an empty build folder, and every stage report came out byte for byte the same.
 
 ``runs/signoff.csv`` holds the main figures of the layout-10 sign-off run, written by ``signoff run signoff/coyote_rdo.toml --record`` on that build (the sign-off step of ``make signoff``, run by hand since the stages were reused). The command's ``record`` check compares later runs with it; release-1 passed it, 18 of 18.
