@@ -1,7 +1,7 @@
 Coyote-RDO design review
 ========================
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. Cases R1 to R12 come from that review. Cases S1 to S6 come from a second review of the revised plan. Cases F1 to F4 were found while the block was built for release 1.0, and cases G1 to G9 in the power and area recovery towards release 1.1, from release 1.0's layout and the recovery runs (*Recovery runs towards release 1.1* in runs/). Every case was held against the plan and led to the fix shown, which is now in *Coyote-RDO specification* and *Coyote-RDO interface*. The status gives the run that covers the case. Bench runs are those of the bench on the RTL of the commit that set ``SKID_DEPTH`` to 1 (signoff lock, design and bench: PASS). Runs named trial-3000, trial-skid1 and outline-3228 are in the run table.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. Cases R1 to R12 come from that review. Cases S1 to S6 come from a second review of the revised plan. Cases F1 to F4 were found while the block was built for release 1.0, and cases G1 to G10 in the power and area recovery towards release 1.1, from release 1.0's layout and the recovery runs (*Recovery runs towards release 1.1* in runs/). Every case was held against the plan and led to the fix shown, which is now in *Coyote-RDO specification* and *Coyote-RDO interface*. The status gives the run that covers the case. Bench runs are those of the bench on the RTL of the commit that set ``SKID_DEPTH`` to 1 (signoff lock, design and bench: PASS). Runs named trial-3000, trial-skid1 and outline-3228 are in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -156,31 +156,31 @@ The plan was reviewed against the requirements before design work started, by wo
      - medium
      - The tree stage takes the gates off the port net, builds the ungated tree and the gated subtrees in one run, and hangs each gate or gate feed buffer on the register tree net whose arrival plus the gate's latency meets its neighbours' mean (specification, Clock gating).
      - ``runs/clock_tree.tcl`` (tree by kind of cell, hold buffers, arrivals, slews, power), the growth report's chain-end table on the final layout
-     - recover-4: 301 hold buffers after the tree, 42 of the 1,184 receiver entry bits behind one (release-1's tree stage: 873 and 508); 602 functional hold buffers on the final layout, 416 of them on the receivers (release-1: 1,332 and 1,026), against the target of 300; sign-off power could not run (G9)
+     - recover-4: 301 hold buffers after the tree, 42 of the 1,184 receiver entry bits behind one (release-1's tree stage: 873 and 508); 602 functional hold buffers on the final layout, 416 of them on the receivers. hold-1, with the wide gated leaves split as well: 553 functional hold buffers, 315 on the receivers (release-1: 1,332 and 1,026), against the target of 300, a listed miss after three attempts (*Recovery runs towards release 1.1*, hold-1's sign-off); clock network power 15.0 mW on the workload by sign-off (release-1: 20.1 mW)
    * - G2
      - The ECO long-net rule compared every driver with 0.27 pF, 90% of the smallest cells' limit, so rounds 3 and 4 buffered outputs of earlier rounds' ``sg13g2_buf_4`` (limit 1.2 pF), and release 1.0's worst shift path passes four such buffers in series.
      - low
      - Each driver is compared with 90% of its own Liberty limit at the binding corner; a buffer steps up a size or gets a twin for its farther loads instead of a buffer in series; the last round only lists, so the third round's edits get the fourth's hold repair; the final capacitance report is judged by the own final-layout check.
      - ``make check-final-layout`` (capacitance margin, growth by class)
-     - the check fails on made-up reports with a pin over 90%, a missing report and an unparsed line; recover-4: no ECO buffer on a buffer under 90% of its limit, no pin over 90% on the final layout (worst 79.2%), ECO class 0.295 points (release-1: 0.499)
+     - the check fails on made-up reports with a pin over 90%, a missing report and an unparsed line; recover-4: no ECO buffer on a buffer under 90% of its limit, no pin over 90% on the final layout (worst 79.2%), ECO class 0.295 points (release-1: 0.499); hold-1: worst pin 78.8% of its limit, ECO class 0.263 points
    * - G3
      - Global placement's repair and the placement stage buffered the nets over the fanout limit net by net, and neither planned a whole tree: ``scan_en`` took 1,958 buffers where 1,546 suffice, the resets 1,734 for 1,510, with branches of ``sg13g2_buf_1`` at fanout 8 and slews up to 1.4 ns.
      - low
      - Global placement builds each such net as a tree planned by location, ceil(n/8) sized buffers a level, between a wirelength pass and the timing-driven pass, which may not touch it.
      - ``runs/fanout_trees.tcl`` (buffers against the least count, area and worst slew per net)
-     - at placement (*Fanout trees*): ``scan_en`` 1,547 buffers, resets 1,511, worst slews 0.514 and 0.436 ns; five small nets of the other class stay more than 15% over their least count
+     - at placement (*Fanout trees*): ``scan_en`` 1,547 buffers, resets 1,511, worst slews 0.514 and 0.436 ns; on hold-1's placement, with the grouping within the FIFO channels and the port fix, ``scan_en`` 1,563 (least 1,546) and ``core_rst_n`` 1,515 (least 1,497), worst slews 0.637 and 0.771 ns; four small ``u_ctrl`` nets of 32 to 34 loads stay one buffer over their least count, more than 15%, a listed miss
    * - G4
      - The functional mode holds ``scan_en`` at 0 and the shift mode at 1, so no path from ``scan_en``, its tree to every scan flop and gate included, was timed in any mode.
      - medium
      - The shift mode holds only ``test_mode`` by case analysis and times ``scan_en`` as an input with the mode's port budget.
      - sign-off ``sdc``, ``constrained`` and ``exceptions`` in the shift mode; ``make path-excerpts`` puts the worst path from ``scan_en`` in runs/
-     - sign-off's early run on the recovery placement passes ``sdc``, ``constrained`` and ``exceptions`` with ``scan_en`` free in shift; the worst path from ``scan_en`` on a final layout is not yet in runs/
+     - sign-off's early run on the recovery placement passes ``sdc``, ``constrained`` and ``exceptions`` with ``scan_en`` free in shift; so does the record run of release 1.1 (ports-3), and ``runs/worst_paths.rst`` gives its worst paths from ``scan_en``: setup +25.157 ns (slow), hold +0.221 ns (fast)
    * - G5
      - The hand-off netlist, SDC and the flow's own SPEF read setup WNS 0.455 ns (slow) and hold 0.083 ns (fast) where sign-off signed off +0.634 and +0.101 ns, so the chip would time the block with figures that nothing explained.
      - medium
      - The cause is the Liberty: sign-off times the standard cells with OpenROAD-flow-scripts' platform copy (revision 0.1.3), the flow and the views with the kit's (revision 0.1.4), which is slower. The integration notes are to give both read-backs and say which the chip sees.
      - ``runs/readback_gap.tcl``, ``make views``
-     - recover-4: the read-back gives +0.0828 ns setup (slow) and +0.0948 ns hold (fast) with either SPEF and one or both corners loaded, and +0.2601 and +0.0921 ns with the platform's Liberty, against sign-off's +0.2601 and +0.0917 ns (*Recovery runs towards release 1.1*); the integration notes are not yet updated
+     - recover-4: the read-back gives +0.0828 ns setup (slow) and +0.0948 ns hold (fast) with either SPEF and one or both corners loaded, and +0.2601 and +0.0921 ns with the platform's Liberty, against sign-off's +0.2601 and +0.0917 ns (*Recovery runs towards release 1.1*); the integration notes give the cause and both figures of release 1.1's record run (read-back 0.157 and 0.057 ns, sign-off +0.296 and +0.088 ns) and say that the chip sees the read-back's
    * - G6
      - Global placement puts ``ctrl`` at the top centre, not in its planned band by the control port on the left edge.
      - low
@@ -192,18 +192,24 @@ The plan was reviewed against the requirements before design work started, by wo
      - medium
      - Tree loads are grouped within their FIFO channel first, and the first placement pass is routability-driven.
      - global route's overflow in every run
-     - recover-3 and recover-4: no overflow at global route
+     - recover-3, recover-4 and hold-1: no overflow at global route (hold-1's final congestion report: 0 on every layer)
    * - G9
      - The bench fails in gate-level simulation on every netlist of the recovery flow from global placement on (sign-off ``gatesim`` 11 of 22: ``control port ready during a reset`` at cycle 5 in every run), while the power grid checkpoint before it and the synthesized netlist pass; the workload for power and IR cannot run on the final netlist.
      - high
      - The tree builder moved an output port onto a tree branch, and the written netlist, which names a port's net after the port, joined the root net and the branch (sign-off ``equiv``: a loop through ``ctrl_awready``). Output ports now stay on the root net.
      - sign-off ``equiv``, ``gatesim``, ``power`` and ``ir`` on each checkpoint
-     - the global placement stage with the fix passes ``equiv`` (6 of 6) and ``gatesim`` (22 of 22); the whole flow has not run with it yet
+     - the global placement stage with the fix passes ``equiv`` (6 of 6) and ``gatesim`` (22 of 22); so does the final layout of hold-1, whose whole sign-off passes (``power`` and ``ir`` included)
    * - G8
      - With the changed placement, the tree builder left the root of the ``clk_ctrl`` tree at fanout 16.
      - low
      - After the tree, any clock net with more than 8 loads is split by place under buffers of the root's size, ahead of the ``clk_ctrl`` delay.
      - the tree stage's electrical report, sign-off ``electrical``
-     - recover-4 after the tree: largest clock fanout 8
+     - recover-4 after the tree: largest clock fanout 8; hold-1: sign-off ``electrical`` passes fanout at every corner
+   * - G10
+     - hold-1's views left the chip less time than release 1.0's on three interfaces: ``time_gray`` 0.42 ns less at the slow corner, ``drain`` 0.24 ns, the control outputs 0.29 ns. Each ``time_gray`` bit passed a hold delay cell of 0.68 ns (slow) that its hold no longer needed, each ``drain`` input buffer was an ``sg13g2_buf_1`` driving about 200 fF, and the worst control output ran through size-1 gates at fanout 5 to 8.
+     - medium
+     - A port paths stage after the last ECO round gives each hold delay cell on a functional port's worst path the fastest master that keeps the ECO hold margin, and steps the other cells on it, its register included, up in size while the port gains; it reads the budgets' reference registers after the extracted parasitics, as the hand-off SDC does.
+     - the port table of ``make views`` at each corner against release 1.0's
+     - ports-3: every interface at or above release 1.0's time at every corner (least margin: control outputs at the fast corner, 16.129 against 16.115 ns); ports-1 and ports-2, without the reference fix and without the registers, missed ``time_gray`` by 30 ps and the control outputs by 3 ps (*Recovery runs towards release 1.1*)
 
 The plan's link capacity figures had also left out the idle byte between packets. With it, full packets carry 1.14 hits per cycle and one-record packets 0.89, and the design is unchanged because packets grow under load.

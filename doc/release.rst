@@ -1,38 +1,42 @@
-Coyote-RDO release 1.0
+Coyote-RDO release 1.1
 ======================
 
 Status
 ------
 
-Release 1.0 is made: commit e89cfbc is the release commit. Its design is that of commit dc876d1 (RTL of commit 4c4ab08); the release commit differs from it only in these files, which no stage, check or sign-off step reads (``git diff --stat dc876d1 e89cfbc`` in the release commit's message gives the line counts):
+Release 1.1 is not made yet. Release 1.0, commit e89cfbc, stays the hand-off until release 1.1's release run passes; its note is this file at that commit.
 
-- ``README.md``: status, targets and results of release-1
-- ``doc/release.rst``: this note
-- ``runs/runs.rst``, ``runs/layout.rst``: the run table and the record of release-1
-- ``runs/worst_paths.rst``: worst paths of release-1, written by ``make path-excerpts``
-- ``runs/utilization.rst`` and ``runs/rx_hold.tcl``: where the receivers' functional hold buffers of layout-10 sit, and the analysis script that read it
+Release 1.1 is the power and area recovery of release 1.0: the same RTL, bench, outline, pins and limits, with the cells, area and power that the flow added for reasons other than the function taken back (*Recovery runs towards release 1.1* in runs/). Its record run is ports-3, on the flow of commit 2898182:
 
-Run release-1 is the release run, made on commit dc876d1:
+- The build: the stages up to the last ECO round are those of trial hold-1 (``make cts`` on main wrote a tree database equal to hold-1's byte for byte, so every later stage stood), and the port paths stage and the final stage are ports-3's.
+- ``signoff run signoff/coyote_rdo.toml --record --only`` every check but ``drc``, with ``signoff/pending`` empty: 29 checks passed, none failed, lock compared; ``runs/signoff.csv`` written from it. DRC ran beside it on the same GDS (``--only drc``, an ``--out`` of its own), and had not finished when this note was written.
+- ``make own-checks`` on the final database: ``own checks: all passed``. ``make views``: every view written and read back.
 
-- ``make signoff SIGNOFF_ARGS=--release`` in a clean clone beside the project checkout, with its build folder a link to a new, empty folder, OpenROAD at 8 threads. It rebuilt every stage, global route 90 minutes, detailed route 33 and the four ECO rounds 39, 61, 35 and 32 minutes: 5 h 12 min from the start to the GDS.
-- As each stage ended, its reports were compared with layout-10's (the run that closed the design on commit 8426ca2, whose flow files are those of dc876d1): every one is the same byte for byte. So are the final netlist and constraints; the parasitics differ only in their date line. The GDS files differ in their bytes, and KLayout's LayoutDiff finds the two layouts the same.
-- The sign-off step, ``signoff run signoff/coyote_rdo.toml --release`` with ``signoff/pending`` empty, ended ``SIGNOFF PASS coyote_rdo: 30 passed; not applicable: frozen, rebuilt, levels, faults``: the lock compared, goals passed on the die area, record 18 of 18 compared with ``runs/signoff.csv``, DRC 0 markers with the kit's main rules (1,254 s), LVS 11 of 11 (1,082 s). The figures it printed are layout-10's to the last digit, and every timing, power and IR report of the two sign-off runs is the same apart from paths and dates.
-- The own scripts that follow in the same target: ``own checks: all passed``.
-- ``make views`` in the same clone, started when the GDS was written: every view written in 312 s and read back in 158 s (PASS lef, sdc func, sdc shift, gds), with the read-back figures of layout-10's views. Every view file but the GDS (the same layout in other bytes) and the SPEF (another date line) is byte for byte layout-10's.
-
-The kit's extra DRC rules, which the command leaves out of a release of over 10,000 cells, ran in layout-10's sign-off (``--record``, 5,248 s) on its GDS, which KLayout finds the same layout as release-1's: 0 markers.
+The release run is still to come: ``make signoff SIGNOFF_ARGS=--release`` in a clean clone beside the project checkout, with an empty build folder, then ``make views`` in it. Release 1.1 is made when it ends in SIGNOFF PASS with the record compared and the own scripts pass; the release commit is then named by its hash in a later commit.
 
 Release bars
 ------------
 
-Release 1.0 is made from one commit, the release commit, when all of these hold on it:
-
-- ``make signoff SIGNOFF_ARGS=--release`` in a clean clone placed beside the project checkout, with an empty build folder, ends in SIGNOFF PASS: every stage rebuilt, the lock compared, ``signoff/pending`` empty, and the record compared with ``runs/signoff.csv``.
+- ``make signoff SIGNOFF_ARGS=--release`` in a clean clone placed beside the project checkout, with an empty build folder, ends in SIGNOFF PASS: every stage rebuilt, the lock (bench included) and ``[frozen]`` compared, ``signoff/pending`` empty, and the record compared with ``runs/signoff.csv``.
 - Every own script passes in the same target (``own checks: all passed``).
 - ``make views`` in the same build writes the hand-off views and reads every one of them back.
-- The documents and the README give that run's figures. Between the release run and the documents only files under ``doc/``, ``runs/`` and the README may differ, and the release commit says so with ``git diff --stat``.
+- The documents and the README give that run's figures. Between the release run and the documents only files under ``doc/``, ``runs/`` and the README may differ.
 
-The release commit is then named by its hash in the README and this note.
+Changes since release 1.0
+-------------------------
+
+The RTL (every file under ``rtl/``, the RTL list and ``SKID_DEPTH`` of ``design.json``), the bench (``tb/``, now locked), the outline, every pin and the supply pins are release 1.0's; sign-off's ``[frozen]`` section compares the outline, pins and pin order with release 1.0's floorplan database, which ``make frozen-start`` rebuilds from commit e89cfbc. The constraints keep their uncertainty, derates, port budgets and loads. What changed is the flow and the ``shift`` constraints:
+
+- Clock tree (``flow/cts.tcl``): the clock gates come off the port net, the ungated tree and every gated subtree are built in one run, and each gate, or a feed buffer shared by up to 8 gates of like latency, hangs on the register tree net whose arrival plus the gate's latency meets the mean of the registers below it; gated leaves whose registers span over 250 um are split behind leaf buffers; clock nets over the fanout limit after the tree are split by place (*Clock tree of clk_core* and *Recovery runs towards release 1.1* in runs/).
+- Fanout trees (``flow/gpl.tcl``): every signal net over the fanout limit of 8 is built at global placement as a tree planned by location, grouped within the FIFO channels first, between a wirelength pass and a routability-driven timing pass that may not touch it; output ports stay on the root net (*Fanout trees* in runs/).
+- ECO rounds (``flow/eco.tcl``, ``flow/parasitics.tcl``): the long-net rule compares each driver with 90% of its own Liberty limit at the binding corner, a buffer steps up a size or gets a twin for its farther loads instead of a buffer in series, the SRAM input slew rule runs in every round but the last, and the last round only lists, so that every round that adds buffers has a hold repair after it on extracted wires; the final stage writes the capacitance report that the own final-layout check judges.
+- Port paths (``flow/ports.tcl``, a stage between the last ECO round and the final stage): each functional port's worst path gets the fastest hold delay master that keeps the ECO hold margin, and larger cells while the port gains.
+- ``shift`` constraints: ``test_mode`` is held by case analysis and ``scan_en`` is timed as an input with the mode's port budget, so its tree and the capture cycle are timed at the tester clock.
+
+What the chip sees
+------------------
+
+The chip top holds release 1.0's LEF; the outline, pins and supply pins are unchanged, and ``[frozen]`` holds them. The Liberty models, netlist, SPEF and SDC change with the layout. Against release 1.0, the chip gets at least as much time at every interface at every corner (*Coyote-RDO integration notes*, Model against the budgets), the mean register arrivals that it balances move by less than 0.07 ns (the same notes give both), and the block draws 57.6 mW instead of 63.6 mW on the sign-off workload. The SPEFs handed off are the flow's own extraction; the read-back of the views with the kit's Liberty gives setup WNS 0.157 ns and hold WNS 0.057 ns, where sign-off, which times with an earlier revision of the Liberty, gives +0.296 and +0.088 ns (*Coyote-RDO integration notes*, Read-back and sign-off figures).
 
 Hand-off files
 --------------
@@ -84,11 +88,20 @@ Not checked
 - The IR analysis feeds the block at assumed crossings with a chip TopMetal2 grid of 150 um pitch (*Coyote-RDO integration notes*, Supply). A coarser chip grid needs the analysis repeated.
 - The Murphi protocol models run with two FIFOs and two links, not eight, and leave out record contents, resets and upsets (*Coyote-RDO protocol models*, What the models leave out). ``make model`` is not part of CI.
 - The flow's own ``make lvs`` of the reference flow scripts fails as installed and is not used; LVS is the sign-off ``lvs`` check.
+- The record run's sign-off ran in two parts on a reused build: every check but DRC in one command, and DRC in another. The release run is the first whole sign-off of ports-3's layout in one command.
+- The kit's extra DRC rules ran on hold-1's GDS (0 markers, with ``--record``); on ports-3's GDS they ran in the DRC part named above.
 
 Misses and known weaknesses
 ---------------------------
 
-Each of these stands in the document named, with its figure. None of them is open in ``signoff/pending``.
+None of these is open in ``signoff/pending``.
+
+Listed misses of release 1.1's own targets:
+
+- Functional hold buffers: 553 (receivers 315) against the target of 300 (release 1.0: 1,332). Attempts: the clock gates on their registers' branch (recover-4, 602), the split of wide gated leaves (hold-1, 553), the split that counts the leaf's driver (hold-2: 610 hold buffers in its first ECO round against hold-1's 580, and global routing then failed with congestion). What limits it: the first ECO round repairs about 580 endpoints, because routed nets read about 0.1 ns worse in hold at the fast corner than global routing estimated, and the round repairs to twice the flow's margin, which this release keeps (*Recovery runs towards release 1.1*).
+- High-fanout nets within 15% of their least buffer count: four ``u_ctrl`` nets of 32 to 34 loads have one buffer more than their least count (6 against 5, 5 against 4). The trees ran in three versions: planned by place alone (five small nets over, and global routing overflowed by the left FIFO stack), grouped within the FIFO channels first, which global routing needs (four over), and with the output ports kept on the root net, a fix of the netlist rather than of the count (four over). Only the first two were aimed at the counts, so this miss stands on two attempts, not three; a third, one that lets a small net within one channel group across it, was not made, since any change at global placement reruns the whole flow. ``scan_en`` and the resets are within 1.2% of theirs.
+
+Known weaknesses carried from release 1.0, with the figures of release 1.1 where they changed:
 
 - A start bit turned to 0 makes a locked receiver take the next 1 as a start bit, and that window passes both checks about one time in four, so the error can leave one false record (*Coyote-RDO interface*, Receivers). ``+test=framing`` sees exactly the predicted false records.
 - The credit-loop pulses between a hit FIFO and its crossbar queue are triplicated, so one upset is outvoted. Upsets of two copies of one pulse in the same cycle still lose a record or a credit until reset.
@@ -97,9 +110,9 @@ Each of these stands in the document named, with its figure. None of them is ope
 - A link put back into service can send hit packets for up to 16,384 cycles before its first time packet.
 - Grant to first link byte is at most 5 cycles only for an idle link; the bench probes measure 2 cycles without contention.
 - With every FIFO busy the links carry at most 1.14 hits per cycle in full packets, not the 1.2 of the architecture, which left out the idle byte between packets. The target of 0.8 is met.
-- The requirement's "about 31,000 placed cells" was an estimate. The design places 52,490 cells on the final layout of layout-10, because of triplication, scan, the fanout limit of 8 on scan enable and resets, and the status counters (*Coyote-RDO specification*, Planned size). The locked ceiling of 62,000 holds it.
-- Utilization is 56.1% on the placed design, where the 56% target is judged, and 60.4% on the final layout of layout-10 after the clock tree, hold buffers and ECO rounds (*Coyote-RDO specification*, Utilization).
-- Global placement does not keep the planned unit bands: ``ctrl`` sits at the top centre, and the receivers' middle half starts 140 um below the top edge (*Coyote-RDO specification*, Floorplan).
-- The ECO's long-net rule compares every driver with one load of 0.27 pF, so the third and fourth rounds buffered about 280 outputs of earlier ECO buffers that were far under their own 1.2 pF limit (about 0.13 points of utilization), and a buffer on a slow driver in the last round speeds its paths with no later round to repair hold. layout-10's final extraction and sign-off meet hold with that (+0.101 ns at the fast corner); the rule is not yet fixed (*Layout* in runs/, layout-9 and layout-10).
-- 1,130 hold buffers (about 0.6 points of utilization) sit between each receiver's frame shift register and its skid entry, one on almost every bit. The clock gates and the ungated registers hang on two trees joined only at the ``clk_core`` port, so these paths, which have no logic, carry the whole early and late spread of both trees; the hold repairs' margins do the rest (*Utilization* in runs/, Receivers' functional hold buffers on layout-10). A tree with each clock gate on its registers' branch was not tried.
+- The requirement's "about 31,000 placed cells" was an estimate. The design places 50,252 cells on the final layout of ports-3 (release 1.0: 52,490), because of triplication, scan, the fanout limit of 8 on scan enable and resets, and the status counters (*Coyote-RDO specification*, Planned size). The locked ceiling of 62,000 holds it.
+- Utilization is 56.1% on the placed design, where the 56% target is judged, and 59.3% on the final layout of ports-3 after the clock tree, hold buffers and ECO rounds (release 1.0: 60.4%; *Coyote-RDO specification*, Utilization).
+- Global placement does not keep the planned unit bands; the plan follows the placement for ``ctrl`` (*Coyote-RDO specification*, Floorplan).
+- Sign-off's hold WNS at the fast corner is +0.088 ns (release 1.0: +0.101 ns), on a ``drain`` input: the port paths stage keeps the ECO margin of 0.10 ns in its own timing, which counts the budgets from other reference registers than sign-off's.
+- The port paths stage copies the ECO rounds' net signatures and their placement and routing steps instead of sharing one file with them, since moving them would have rerun the rounds; and its report counts the 69 resized registers among "gates made larger".
 - Three mutants that remove a register's reset survive the bench. Each is shown in writing to change nothing that the specification fixes (*Mutant survivors* in runs/); no test catches them.

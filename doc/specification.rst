@@ -405,7 +405,7 @@ Clocks and resets
 
 ``clk_ctrl`` comes from the chip's divider at half the core frequency, with its rising edges aligned to every other ``clk_core`` rising edge at our pins. The two clocks are synchronous, so paths between them are timed as ordinary paths, with one core period (8.51 ns) from a launch on one clock to the next capture on the other. The ``clk_ctrl`` tree is delayed at its root to match the ``clk_core`` insertion delay at the crossing registers, which keeps their hold margin.
 
-The clock tree stage of run layout-8 (reused unchanged by layout-10, ``tree.rpt`` of that stage, estimated wires) gives these mean arrivals at the registers from the clock pins:
+The clock tree stage of release 1.1's record run (``runs/clock_tree.tcl`` on the tree stage's database of ports-3, which hold-1 built; estimated wires) gives these mean arrivals at the registers from the clock pins:
 
 .. list-table::
    :header-rows: 1
@@ -414,19 +414,19 @@ The clock tree stage of run layout-8 (reused unchanged by layout-10, ``tree.rpt`
      - Slow corner
      - Fast corner
    * - ``clk_core`` registers
-     - 2.546 ns
-     - 1.166 ns
+     - 2.592 ns
+     - 1.176 ns
    * - ``clk_ctrl`` registers
-     - 2.487 ns
-     - 1.082 ns
+     - 2.565 ns
+     - 1.107 ns
    * - table clock pins
-     - 1.454 to 1.473 ns
-     - 0.702 to 0.710 ns
+     - 1.540 to 1.547 ns
+     - 0.739 to 0.743 ns
    * - FIFO clock pins
-     - 1.934 to 2.124 ns
-     - 0.909 to 0.997 ns
+     - 1.807 to 2.135 ns
+     - 0.858 to 1.020 ns
 
-The two register means differ by 59 ps (slow) and 84 ps (fast) on that tree. On the final layout of run layout-10, timed by sign-off with extracted wires and the SDC's drivers on the clock pins, the ``clk_core`` mean is 2.875 ns (slow), 1.828 ns (typical) and 1.245 ns (fast), and the ``clk_ctrl`` mean 2.534, 1.593 and 1.085 ns, so ``clk_ctrl`` arrives 341 ps earlier at the slow corner. Paths between the domains are timed with these arrivals and meet setup and hold in that run. The widest spread of the port registers around their clock's mean is 0.200 ns for ``clk_core`` and 0.091 ns for ``clk_ctrl`` (slow). The port budgets count from the register means of the database being timed (``at_mean_arrival`` in the SDC); the hand-off SDC carries the final layout's means as numbers.
+The two register means differ by 27 ps (slow) and 69 ps (fast) on that tree. On the final layout, timed by sign-off with extracted wires and the SDC's drivers on the clock pins, the ``clk_core`` mean is 2.848 ns (slow), 1.777 ns (typical) and 1.179 ns (fast), and the ``clk_ctrl`` mean 2.583, 1.623 and 1.105 ns, so ``clk_ctrl`` arrives 265 ps earlier at the slow corner (release 1.0: 2.875, 1.828 and 1.245 ns, and 2.534, 1.593 and 1.085 ns). Paths between the domains are timed with these arrivals and meet setup and hold in that run. The widest spread of the port registers around their clock's mean is 0.341 ns for ``clk_core`` and 0.004 ns for ``clk_ctrl`` (slow; sign-off's limit is 0.5 ns). The port budgets count from the register means of the database being timed (``at_mean_arrival`` in the SDC); the hand-off SDC carries the final layout's means as numbers.
 
 Each domain has its own ``reset_sync``: three chains of three stages, each with its own voter, and no asynchronous clear. The domain therefore enters and leaves reset only after a clock edge. Registers behind it may use their clear pins, because the synchronized reset is a timed signal like data (recovery and removal). The raw reset reaches only the first stages, over a path bounded to 4.0 ns (about half a core period) so that the three chains see a change close together. In scan test, ``test_mode`` takes each domain's reset straight from its pin.
 
@@ -460,7 +460,7 @@ Each gate hangs on the ``clk_core`` tree of the ungated registers among which it
 Scan
 ----
 
-The design has eight chains, ``scan_in[i]`` to ``scan_out[i]``, stitched after placement and balanced in length. Every one of the 10,572 flops of the synthesized netlist is a scan flop. The chains of run layout-8, which layout-10 reuses, hold 1,322 flops (chains 0 to 3) and 1,321 flops (chains 4 to 7), so a load takes 1,322 shift cycles, 52.9 us at the 25 MHz shift clock. The ``clk_ctrl`` flops (94 on layout-8) form one segment at the start of chain 0. In shift both clock pins run from one tester clock at 40 ns.
+The design has eight chains, ``scan_in[i]`` to ``scan_out[i]``, stitched after placement and balanced in length. Every one of the 10,572 flops of the synthesized netlist is a scan flop. The chains of release 1.1's record run (ports-3, restitched at its tree stage) hold 1,322 flops (chains 0 to 3) and 1,321 flops (chains 4 to 7), as release 1.0's did, so a load takes 1,322 shift cycles, 52.9 us at the 25 MHz shift clock. The 94 ``clk_ctrl`` flops form one segment at the start of chain 0. In shift both clock pins run from one tester clock at 40 ns.
 
 - The approved list has no latch other than the clock gates, so chains have no lockup latches. A chain may change clock domain only once, at one link that is hold-fixed in shift mode.
 - After the clock tree is built, each chain is stitched again in the same flops, leaf by leaf: the leaves of a chain follow the placement serpentine by their centres, and the flops of one leaf are taken nearest first. A link inside one leaf has no skew, so only the links between leaves can need hold buffers in shift.
@@ -511,7 +511,7 @@ The floorplan follows the data flow, from the drain lines on the top edge down t
 
 At ``SKID_DEPTH`` 2 the band would need about 255 um against 257 um free above the stacks on the first trial's outline, and depth 3 about 60 um more. Depth 1 leaves margin above the stacks. Macros have a 5.04 um halo.
 
-The flow fixes the macros, their halos and the pins, and leaves the units to timing- and routability-driven global placement, with no region for any unit. The placed units therefore do not keep the planned bands. Where the cells lie on the placement checkpoint of run layout-8, which layout-10 reuses unchanged (``make bands``, the middle half of each unit's cell area, distances below the top of the die):
+The flow fixes the macros, their halos and the pins, and leaves the units to timing- and routability-driven global placement, with no region for any unit; the fanout trees are planned between its two passes. The placed units therefore do not keep the planned bands. Where the cells lie on the placement checkpoint of release 1.1's record run (``make bands`` on the placement of hold-1, whose stages ports-3 reuses; the middle half of each unit's cell area, distances below the top of the die):
 
 .. list-table::
    :header-rows: 1
@@ -523,41 +523,41 @@ The flow fixes the macros, their halos and the pins, and leaves the units to tim
      - x
    * - ``rx_line`` (32)
      - 9,444
-     - 139.6 to 328.6 um
-     - 189.0 um
-     - 908 to 1,916 um
+     - 135.8 to 328.6 um
+     - 192.8 um
+     - 917 to 1,975 um
    * - ``grp`` (8)
-     - 6,378
-     - 256.8 to 646.1 um
-     - 389.3 um
-     - 730 to 2,246 um
+     - 6,326
+     - 241.6 to 653.7 um
+     - 412.0 um
+     - 687 to 2,291 um
    * - ``dtab`` logic (2)
      - 350
-     - 483.6 to 555.4 um
-     - 71.8 um
-     - 894 to 1,987 um
+     - 343.7 to 555.4 um
+     - 211.7 um
+     - 919 to 2,050 um
    * - ``hfifo`` logic (8)
-     - 6,678
-     - 430.6 to 891.8 um
-     - 461.2 um
-     - 620 to 2,441 um
+     - 6,550
+     - 434.4 to 835.1 um
+     - 400.7 um
+     - 631 to 2,443 um
    * - ``xbar``
-     - 12,975
-     - 604.5 to 820.0 um
-     - 215.5 um
-     - 1,256 to 1,788 um
+     - 12,883
+     - 593.2 to 816.2 um
+     - 223.0 um
+     - 1,231 to 1,785 um
    * - ``ctrl``
-     - 2,799
-     - 177.4 to 309.7 um
+     - 2,789
+     - 166.0 to 298.4 um
      - 132.3 um
-     - 1,103 to 1,420 um
+     - 1,102 to 1,468 um
    * - ``timebase``
-     - 624
-     - 351.3 to 392.9 um
-     - 41.6 um
-     - 1,430 to 1,548 um
+     - 613
+     - 298.4 to 411.8 um
+     - 113.4 um
+     - 1,514 to 1,581 um
 
-The order from the top down follows the plan (receivers, groups, tables, FIFO logic, crossbar), but the bands overlap and gather towards the centre. The receivers' middle half starts 140 um below the top edge, not at it. The ``ctrl`` band above is that of its register file, which holds 89% of the unit's cell area. The AXI slave with its 94 ``clk_ctrl`` registers lies beside the control port. That placement is at 56.1% utilization with setup met at the slow corner (+0.338 ns, estimated wires), so the plan's bands were not enforced. A region that held ``ctrl`` right of the left stack and below table 0, where the first plan put it, made the design's wires 12% longer and was left out (*Ctrl band* in runs/).
+The order from the top down follows the plan (receivers, groups, tables, FIFO logic, crossbar), but the bands overlap and gather towards the centre. The receivers' middle half starts 136 um below the top edge, not at it (release 1.0's placement: 140 um). The ``ctrl`` band above is that of its register file, which holds 89% of the unit's cell area. The AXI slave with its 94 ``clk_ctrl`` registers lies beside the control port. That placement is at 56.1% utilization with setup met at the slow corner (+0.997 ns, estimated wires; release 1.0's: +0.338 ns), so the plan's bands were not enforced. A region that held ``ctrl`` right of the left stack and below table 0, where the first plan put it, made the design's wires 12% longer and was left out (*Ctrl band* in runs/).
 
 The pin sides are:
 
@@ -641,26 +641,27 @@ The flop count is near the plan's. The other cells are not, for these reasons:
 - Status counters. The ``LINE_STAT`` counters of the 32 lines (24 bits each), the ``TABLE_STAT`` and the ``MISMATCH`` counters hold 864 flops, each bit with its share of a saturating incrementer and clear logic.
 - Scan. Every flop is a scan flop, which adds area (19% at the scan stage) but no cells.
 
-After synthesis the flow adds cells at every stage. The counts of layout-10 (``make stage-counts``, macros and fill left out; the stages up to ``eco2`` are layout-8's, reused unchanged):
+After synthesis the flow adds cells at every stage. The counts of release 1.1's record run (``make stage-counts`` on the build of ports-3, macros and fill left out; the stages up to ``eco4`` are hold-1's, reused unchanged) and of release 1.0's (layout-10):
 
 ::
 
-   stage         cells    added     area_um2    flops
-   floorplan     39003                794542    10572
-   scan          39003        0       947997    10572
-   gpl           43079     4076       978172    10572
-   place         45038     1959       992392    10572
-   stitch        45257      219       994083    10572
-   cts           49354     4097      1079795    10572
-   grt           50058      704      1089897    10572
-   route         50086       28      1090050    10572
-   eco           51730     1644      1114321    10572
-   eco2          52051      321      1118334    10572
-   eco3          52271      220      1120971    10572
-   eco4          52490      219      1123593    10572
-   final         52490        0      1123593    10572
+   stage         cells    added     area_um2    flops    release 1.0: cells    added     area_um2
+   floorplan     39003                794542    10572                 39003                794542
+   scan          39003        0       947997    10572                 39003        0       947997
+   gpl           44588     5585       991209    10572                 43079     4076       978172
+   place         44589        1       991232    10572                 45038     1959       992392
+   stitch        44808      219       992939    10572                 45257      219       994083
+   cts           48412     3604      1063260    10572                 49354     4097      1079795
+   grt           48874      462      1069184    10572                 50058      704      1089897
+   route         48898       24      1069315    10572                 50086       28      1090050
+   eco           50122     1224      1087203    10572                 51730     1644      1114321
+   eco2          50242      120      1088909    10572                 52051      321      1118334
+   eco3          50252       10      1089066    10572                 52271      220      1120971
+   eco4          50252        0      1089066    10572                 52490      219      1123593
+   ports         50252        0      1089085    10572                     -        -            -
+   final         50252        0      1089085    10572                 52490        0      1123593
 
-The buffers at global placement and placement come from the kit's fanout limit of 8 on scan enable, the resets, the clock gates' enables and the tie nets, and from repair of long nets. The growth after placement is the clock tree, the hold buffers and the ECO rounds (see Utilization).
+Global placement builds the nets over the kit's fanout limit of 8 (scan enable, the resets, the clock gates' enables, and wide logic nets) as planned trees, which is where its cells come from; placement then adds one. The growth after placement is the clock tree, the hold buffers and the ECO rounds (see Utilization). The port paths stage resizes cells and adds none.
 
 The locked ceiling of 62,000 cells holds the design with its growth.
 
@@ -669,7 +670,7 @@ Utilization
 
 Utilization is the area of the standard cells and the macros over the core area. The 56% target is set for die cost, so it is judged where it sets the die: on the placed design, that is the cells after global and detailed placement and the repair of those stages, before the clock tree. The outline above is sized from exactly that figure, and the own floorplan check judges it on the placement checkpoint.
 
-The clock tree, the hold repair, the setup repair after the tree, the ECO rounds and the antenna diodes add cells after placement. They do not move the die, so the final layout's utilization is reported beside the judged figure, with its growth broken down by class (see the utilization record in runs/), and is not held to 56%.
+The clock tree, the hold repair, the setup repair after the tree, the ECO rounds and the antenna diodes add cells after placement. They do not move the die, so the final layout's utilization is reported beside the judged figure, with its growth broken down by class (see the utilization record in runs/), and is not held to 56%. On release 1.1's record run (ports-3) the placed design is at 56.1% and the final layout at 59.3%, 3.19 points of growth: the clock tree 2.12, hold buffers 0.63, ECO 0.26, and the rest 0.18 (release 1.0: 60.4%, 4.28 points; *Recovery runs towards release 1.1* in runs/).
 
 Power grid
 ----------
@@ -678,7 +679,7 @@ The grid has Metal1 followpin rails (0.44 um) on every row and TopMetal1 straps 
 
 The IR budget at this level is 3% per rail, 36 mV at the 1.2 V of the typical corner at which the drop is analysed. The block is fed only where the chip's TopMetal2 straps cross our TopMetal1 pins, at the pitch assumed in the integration notes. In a hierarchy the IR-drop limit is divided between the levels, because their drops add. Our 3% is measured from those crossings, and the chip must keep its own drop down to them within the rest of its budget.
 
-The rails are not the limit. A Metal1 rail has 0.135 / 0.44 = 0.31 ohm/um, and a VDD point is at most 37.8 um from a strap, so a 75.6 um segment (23 ohm, drop I R / 8 when fed from both ends) would need more than 1 mA to use a tenth of the budget, far more than its cells draw. The drop will come from the via stacks and the SRAM feeds. On the final layout of layout-10, with the workload's activity (63.6 mW at the typical corner), sign-off measured 1.73 mV (0.14%) on VDD and 0.57 mV (0.05%) on VSS.
+The rails are not the limit. A Metal1 rail has 0.135 / 0.44 = 0.31 ohm/um, and a VDD point is at most 37.8 um from a strap, so a 75.6 um segment (23 ohm, drop I R / 8 when fed from both ends) would need more than 1 mA to use a tenth of the budget, far more than its cells draw. The drop will come from the via stacks and the SRAM feeds. On the final layout of release 1.1's record run (ports-3), with the workload's activity (57.6 mW at the typical corner), sign-off measured 1.51 mV (0.13%) on VDD and 0.51 mV (0.04%) on VSS (release 1.0: 63.6 mW, 1.73 and 0.57 mV).
 
 Timing budget
 -------------
@@ -714,7 +715,7 @@ The SRAM reads bind. Clock to DOUT at the slow corner is 5.32 ns for the FIFO ma
 
 The table leaves about 1.1 ns, so each DOUT pin goes straight to a capture register directly below it, with no logic in between. Entry selection and parity checks come a cycle later.
 
-Each macro type's clock pin is clocked early by its own amount, which the read path gains. The macro inputs pay for it in setup, but their paths start at registers beside the macro and have more than 5 ns to spare. They gain in hold, which matters because the kit's models ask up to about 1.4 ns of hold at the slow corner (address, at the slowest input slew). The limit on the early amount is hold at the capture registers, since the shortest clock to DOUT at the fast corner is 2.3 ns for the table and 1.9 ns for the FIFO. The flow sets 1.0 ns for the tables and 0.5 ns for the FIFOs (``table_clock_advance`` and ``fifo_clock_advance`` in the flow settings), and the tree builder drives each macro's clock pin from the tree net that arrives nearest that amount ahead of the registers' mean. On the tree of run layout-8 (the clock tree stage, which layout-10 reuses unchanged), the table clock pins arrive 1.07 and 1.09 ns, and the FIFO clock pins 0.42 to 0.61 ns, ahead of the ``clk_core`` registers' mean arrival of 2.546 ns at the slow corner. The fast-corner SRAM models are characterized at -55 C and stand in for -40 C.
+Each macro type's clock pin is clocked early by its own amount, which the read path gains. The macro inputs pay for it in setup, but their paths start at registers beside the macro and have more than 5 ns to spare. They gain in hold, which matters because the kit's models ask up to about 1.4 ns of hold at the slow corner (address, at the slowest input slew). The limit on the early amount is hold at the capture registers, since the shortest clock to DOUT at the fast corner is 2.3 ns for the table and 1.9 ns for the FIFO. The flow sets 1.0 ns for the tables and 0.5 ns for the FIFOs (``table_clock_advance`` and ``fifo_clock_advance`` in the flow settings), and the tree builder drives each macro's clock pin from the tree net that arrives nearest that amount ahead of the registers' mean. On the tree of release 1.1's record run (its tree stage, hold-1's, by ``runs/clock_tree.tcl``), the table clock pins arrive 1.045 to 1.052 ns, and the FIFO clock pins 0.457 to 0.785 ns, ahead of the ``clk_core`` registers' mean arrival of 2.592 ns at the slow corner (release 1.0's tree: 1.07 and 1.09 ns, and 0.42 to 0.61 ns, against 2.546 ns). The fast-corner SRAM models are characterized at -55 C and stand in for -40 C.
 
 The port budgets count from the mean clock arrival at our registers:
 
