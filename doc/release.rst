@@ -9,7 +9,7 @@ Release 1.1 is not made yet. Release 1.0, commit e89cfbc, stays the hand-off unt
 Release 1.1 is the power and area recovery of release 1.0: the same RTL, bench, outline, pins and limits, with the cells, area and power that the flow added for reasons other than the function taken back (*Recovery runs towards release 1.1* in runs/). Its record run is ports-3, on the flow of commit 2898182:
 
 - The build: the stages up to the last ECO round are those of trial hold-1 (``make cts`` on main wrote a tree database equal to hold-1's byte for byte, so every later stage stood), and the port paths stage and the final stage are ports-3's.
-- ``signoff run signoff/coyote_rdo.toml --record --only`` every check but ``drc``, with ``signoff/pending`` empty: 29 checks passed, none failed, lock compared; ``runs/signoff.csv`` written from it. DRC ran beside it on the same GDS (``--only drc``, an ``--out`` of its own), and had not finished when this note was written.
+- ``signoff run signoff/coyote_rdo.toml --record --only`` every check but ``drc``, with ``signoff/pending`` empty: 29 checks passed, none failed, lock compared; ``runs/signoff.csv`` written from it. DRC ran beside it on the same GDS (``--only drc``, an ``--out`` of its own): 0 markers with the kit's main and extra rules (862 rules, 4,854 s).
 - ``make own-checks`` on the final database: ``own checks: all passed``. ``make views``: every view written and read back.
 
 The release run is still to come: ``make signoff SIGNOFF_ARGS=--release`` in a clean clone beside the project checkout, with an empty build folder, then ``make views`` in it. Release 1.1 is made when it ends in SIGNOFF PASS with the record compared and the own scripts pass; the release commit is then named by its hash in a later commit.
@@ -89,7 +89,7 @@ Not checked
 - The Murphi protocol models run with two FIFOs and two links, not eight, and leave out record contents, resets and upsets (*Coyote-RDO protocol models*, What the models leave out). ``make model`` is not part of CI.
 - The flow's own ``make lvs`` of the reference flow scripts fails as installed and is not used; LVS is the sign-off ``lvs`` check.
 - The record run's sign-off ran in two parts on a reused build: every check but DRC in one command, and DRC in another. The release run is the first whole sign-off of ports-3's layout in one command.
-- The kit's extra DRC rules ran on hold-1's GDS (0 markers, with ``--record``); on ports-3's GDS they ran in the DRC part named above.
+- The kit's extra DRC rules ran on hold-1's GDS (0 markers, with ``--record``) and on ports-3's GDS in the DRC part named above (0 markers). The command notes that density was not checked.
 
 Misses and known weaknesses
 ---------------------------

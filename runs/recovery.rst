@@ -549,7 +549,7 @@ The record run
 ports-3's build is main's build folder: its stages up to ``eco4`` are hold-1's, and ``extract5``, ``ports`` and ``final`` were written by ports-3 on commit 2898182 and taken into it, after which ``make gds`` on main found nothing to redo. On that build (8 cores for each part):
 
 - ``signoff run signoff/coyote_rdo.toml --record --only`` every check but ``drc``, ``--out build/signoff/coyote_rdo``: ``SIGNOFF PARTIAL``, 29 checks passed, none failed (lock compared, LVS 11 of 11 in 1,184 s, ``rtl`` and ``equiv`` against the unchanged RTL, ``gatesim`` 22 of 22, ``frozen`` 3 of 3), and its 16 figures written to ``runs/signoff.csv``.
-- ``signoff run signoff/coyote_rdo.toml --only drc`` on the same GDS, ``--out`` of its own, beside it: still running when this record was committed.
+- ``signoff run signoff/coyote_rdo.toml --only drc`` on the same GDS, ``--out`` of its own, beside it: passed, 0 markers with the kit's main and extra rules (862 rules, 4,854 s; the command notes that density was not checked).
 - ``make own-checks SCAN_DB=build/coyote_rdo/final/final.odb``: ``own checks: all passed``.
 - ``make path-excerpts RUN=ports-3``: ``runs/worst_paths.rst``, with the worst paths from ``scan_en`` in the shift mode (setup +25.157 ns at the slow corner, hold +0.221 ns at the fast one).
 - ``make views``: see the port table above; every view read back (lef, sdc func, sdc shift, gds).

@@ -12,7 +12,7 @@ The routed layout of run ports-3 (3,078 x 1,026 um), the final layout of release
 
 The record run of release 1.1 is run ports-3 (flow of commit 2898182; its stages up to the last ECO round are those of trial hold-1, reused, since main's tree stage came out byte for byte the same as hold-1's). On its build, with `signoff/pending` empty:
 
-- `signoff run signoff/coyote_rdo.toml --record --only` every check but DRC: 29 checks passed, none failed (lock compared, LVS 11 of 11, `frozen`, `equiv`, `gatesim`, `power`, `ir`, `slack`, `clocks`, `electrical`), and `runs/signoff.csv` renewed from it. `SIGNOFF PARTIAL`, since DRC ran apart: DRC with the kit's main and extra rules on ports-3's GDS was still running when this record was committed; its result is not part of it.
+- `signoff run signoff/coyote_rdo.toml --record --only` every check but DRC: 29 checks passed, none failed (lock compared, LVS 11 of 11, `frozen`, `equiv`, `gatesim`, `power`, `ir`, `slack`, `clocks`, `electrical`), and `runs/signoff.csv` renewed from it. `SIGNOFF PARTIAL`, since DRC ran apart: `signoff run --only drc` on the same GDS passed, 0 markers with the kit's main and extra rules (862 rules, 4,854 s; density not checked, as the command notes). Every check of the command has therefore passed on this layout, in two runs.
 - the own scripts (`make own-checks` on the final database): `own checks: all passed`.
 - `make views`: every view written and read back (PASS lef, sdc func, sdc shift, gds).
 
@@ -41,7 +41,7 @@ Figures are sign-off's, with its own extraction, unless the row says otherwise (
 | Stop bit to FIFO write | at most 8 cycles without contention | 8 cycles | the same (`make probes`) |
 | Grant to first link byte | at most 5 cycles | 2 cycles to an idle link | the same (`make probes`) |
 | Placed cells | about 31,000 (an estimate; the locked ceiling is 62,000) | 38,801 after synthesis, 45,038 at placement, 52,490 final | 38,801 after synthesis, 44,589 at placement, 50,252 final; the specification's Planned size gives the reasons |
-| DRC and LVS | no marker, no waiver | DRC 0 (main and extra rules), LVS 11 of 11 | LVS 11 of 11; DRC on this GDS not finished at this record (hold-1's GDS, before the port paths stage: 0 markers with the main and extra rules) |
+| DRC and LVS | no marker, no waiver | DRC 0 (main and extra rules), LVS 11 of 11 | DRC 0 (main and extra rules), LVS 11 of 11 |
 
 Release 1.1's own targets (issue of the power and area recovery), measured against release-1:
 
