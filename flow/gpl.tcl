@@ -373,19 +373,23 @@ size_tree_buffers $tree_cells
 # back to its own size and gets a buffer beside it. The goal is the tree's
 # slew if the tree has two levels or more and so spans a unit or the die, and
 # the higher driver slew for one level.
+# The Liberty dont_use property does not show set_dont_use, so the sizes
+# come from the approved list itself (run fanout-3 took sg13g2_inv_16).
+set channel [open $build/cells/approved.txt r]
+set approved_cells [split [string trim [read $channel]] \n]
+close $channel
 proc larger_masters {master} {
     if {![regexp {^(.*)_([0-9]+)$} $master -> function size]} {
         return {}
     }
     set sizes {}
-    foreach lib_cell [get_lib_cells -quiet */${function}_*] {
-        set name [get_property $lib_cell name]
+    foreach name $::approved_cells {
         set other [string range $name [string length ${function}_] end]
-        if {[string is digit -strict $other] && $other > $size && ![get_property $lib_cell dont_use]} {
+        if {[string match ${function}_* $name] && [string is digit -strict $other] && $other > $size} {
             lappend sizes [list $other $name]
         }
     }
-    lmap entry [lsort -integer -index 0 -unique $sizes] {lindex $entry 1}
+    lmap entry [lsort -integer -index 0 $sizes] {lindex $entry 1}
 }
 proc tree_goal {net} {
     expr {$::tree_levels($net) < 2 ? $::tree_driver_slew : $::tree_max_slew}
