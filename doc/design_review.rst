@@ -166,9 +166,9 @@ The plan was reviewed against the requirements before design work started, by wo
    * - G3
      - Global placement's repair and the placement stage buffered the nets over the fanout limit net by net, and neither planned a whole tree: ``scan_en`` took 1,958 buffers where 1,546 suffice, the resets 1,734 for 1,510, with branches of ``sg13g2_buf_1`` at fanout 8 and slews up to 1.4 ns.
      - low
-     - Global placement builds each such net as a tree planned by location, ceil(n/8) sized buffers a level, between a wirelength pass and the timing-driven pass, which may not touch it.
+     - Global placement builds each such net as a tree planned by location, ceil(n/8) sized buffers a level, between a wirelength pass and the timing-driven pass, which may not touch it; a driver too weak for the top of its tree is sized up within its function before it gets a buffer.
      - ``runs/fanout_trees.tcl`` (buffers against the least count, area and worst slew per net)
-     - at placement (*Fanout trees*): ``scan_en`` 1,547 buffers, resets 1,511, worst slews 0.514 and 0.436 ns; on hold-1's placement, with the grouping within the FIFO channels and the port fix, ``scan_en`` 1,563 (least 1,546) and ``core_rst_n`` 1,515 (least 1,497), worst slews 0.637 and 0.771 ns; four small ``u_ctrl`` nets of 32 to 34 loads stay one buffer over their least count, more than 15%, a listed miss
+     - at placement (*Fanout trees*): ``scan_en`` 1,547 buffers, resets 1,511, worst slews 0.514 and 0.436 ns; on hold-1's placement, with the grouping within the FIFO channels and the port fix, ``scan_en`` 1,563 (least 1,546) and ``core_rst_n`` 1,515 (least 1,497), worst slews 0.637 and 0.771 ns; four small ``u_ctrl`` nets of 32 to 34 loads stay one buffer over their least count, more than 15%, since their weak drivers each got a buffer of their own; with the driver sized up first (trial fanout-4, commit cb73147), no net is more than 15% over at placement and the four are at their least count
    * - G4
      - The functional mode holds ``scan_en`` at 0 and the shift mode at 1, so no path from ``scan_en``, its tree to every scan flop and gate included, was timed in any mode.
      - medium

@@ -6,13 +6,14 @@ Status
 
 Release 1.1 is not made yet. Release 1.0, commit e89cfbc, stays the hand-off until release 1.1's release run passes; its note is this file at that commit.
 
-Release 1.1 is the power and area recovery of release 1.0: the same RTL, bench, outline, pins and limits, with the cells, area and power that the flow added for reasons other than the function taken back (*Recovery runs towards release 1.1* in runs/). Its record run is ports-3, on the flow of commit 2898182:
+Release 1.1 is the power and area recovery of release 1.0: the same RTL, bench, outline, pins and limits, with the cells, area and power that the flow added for reasons other than the function taken back (*Recovery runs towards release 1.1* in runs/). Its flow is main's from commit cb73147 on, whose last change sizes a weak driver at the top of a fanout tree before it gets a buffer (the third attempt at the high-fanout target). Trial fanout-4 runs that flow; it had reached detailed routing (its global routing: setup WNS +0.153 ns at the slow corner, hold WNS -0.009 ns at the fast corner before the ECO rounds, no overflow) when this was written.
 
-- The build: the stages up to the last ECO round are those of trial hold-1 (``make cts`` on main wrote a tree database equal to hold-1's byte for byte, so every later stage stood), and the port paths stage and the final stage are ports-3's.
-- ``signoff run signoff/coyote_rdo.toml --record --only`` every check but ``drc``, with ``signoff/pending`` empty: 29 checks passed, none failed, lock compared; ``runs/signoff.csv`` written from it. DRC ran beside it on the same GDS (``--only drc``, an ``--out`` of its own): 0 markers with the kit's main and extra rules (862 rules, 4,854 s).
-- ``make own-checks`` on the final database: ``own checks: all passed``. ``make views``: every view written and read back.
+The flow before that change, commit cc22d3b, has a record run, ports-3 (flow of commit 2898182 with hold-1's stages reused; the documents' figures are still its), and one whole run in one command from a clean clone, clone-1:
 
-The release run is still to come: ``make signoff SIGNOFF_ARGS=--release`` in a clean clone beside the project checkout, with an empty build folder, then ``make views`` in it. Release 1.1 is made when it ends in SIGNOFF PASS with the record compared and the own scripts pass; the release commit is then named by its hash in a later commit.
+- ports-3: ``signoff run signoff/coyote_rdo.toml --record --only`` every check but ``drc``, with ``signoff/pending`` empty: 29 checks passed, none failed, lock compared; ``runs/signoff.csv`` written from it. DRC ran beside it on the same GDS (``--only drc``, an ``--out`` of its own): 0 markers with the kit's main and extra rules (862 rules, 4,854 s). ``make own-checks`` on the final database: ``own checks: all passed``. ``make views``: every view written and read back.
+- clone-1: ``make signoff SIGNOFF_ARGS=--release`` in a clean clone beside the project checkout, with an empty build folder: every stage byte for byte as ports-3's (the GDS, SPEFs and SDC apart from their date fields); ``SIGNOFF PASS coyote_rdo: 31 passed`` (lock 3 of 3, ``frozen`` 3 of 3, LVS 11 of 11, DRC with the main rules, which the command runs without the extra ones at a release of this size, ``record`` 18 of 18); ``own checks: all passed``; ``make views``: every view written and read back, with ports-3's port table and read-back figures.
+
+clone-1 is not release 1.1, because its flow leaves four ``u_ctrl`` fanout nets one buffer over their least count, which the third attempt removes. The release run is still to come: ``make signoff SIGNOFF_ARGS=--release`` on release 1.1's flow, in a clean clone beside the project checkout with an empty build folder, then ``make views`` in it. Release 1.1 is made when it ends in SIGNOFF PASS with the record compared and the own scripts pass; the release commit is then named by its hash in a later commit.
 
 Release bars
 ------------
@@ -28,7 +29,7 @@ Changes since release 1.0
 The RTL (every file under ``rtl/``, the RTL list and ``SKID_DEPTH`` of ``design.json``), the bench (``tb/``, now locked), the outline, every pin and the supply pins are release 1.0's; sign-off's ``[frozen]`` section compares the outline, pins and pin order with release 1.0's floorplan database, which ``make frozen-start`` rebuilds from commit e89cfbc. The constraints keep their uncertainty, derates, port budgets and loads. What changed is the flow and the ``shift`` constraints:
 
 - Clock tree (``flow/cts.tcl``): the clock gates come off the port net, the ungated tree and every gated subtree are built in one run, and each gate, or a feed buffer shared by up to 8 gates of like latency, hangs on the register tree net whose arrival plus the gate's latency meets the mean of the registers below it; gated leaves whose registers span over 250 um are split behind leaf buffers; clock nets over the fanout limit after the tree are split by place (*Clock tree of clk_core* and *Recovery runs towards release 1.1* in runs/).
-- Fanout trees (``flow/gpl.tcl``): every signal net over the fanout limit of 8 is built at global placement as a tree planned by location, grouped within the FIFO channels first, between a wirelength pass and a routability-driven timing pass that may not touch it; output ports stay on the root net (*Fanout trees* in runs/).
+- Fanout trees (``flow/gpl.tcl``): every signal net over the fanout limit of 8 is built at global placement as a tree planned by location, grouped within the FIFO channels first, between a wirelength pass and a routability-driven timing pass that may not touch it; output ports stay on the root net; a driver too weak for the top of its tree is sized up within its function on the approved list, and only one that misses the slew goal at its largest size gets a buffer beside it (*Fanout trees* and *Recovery runs towards release 1.1*, Fanout trees, third attempt, in runs/).
 - ECO rounds (``flow/eco.tcl``, ``flow/parasitics.tcl``): the long-net rule compares each driver with 90% of its own Liberty limit at the binding corner, a buffer steps up a size or gets a twin for its farther loads instead of a buffer in series, the SRAM input slew rule runs in every round but the last, and the last round only lists, so that every round that adds buffers has a hold repair after it on extracted wires; the final stage writes the capacitance report that the own final-layout check judges.
 - Port paths (``flow/ports.tcl``, a stage between the last ECO round and the final stage): each functional port's worst path gets the fastest hold delay master that keeps the ECO hold margin, and larger cells while the port gains.
 - ``shift`` constraints: ``test_mode`` is held by case analysis and ``scan_en`` is timed as an input with the mode's port budget, so its tree and the capture cycle are timed at the tester clock.
@@ -88,7 +89,7 @@ Not checked
 - The IR analysis feeds the block at assumed crossings with a chip TopMetal2 grid of 150 um pitch (*Coyote-RDO integration notes*, Supply). A coarser chip grid needs the analysis repeated.
 - The Murphi protocol models run with two FIFOs and two links, not eight, and leave out record contents, resets and upsets (*Coyote-RDO protocol models*, What the models leave out). ``make model`` is not part of CI.
 - The flow's own ``make lvs`` of the reference flow scripts fails as installed and is not used; LVS is the sign-off ``lvs`` check.
-- The record run's sign-off ran in two parts on a reused build: every check but DRC in one command, and DRC in another. The release run is the first whole sign-off of ports-3's layout in one command.
+- The record run's sign-off ran in two parts on a reused build: every check but DRC in one command, and DRC in another. clone-1 ran the whole sign-off of the same layout in one command, with ``--release``, which leaves out the kit's extra DRC rules. Release 1.1's flow (commit cb73147 on) has had no sign-off yet.
 - The kit's extra DRC rules ran on hold-1's GDS (0 markers, with ``--record``) and on ports-3's GDS in the DRC part named above (0 markers). The command notes that density was not checked.
 
 Misses and known weaknesses
@@ -99,7 +100,7 @@ None of these is open in ``signoff/pending``.
 Listed misses of release 1.1's own targets:
 
 - Functional hold buffers: 553 (receivers 315) against the target of 300 (release 1.0: 1,332). Attempts: the clock gates on their registers' branch (recover-4, 602), the split of wide gated leaves (hold-1, 553), the split that counts the leaf's driver (hold-2: 610 hold buffers in its first ECO round against hold-1's 580, and global routing then failed with congestion). What limits it: the first ECO round repairs about 580 endpoints, because routed nets read about 0.1 ns worse in hold at the fast corner than global routing estimated, and the round repairs to twice the flow's margin, which this release keeps (*Recovery runs towards release 1.1*).
-- High-fanout nets within 15% of their least buffer count: four ``u_ctrl`` nets of 32 to 34 loads have one buffer more than their least count (6 against 5, 5 against 4). The trees ran in three versions: planned by place alone (five small nets over, and global routing overflowed by the left FIFO stack), grouped within the FIFO channels first, which global routing needs (four over), and with the output ports kept on the root net, a fix of the netlist rather than of the count (four over). Only the first two were aimed at the counts, so this miss stands on two attempts, not three; a third, one that lets a small net within one channel group across it, was not made, since any change at global placement reruns the whole flow. ``scan_en`` and the resets are within 1.2% of theirs.
+- High-fanout nets within 15% of their least buffer count: no longer a miss on release 1.1's flow at placement, by the third attempt (trial fanout-4: the four ``u_ctrl`` nets of 32 to 34 loads that ports-3 left one buffer over are at their least count, and no net is more than 15% over). The first two attempts, planned by place alone and grouped within the FIFO channels first, left five and then four small nets over. This entry stays until the release run's placement shows the same.
 
 Known weaknesses carried from release 1.0, with the figures of release 1.1 where they changed:
 

@@ -734,3 +734,74 @@ The fanout trees of ports-3's placement (hold-1's, by ``runs/fanout_trees.tcl``:
      - 1.024
 
 No ``test_mode`` or tie net has more than 8 loads. The same four ``u_ctrl`` nets as on recover-4 are more than 15% over their least count, each by one buffer (``u_ctrl._99_``, ``_743_``, ``_730_``, ``_732_``).
+
+Fanout trees, third attempt (fanout-3, fanout-4)
+------------------------------------------------
+
+The four ``u_ctrl`` nets that ports-3 leaves one buffer over their least count (``u_ctrl._99_``, ``_743_``, ``_730_``, ``_732_``, 32 to 34 loads) are one-level trees: five or four leaf buffers, one for each group of up to 8 loads, all driven from one more buffer beside the logic driver. That top buffer is the one over the count. ``flow/gpl.tcl`` adds it wherever the driver reads a slew over the goal at the top of its tree (1.0 ns for a one-level tree, 0.4 ns for a deeper one), and these drivers are size-1 gates (``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_nor3_1``) that drive leaf buffers up to 300 um apart. ports-3's global placement buffered 141 drivers in this way. The third attempt sizes such a driver up within its own function, one size a pass for every such driver at once, and adds the buffer only where the largest size still misses the goal.
+
+- fanout-3 (commit 2711362), from ports-3's power grid database (the same inputs), at 8 OpenROAD threads: 97 drivers sized and 44 buffered; the four nets at exactly their least count. The larger sizes were taken from the Liberty cells not marked ``dont_use``, but that property does not show the flow's ``set_dont_use``: two inverters became ``sg13g2_inv_16``, a cell that the reduced list removes, and CI's cell-list check on the same global placement failed. The run was stopped in its first ECO round and its figures are not used beyond placement.
+- fanout-4 (commit cb73147): the larger sizes come from the approved list itself. 95 drivers sized and 46 buffered; 4,898 tree buffers (ports-3: 4,993). The cell-list check passes on its global placement.
+
+``runs/fanout_trees.tcl`` on the placements (slow corner, placement parasitics, ``scan_en`` and ``test_mode`` free):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Least
+     - Buffers, ports-3
+     - Buffers, fanout-4
+     - Area, ports-3 (um2)
+     - Area, fanout-4 (um2)
+     - Worst slew, ports-3 (ns)
+     - Worst slew, fanout-4 (ns)
+   * - ``scan_en``
+     - 1,546
+     - 1,563
+     - 1,563
+     - 11,654
+     - 11,654
+     - 0.637
+     - 0.632
+   * - resets
+     - 1,510
+     - 1,528
+     - 1,527
+     - 11,598
+     - 11,623
+     - 0.771
+     - 0.752
+   * - clock gate enables
+     - 54
+     - 36
+     - 29
+     - 330
+     - 263
+     - 1.151
+     - 0.877
+   * - other
+     - 2,042
+     - 1,866
+     - 1,779
+     - 14,943
+     - 14,089
+     - 1.024
+     - 1.035
+
+On fanout-4 no net of any class is more than 15% over its least count; the four ``u_ctrl`` nets have exactly theirs (5, 5, 4 and 4 buffers), with the driver's slew at the top of the tree 0.45 to 0.63 ns. The placement holds 44,494 cells (ports-3: 44,589) at 56.1%, with setup WNS +0.832 ns at the slow corner and ideal clocks (ports-3: +0.997 ns). The worst path on fanout-3's placement and tree stage was a ``clk_ctrl`` to ``clk_core`` path through ``u_ctrl._3085_``, now an ``sg13g2_nor2_2`` driving its five leaf buffers itself: 0.15 ns slower at the tree stage than ports-3's ``sg13g2_nor2_1`` with its top buffer (+0.424 against +0.596 ns), and by global routing the repair had made it up (+0.234 against +0.202 ns).
+
+fanout-4 runs the whole flow on commit cb73147 in a build folder of its own, at 8 OpenROAD threads, beside clone-1. It had reached detailed routing (its global routing: setup WNS +0.153 ns at the slow corner, hold WNS -0.009 ns at the fast corner before the ECO rounds, no overflow) when this record was written; its figures after placement, its sign-off and its record come with the release of its flow.
+
+clone-1: ports-3's flow in one command
+--------------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit cc22d3b (the last commit before the third fanout attempt, whose flow is ports-3's) beside the project checkout, with an empty build folder under /var/cache and ``signoff/pending`` empty, on 8 cores (0 to 7) beside fanout-4:
+
+- Every stage came out the same as ports-3's build: the synthesized netlist, and the databases of the floorplan, scan, power grid, global placement, placement, stitch, tree, global route, route, the four ECO rounds and the port paths stage byte for byte (sha256); the final database, netlist, DEF and final report byte for byte; the SPEFs of every extraction at the three corners, and the final SDC, except their date lines; the GDS in every record but the dates of its library and structure headers.
+- The stages took 17,679 s (4 h 55 min): global route 4,644 s, detailed route 2,923 s, the ECO rounds 2,873, 1,726, 731 and 574 s, the port paths stage 2,503 s.
+- ``signoff run signoff/coyote_rdo.toml --release``: ``SIGNOFF PASS coyote_rdo: 31 passed; not applicable: rebuilt, levels, faults``, in 1,451 s. The lock was compared (3 of 3), ``frozen`` 3 of 3, LVS 11 of 11, DRC 3 of 3 with the main rules (the command leaves the extra rules out of a release of over 10,000 cells and did not check density), ``record`` 18 of 18 against ``runs/signoff.csv`` (ports-3's), ``goals`` 2 of 2. Its figures equal ports-3's record: setup slack +0.29599 ns, hold +0.087973 ns, power 57.594 mW, cell area 1.0891 mm2, wire length 3.6607 m.
+- The own scripts in the same target: ``own checks: all passed`` (cell list on every checkpoint, floorplan at global placement and on the final layout with growth 3.19 points, every driver within 90% of its capacitance limit, scan shift on the final database, model self-test, four-state reset, upset injection, probes).
+- ``make views`` in the same clone: every view written (330 s) and read back (191 s): PASS lef, sdc func (slow setup 0.1572 ns, fast hold 0.0570 ns), sdc shift, gds; the port table equals ports-3's at every corner (``drain``, for example, leaves the chip 7.361, 7.794 and 8.043 ns at the slow, typical and fast corners).
+
+clone-1 shows that ports-3's record run is what the committed flow builds from nothing, and that the release target runs through on it. It is not made release 1.1: its flow leaves the four ``u_ctrl`` nets one buffer over their least count, which the third attempt removes, so release 1.1 waits for a release run on the flow of commit cb73147 or later.

@@ -4,25 +4,29 @@ Coyote-RDO is the digital readout periphery of a hybrid photon-counting pixel ch
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of run ports-3 (3,078 x 1,026 um), the final layout of release 1.1's record run, written by `flow/final.tcl` and reduced to 64 colours for this page. The eight hit FIFOs stand in two stacks at the ends, the two decode tables hang below the receiver and group bands, and the crossbar and framers sit at the bottom centre over the link pins.
+The routed layout of run ports-3 (3,078 x 1,026 um), the final layout of the record run of commit cc22d3b's flow (clone-1 rebuilt it byte for byte), written by `flow/final.tcl` and reduced to 64 colours for this page. The eight hit FIFOs stand in two stacks at the ends, the two decode tables hang below the receiver and group bands, and the crossbar and framers sit at the bottom centre over the link pins.
 
 ## Status
 
-**Release 1.0 (commit e89cfbc, SIGNOFF PASS) is the hand-off.** Release 1.1 is prepared on main and is not made yet: its release run has not run. Release 1.1 takes back cells, area and power that the flow added for reasons other than the function, on release 1.0's RTL, bench, outline and pins and with the same limits (`runs/recovery.rst`, *Recovery runs towards release 1.1*). What changed is the flow and the shift constraints: clock gates hung on their registers' branch of the tree, with the wide gated leaves split; fanout trees planned at global placement; an ECO long-net rule against each driver's own limit; a port paths stage after the last ECO round; and scan enable timed in the shift mode.
+**Release 1.0 (commit e89cfbc, SIGNOFF PASS) is the hand-off.** Release 1.1 is prepared on main and is not made yet. Release 1.1 takes back cells, area and power that the flow added for reasons other than the function, on release 1.0's RTL, bench, outline and pins and with the same limits (`runs/recovery.rst`, *Recovery runs towards release 1.1*). What changed is the flow and the shift constraints: clock gates hung on their registers' branch of the tree, with the wide gated leaves split; fanout trees planned at global placement, with a weak driver sized up before it gets a buffer of its own; an ECO long-net rule against each driver's own limit; a port paths stage after the last ECO round; and scan enable timed in the shift mode.
 
-The record run of release 1.1 is run ports-3 (flow of commit 2898182; its stages up to the last ECO round are those of trial hold-1, reused, since main's tree stage came out byte for byte the same as hold-1's). On its build, with `signoff/pending` empty:
+Release 1.1's flow is main's from commit cb73147 on. Its last change is the third attempt at the high-fanout target: a driver too weak for the top of its fanout tree is sized up within its function on the approved list before it gets a buffer, and every such net is then within 15% of its least buffer count at placement (trial fanout-4; *Recovery runs towards release 1.1*, Fanout trees, third attempt). fanout-4 runs the whole flow on that commit; it had reached detailed routing (its global routing: setup WNS +0.153 ns at the slow corner, hold WNS -0.009 ns at the fast corner before the ECO rounds, no overflow) when this was written, and its sign-off and the release run are still to come.
 
-- `signoff run signoff/coyote_rdo.toml --record --only` every check but DRC: 29 checks passed, none failed (lock compared, LVS 11 of 11, `frozen`, `equiv`, `gatesim`, `power`, `ir`, `slack`, `clocks`, `electrical`), and `runs/signoff.csv` renewed from it. `SIGNOFF PARTIAL`, since DRC ran apart: `signoff run --only drc` on the same GDS passed, 0 markers with the kit's main and extra rules (862 rules, 4,854 s; density not checked, as the command notes). Every check of the command has therefore passed on this layout, in two runs.
+The flow before that change (commit cc22d3b) has a record run, ports-3, whose figures fill the tables below and `runs/signoff.csv`, and it was run in one command as a release run is, in run clone-1: every stage came out byte for byte as ports-3's (the GDS, SPEFs and SDC apart from their date fields), `signoff run --release` ended in `SIGNOFF PASS coyote_rdo: 31 passed` (lock and `frozen` compared, LVS 11 of 11, DRC with the main rules, which a release of this size runs without the extra ones, `record` 18 of 18 against ports-3's record), the own scripts passed, and `make views` wrote every view and read it back with ports-3's figures. It is not made release 1.1, since that flow leaves four `u_ctrl` fanout nets one buffer over their least count, which the third attempt removes.
+
+The record run ports-3 (flow of commit 2898182; its stages up to the last ECO round are those of trial hold-1, reused, since main's tree stage came out byte for byte the same as hold-1's), on its build, with `signoff/pending` empty:
+
+- `signoff run signoff/coyote_rdo.toml --record --only` every check but DRC: 29 checks passed, none failed (lock compared, LVS 11 of 11, `frozen`, `equiv`, `gatesim`, `power`, `ir`, `slack`, `clocks`, `electrical`), and `runs/signoff.csv` renewed from it. `SIGNOFF PARTIAL`, since DRC ran apart: `signoff run --only drc` on the same GDS passed, 0 markers with the kit's main and extra rules (862 rules, 4,854 s; density not checked, as the command notes).
 - the own scripts (`make own-checks` on the final database): `own checks: all passed`.
 - `make views`: every view written and read back (PASS lef, sdc func, sdc shift, gds).
 
-The sign-off step of `make signoff` ran by hand on that reused build, in two parts, to land the record in one session; the whole sign-off in one command on this layout is the release run's. Release 1.1 is made when `make signoff SIGNOFF_ARGS=--release` from a clean clone with an empty build folder ends in SIGNOFF PASS with the record compared, the own scripts pass and `make views` reads back every view; until then, release 1.0 stays the hand-off. An earlier whole sign-off of hold-1's final layout (the same layout before the port paths stage), `signoff run --record` with DRC and its extra rules, passed: SIGNOFF PASS, 30 checks. `doc/release.rst` is now the note of release 1.1, with its listed misses and known weaknesses; release 1.0's note is that file at commit e89cfbc.
+Release 1.1 is made when `make signoff SIGNOFF_ARGS=--release` on release 1.1's flow, from a clean clone with an empty build folder, ends in SIGNOFF PASS with the record compared, the own scripts pass and `make views` reads back every view; until then, release 1.0 stays the hand-off. `doc/release.rst` is the note of release 1.1 in preparation, with its listed misses and known weaknesses; release 1.0's note is that file at commit e89cfbc.
 
 ## Targets and results
 
 Figures are sign-off's, with its own extraction, unless the row says otherwise (runs in `runs/runs.rst`). Release 1.0's are those of its release run, release-1, which rebuilt layout-10. The SRAMs are timed by the kit's Liberty, whose fast view is at -55 C.
 
-| Target | Specification | Release 1.0 (release-1) | Release 1.1 record (ports-3) |
+| Target | Specification | Release 1.0 (release-1) | ports-3 (record run of commit cc22d3b's flow; clone-1 the same) |
 |---|---|---|---|
 | Core clock, setup at the slow corner | 8.51 ns (117.5 MHz) with 250 ps uncertainty and 5% OCV | +0.634 ns | +0.296 ns, every endpoint met |
 | Control clock | 17.02 ns, synchronous with the core clock | timed with the core paths, no exception between them | the same |
@@ -43,14 +47,14 @@ Figures are sign-off's, with its own extraction, unless the row says otherwise (
 | Placed cells | about 31,000 (an estimate; the locked ceiling is 62,000) | 38,801 after synthesis, 45,038 at placement, 52,490 final | 38,801 after synthesis, 44,589 at placement, 50,252 final; the specification's Planned size gives the reasons |
 | DRC and LVS | no marker, no waiver | DRC 0 (main and extra rules), LVS 11 of 11 | DRC 0 (main and extra rules), LVS 11 of 11 |
 
-Release 1.1's own targets (issue of the power and area recovery), measured against release-1:
+Release 1.1's own targets (issue of the power and area recovery), measured against release-1. The figures are ports-3's, on the flow before the third fanout attempt, except where the row names another run:
 
-| Target | Release 1.0 | Release 1.1 record (ports-3) | State |
+| Target | Release 1.0 | ports-3 (commit cc22d3b's flow) | State |
 |---|---|---|---|
 | Functional hold buffers (growth report's chain-end table) at most 300 | 1,332 (receivers 1,026) | 553 (receivers 315) | **listed miss** after three attempts; limited by the first ECO round, whose routed hold reads about 0.1 ns worse than global routing's estimate and which repairs to twice the flow's margin (`runs/recovery.rst`) |
 | Clock network power below 20.1 mW | 20.1 mW | 15.0 mW | met |
 | No ECO buffer on a buffer under 90% of its own limit; ECO class at most 0.37 points; no pin over 90% after the final extraction | 281 needless `sg13g2_buf_4`; 0.499 points | none; 0.263 points; worst pin 78.8% | met |
-| High-fanout nets within 15% of their least buffer count | `scan_en` 1,958 for 1,546, resets 1,734 for 1,510 | `scan_en` 1,563, `core_rst_n` 1,515 (least 1,497); four `u_ctrl` nets of 32 to 34 loads one buffer over (20% and 25%) | **missed** on those four nets after two attempts aimed at the counts (a third version only fixed the netlist); the grouping of tree loads within the FIFO channels, which global routing needs, adds the buffer (`doc/release.rst`, Misses) |
+| High-fanout nets within 15% of their least buffer count | `scan_en` 1,958 for 1,546, resets 1,734 for 1,510 | `scan_en` 1,563, `core_rst_n` 1,515 (least 1,497); four `u_ctrl` nets of 32 to 34 loads one buffer over (20% and 25%) | **met at placement on release 1.1's flow** by the third attempt (trial fanout-4: no net over, the four `u_ctrl` nets at their least count, `scan_en` 1,563, resets 1,527); to be confirmed on the release run's placement (`runs/recovery.rst`, Fanout trees, third attempt) |
 | Worst path from `scan_en` timed in the shift mode | not timed | setup +25.157 ns, hold +0.221 ns, in `runs/worst_paths.rst` | met |
 | Final-layout utilization at most 59.7%, placed in the 56% band | 60.4%, 56.1% | 59.3%, 56.1% | met |
 | Power below 63.6 mW | 63.6 mW | 57.6 mW | met |
@@ -66,7 +70,7 @@ Worst paths of each mode are in `runs/worst_paths.rst`, written by `make path-ex
 | `make place`, `make route`, `make gds` | the flow up to that stage, from the last checkpoint whose inputs changed; after routing come four rounds of extraction and ECO (`extract`, `eco` to `extract4`, `eco4`), of which the last two leave the clock nets and SRAM pins alone, and the port paths stage (`extract5`, `ports`), which sizes the cells on each functional port's worst path |
 | `make views` | the hand-off views from the final database: GDS, LEF abstract, Liberty at three corners, netlist, SPEF, SDC and pin order |
 | `make model` | the Murphi protocol models (needs the Debian package rumur; not in CI) |
-| `make signoff` | rebuilds everything from a clean checkout to GDS and runs the whole sign-off and the own scripts; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars. The stages of ports-3's build sum to about 5 h 16 min at 8 threads (global route 77 minutes, detailed route 55, the ECO rounds 50, 30, 15 and 16, the port paths stage 43; measured in separate runs beside other work), and release-1's sign-off step took 21 minutes with `--release` |
+| `make signoff` | rebuilds everything from a clean checkout to GDS and runs the whole sign-off and the own scripts; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars. On commit cc22d3b (run clone-1, 8 cores, beside another run) the stages took 4 h 55 min at 8 threads (global route 77 minutes, detailed route 49, the ECO rounds 48, 29, 12 and 10, the port paths stage 42) and the sign-off step 24 minutes with `--release` |
 | `make frozen-start` | rebuilds release 1.0's floorplan database from commit e89cfbc in `build/release_1_0`, the start that sign-off's `[frozen]` section compares the outline and pins with; `make signoff` makes it first |
 | `make path-excerpts RUN=name` | the worst setup and hold path of each mode from a sign-off run's timing reports into `runs/worst_paths.rst` |
 | `make own-checks` | the own scripts alone: cell list on every checkpoint, floorplan at global placement and on the final layout (with the growth by class and every driver within 90% of its capacitance limit), scan shift (on `SCAN_DB`, the stitched database unless given; `make signoff` gives the final one), model self-test, four-state reset, upset injection; each runs even after a failure |
