@@ -6,7 +6,7 @@ Status
 
 Release 1.1 is not made yet. Release 1.0, commit e89cfbc, stays the hand-off until release 1.1's release run passes; its note is this file at that commit.
 
-Release 1.1 is the power and area recovery of release 1.0: the same RTL, bench, outline, pins and limits, with the cells, area and power that the flow added for reasons other than the function taken back (*Recovery runs towards release 1.1* in runs/). Its flow is main's from commit cb73147 on, whose last change sizes a weak driver at the top of a fanout tree before it gets a buffer (the third attempt at the high-fanout target). Trial fanout-4 runs that flow; it had reached detailed routing (its global routing: setup WNS +0.153 ns at the slow corner, hold WNS -0.009 ns at the fast corner before the ECO rounds, no overflow) when this was written.
+Release 1.1 is the power and area recovery of release 1.0: the same RTL, bench, outline, pins and limits, with the cells, area and power that the flow added for reasons other than the function taken back (*Recovery runs towards release 1.1* in runs/). Its flow is main's from commit cb73147 on, whose last change sizes a weak driver at the top of a fanout tree before it gets a buffer (the third attempt at the high-fanout target). Trial fanout-4 runs that flow; it had reached the first ECO round (its global routing: setup WNS +0.153 ns at the slow corner, hold WNS -0.009 ns at the fast corner before the ECO rounds, no overflow; its detailed routing: 0 violations, and one net, ``tree_1556_net``, still over the antenna rule after the stage's two repair rounds, which each ECO round repeats) when this was written.
 
 The flow before that change, commit cc22d3b, has a record run, ports-3 (flow of commit 2898182 with hold-1's stages reused; the documents' figures are still its), and one whole run in one command from a clean clone, clone-1:
 

@@ -791,7 +791,7 @@ The four ``u_ctrl`` nets that ports-3 leaves one buffer over their least count (
 
 On fanout-4 no net of any class is more than 15% over its least count; the four ``u_ctrl`` nets have exactly theirs (5, 5, 4 and 4 buffers), with the driver's slew at the top of the tree 0.45 to 0.63 ns. The placement holds 44,494 cells (ports-3: 44,589) at 56.1%, with setup WNS +0.832 ns at the slow corner and ideal clocks (ports-3: +0.997 ns). The worst path on fanout-3's placement and tree stage was a ``clk_ctrl`` to ``clk_core`` path through ``u_ctrl._3085_``, now an ``sg13g2_nor2_2`` driving its five leaf buffers itself: 0.15 ns slower at the tree stage than ports-3's ``sg13g2_nor2_1`` with its top buffer (+0.424 against +0.596 ns), and by global routing the repair had made it up (+0.234 against +0.202 ns).
 
-fanout-4 runs the whole flow on commit cb73147 in a build folder of its own, at 8 OpenROAD threads, beside clone-1. It had reached detailed routing (its global routing: setup WNS +0.153 ns at the slow corner, hold WNS -0.009 ns at the fast corner before the ECO rounds, no overflow) when this record was written; its figures after placement, its sign-off and its record come with the release of its flow.
+fanout-4 runs the whole flow on commit cb73147 in a build folder of its own, at 8 OpenROAD threads, beside clone-1. It had reached the first ECO round (its global routing: setup WNS +0.153 ns at the slow corner, hold WNS -0.009 ns at the fast corner before the ECO rounds, no overflow; its detailed routing: 0 violations, and one net, ``tree_1556_net``, still over the antenna rule after the stage's two repair rounds, which each ECO round repeats) when this record was written; its figures after placement, its sign-off and its record come with the release of its flow.
 
 clone-1: ports-3's flow in one command
 --------------------------------------

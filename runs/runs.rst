@@ -331,7 +331,7 @@ The trial runs are ``make place`` from a clean build folder, at 8 OpenROAD threa
      - 0
      - not run
    * - fanout-4
-     - commit cb73147 (the sizes taken from the approved list), from ports-3's power grid database: ``make gds``, at detailed routing (its global routing: setup WNS +0.153 ns at the slow corner, hold WNS -0.009 ns at the fast corner before the ECO rounds, no overflow) when recorded
+     - commit cb73147 (the sizes taken from the approved list), from ports-3's power grid database: ``make gds``, in its first ECO round when recorded; routed with 0 violations and one net over the antenna rule, which the ECO rounds repair again
      - 3,078 x 1,026
      - 1
      - 44,494

@@ -10,7 +10,7 @@ The routed layout of run ports-3 (3,078 x 1,026 um), the final layout of the rec
 
 **Release 1.0 (commit e89cfbc, SIGNOFF PASS) is the hand-off.** Release 1.1 is prepared on main and is not made yet. Release 1.1 takes back cells, area and power that the flow added for reasons other than the function, on release 1.0's RTL, bench, outline and pins and with the same limits (`runs/recovery.rst`, *Recovery runs towards release 1.1*). What changed is the flow and the shift constraints: clock gates hung on their registers' branch of the tree, with the wide gated leaves split; fanout trees planned at global placement, with a weak driver sized up before it gets a buffer of its own; an ECO long-net rule against each driver's own limit; a port paths stage after the last ECO round; and scan enable timed in the shift mode.
 
-Release 1.1's flow is main's from commit cb73147 on. Its last change is the third attempt at the high-fanout target: a driver too weak for the top of its fanout tree is sized up within its function on the approved list before it gets a buffer, and every such net is then within 15% of its least buffer count at placement (trial fanout-4; *Recovery runs towards release 1.1*, Fanout trees, third attempt). fanout-4 runs the whole flow on that commit; it had reached detailed routing (its global routing: setup WNS +0.153 ns at the slow corner, hold WNS -0.009 ns at the fast corner before the ECO rounds, no overflow) when this was written, and its sign-off and the release run are still to come.
+Release 1.1's flow is main's from commit cb73147 on. Its last change is the third attempt at the high-fanout target: a driver too weak for the top of its fanout tree is sized up within its function on the approved list before it gets a buffer, and every such net is then within 15% of its least buffer count at placement (trial fanout-4; *Recovery runs towards release 1.1*, Fanout trees, third attempt). fanout-4 runs the whole flow on that commit; it had reached the first ECO round (its global routing: setup WNS +0.153 ns at the slow corner, hold WNS -0.009 ns at the fast corner before the ECO rounds, no overflow; its detailed routing: 0 violations, and one net, `tree_1556_net`, still over the antenna rule after the stage's two repair rounds, which each ECO round repeats) when this was written, and its sign-off and the release run are still to come.
 
 The flow before that change (commit cc22d3b) has a record run, ports-3, whose figures fill the tables below and `runs/signoff.csv`, and it was run in one command as a release run is, in run clone-1: every stage came out byte for byte as ports-3's (the GDS, SPEFs and SDC apart from their date fields), `signoff run --release` ended in `SIGNOFF PASS coyote_rdo: 31 passed` (lock and `frozen` compared, LVS 11 of 11, DRC with the main rules, which a release of this size runs without the extra ones, `record` 18 of 18 against ports-3's record), the own scripts passed, and `make views` wrote every view and read it back with ports-3's figures. It is not made release 1.1, since that flow leaves four `u_ctrl` fanout nets one buffer over their least count, which the third attempt removes.
 
