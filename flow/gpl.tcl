@@ -366,87 +366,14 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 size_tree_buffers $tree_cells
 
-# A driver that cannot reach the top of its tree within the goal is first
-# sized up within its own function on the approved list, one size a pass for
-# every such driver at once, so that the tree keeps its least count of
-# buffers. Only a driver that still misses the goal at its largest size goes
-# back to its own size and gets a buffer beside it. The goal is the tree's
-# slew if the tree has two levels or more and so spans a unit or the die, and
-# the higher driver slew for one level.
-# The Liberty dont_use property does not show set_dont_use, so the sizes
-# come from the approved list itself (run fanout-3 took sg13g2_inv_16).
-set channel [open $build/cells/approved.txt r]
-set approved_cells [split [string trim [read $channel]] \n]
-close $channel
-proc larger_masters {master} {
-    if {![regexp {^(.*)_([0-9]+)$} $master -> function size]} {
-        return {}
-    }
-    set sizes {}
-    foreach name $::approved_cells {
-        set other [string range $name [string length ${function}_] end]
-        if {[string match ${function}_* $name] && [string is digit -strict $other] && $other > $size} {
-            lappend sizes [list $other $name]
-        }
-    }
-    lmap entry [lsort -integer -index 0 $sizes] {lindex $entry 1}
-}
-proc tree_goal {net} {
-    expr {$::tree_levels($net) < 2 ? $::tree_driver_slew : $::tree_max_slew}
-}
-set slow_drivers {}
-foreach net $targets {
-    if {[load_slew $net] > [tree_goal $net]} {
-        lappend slow_drivers $net
-    }
-}
-set own_master [dict create]
-set larger [dict create]
-foreach net $slow_drivers {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-        set inst [$driver getInst]
-        dict set own_master $net [[$inst getMaster] getName]
-        dict set larger $net [larger_masters [[$inst getMaster] getName]]
-    }
-}
-set open_nets [dict keys $larger]
-while {[llength $open_nets]} {
-    set swapped {}
-    set swapped_insts {}
-    foreach net $open_nets {
-        set sizes [dict get $larger $net]
-        set inst [[$net getFirstOutput] getInst]
-        if {[llength $sizes] && $inst ni $swapped_insts} {
-            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes 0]]
-            lappend swapped_insts $inst
-            dict set larger $net [lrange $sizes 1 end]
-            lappend swapped $net
-        }
-    }
-    if {![llength $swapped]} {
-        break
-    }
-    # A swap drops the parasitics of the cell's nets.
-    estimate_parasitics -placement
-    set open_nets [lmap net $swapped {expr {[load_slew $net] > [tree_goal $net] ? $net : [continue]}}]
-}
-set drivers_sized 0
-foreach net [dict keys $own_master] {
-    set inst [[$net getFirstOutput] getInst]
-    set own [dict get $own_master $net]
-    if {[load_slew $net] <= [tree_goal $net]} {
-        utl::report "fanout trees: driver [$inst getName] of [$net getName] sized from $own to [[$inst getMaster] getName]"
-        incr drivers_sized
-    } elseif {[[$inst getMaster] getName] ne $own} {
-        $inst swapMaster [[ord::get_db] findMaster $own]
-    }
-}
-estimate_parasitics -placement
-
+# A driver that cannot reach the top of its tree within the goal gets a buffer
+# beside it, if the tree has two levels or more and so spans a unit or the die.
+# The logic drivers of smaller trees are left to the repair, which can size
+# them, up to the higher driver slew.
 set drivers 0
-foreach net $slow_drivers {
-    if {[load_slew $net] <= [tree_goal $net]} {
+foreach net $targets {
+    set slew [load_slew $net]
+    if {$slew <= $tree_max_slew || ($tree_levels($net) < 2 && $slew <= $tree_driver_slew)} {
         continue
     }
     set driver [$net getFirstOutput]
@@ -475,7 +402,7 @@ set sizes [dict create]
 foreach cell $tree_cells {
     dict incr sizes [[$cell getMaster] getName]
 }
-utl::report "fanout trees: $drivers_sized drivers sized, $drivers drivers buffered, [llength $tree_cells] buffers in all ($sizes)"
+utl::report "fanout trees: $drivers drivers buffered, [llength $tree_cells] buffers in all ($sizes)"
 
 # TIMING-DRIVEN PLACEMENT
 # The second pass starts from the first. The incremental mode would skip it,
