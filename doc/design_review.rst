@@ -166,15 +166,15 @@ The plan was reviewed against the requirements before design work started, by wo
    * - G3
      - Global placement's repair and the placement stage buffered the nets over the fanout limit net by net, and neither planned a whole tree: ``scan_en`` took 1,958 buffers where 1,546 suffice, the resets 1,734 for 1,510, with branches of ``sg13g2_buf_1`` at fanout 8 and slews up to 1.4 ns.
      - low
-     - Global placement builds each such net as a tree planned by location, ceil(n/8) sized buffers a level, between a wirelength pass and the timing-driven pass, which may not touch it; a driver too weak for the top of its tree is sized up within its function before it gets a buffer.
+     - Global placement builds each such net as a tree planned by location, ceil(n/8) sized buffers a level, between a wirelength pass and the timing-driven pass, which may not touch it.
      - ``runs/fanout_trees.tcl`` (buffers against the least count, area and worst slew per net)
-     - at placement (*Fanout trees*): ``scan_en`` 1,547 buffers, resets 1,511, worst slews 0.514 and 0.436 ns; on hold-1's placement, with the grouping within the FIFO channels and the port fix, ``scan_en`` 1,563 (least 1,546) and ``core_rst_n`` 1,515 (least 1,497), worst slews 0.637 and 0.771 ns; four small ``u_ctrl`` nets of 32 to 34 loads stay one buffer over their least count, more than 15%, since their weak drivers each got a buffer of their own; with the driver sized up first (trial fanout-4, commit cb73147), no net is more than 15% over at placement and the four are at their least count
+     - at placement (*Fanout trees*): ``scan_en`` 1,547 buffers, resets 1,511, worst slews 0.514 and 0.436 ns; on hold-1's placement, with the grouping within the FIFO channels and the port fix, ``scan_en`` 1,563 (least 1,546) and ``core_rst_n`` 1,515 (least 1,497), worst slews 0.637 and 0.771 ns; four small ``u_ctrl`` nets of 32 to 34 loads stay one buffer over their least count, more than 15%, since their weak drivers each got a buffer of their own; with the driver sized up first (trial fanout-4, commit cb73147), no net was more than 15% over at placement, but the run failed in its first ECO round (setup 0.252 ns short on ``u_ctrl``, then congestion), and commit 2472d11 took that change back: the four nets are a listed miss of release 1.1 (release run clone-1, whose placement is hold-1's)
    * - G4
      - The functional mode holds ``scan_en`` at 0 and the shift mode at 1, so no path from ``scan_en``, its tree to every scan flop and gate included, was timed in any mode.
      - medium
      - The shift mode holds only ``test_mode`` by case analysis and times ``scan_en`` as an input with the mode's port budget.
      - sign-off ``sdc``, ``constrained`` and ``exceptions`` in the shift mode; ``make path-excerpts`` puts the worst path from ``scan_en`` in runs/
-     - sign-off's early run on the recovery placement passes ``sdc``, ``constrained`` and ``exceptions`` with ``scan_en`` free in shift; so does the record run of release 1.1 (ports-3), and ``runs/worst_paths.rst`` gives its worst paths from ``scan_en``: setup +25.157 ns (slow), hold +0.221 ns (fast)
+     - sign-off's early run on the recovery placement passes ``sdc``, ``constrained`` and ``exceptions`` with ``scan_en`` free in shift; so do the record run of release 1.1 (ports-3) and its release run (clone-1), and ``runs/worst_paths.rst`` gives the release run's worst paths from ``scan_en``: setup +25.157 ns (slow), hold +0.221 ns (fast)
    * - G5
      - The hand-off netlist, SDC and the flow's own SPEF read setup WNS 0.455 ns (slow) and hold 0.083 ns (fast) where sign-off signed off +0.634 and +0.101 ns, so the chip would time the block with figures that nothing explained.
      - medium
@@ -210,6 +210,6 @@ The plan was reviewed against the requirements before design work started, by wo
      - medium
      - A port paths stage after the last ECO round gives each hold delay cell on a functional port's worst path the fastest master that keeps the ECO hold margin, and steps the other cells on it, its register included, up in size while the port gains; it reads the budgets' reference registers after the extracted parasitics, as the hand-off SDC does.
      - the port table of ``make views`` at each corner against release 1.0's
-     - ports-3: every interface at or above release 1.0's time at every corner (least margin: control outputs at the fast corner, 16.129 against 16.115 ns); ports-1 and ports-2, without the reference fix and without the registers, missed ``time_gray`` by 30 ps and the control outputs by 3 ps (*Recovery runs towards release 1.1*)
+     - ports-3, and release 1.1's release run clone-1 with the same port table: every interface at or above release 1.0's time at every corner (least margin: control outputs at the fast corner, 16.129 against 16.115 ns); ports-1 and ports-2, without the reference fix and without the registers, missed ``time_gray`` by 30 ps and the control outputs by 3 ps (*Recovery runs towards release 1.1*)
 
 The plan's link capacity figures had also left out the idle byte between packets. With it, full packets carry 1.14 hits per cycle and one-record packets 0.89, and the design is unchanged because packets grow under load.

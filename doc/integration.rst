@@ -57,7 +57,7 @@ Read-back
      - KLayout
      - ``coyote_rdo`` is the only top cell, its boundary matches the LEF size, and every pin has a label on its own layer inside one of its shapes
 
-The views of ports-3, the final layout of the release 1.1 record run (``make views`` in its build, written in 257 s and read back in 140 s), read back as follows.
+The views of release 1.1, from the final layout of its release run clone-1 (``make views`` in its clone, written in 330 s and read back in 191 s), read back as follows. The views of the record run ports-3, from the same layout, read back with the same figures and port table.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +82,7 @@ Read-back and sign-off figures
 
 The read-back of release 1.0 gives setup WNS 0.455 ns (slow) and hold WNS 0.083 ns (fast), where its sign-off gave +0.634 and +0.101 ns. The parasitics are not the cause. On the final layout of run recover-4 the read-back gave the same slack with the flow's SPEFs and with sign-off's own extraction, and with both corners loaded in one session or each alone; it matched sign-off within 0.4 ps once the standard cells and the FIFO SRAM were read from the Liberty that sign-off uses (*Recovery runs towards release 1.1* in runs/). Sign-off times the standard cells with the copy in OpenROAD-flow-scripts' IHP platform (revision 0.1.3), while the flow, the Liberty models of the block and the read-back use the kit's own Liberty (revision 0.1.4), which is about 1.5% slower a cell.
 
-For release 1.1's record run (ports-3) the read-back gives setup WNS 0.157 ns (slow) and hold WNS 0.057 ns (fast), and sign-off +0.296 and +0.088 ns. The chip sees the read-back figures when it times the block with the kit's Liberty, as the views do. Sign-off's figures hold for the platform's Liberty. Both are met. The SPEFs handed off are the flow's, since on recover-4 sign-off's gave the same slack; that comparison was not repeated on ports-3.
+For release 1.1 (release run clone-1, and record run ports-3 the same) the read-back gives setup WNS 0.157 ns (slow) and hold WNS 0.057 ns (fast), and sign-off +0.296 and +0.088 ns. The chip sees the read-back figures when it times the block with the kit's Liberty, as the views do. Sign-off's figures hold for the platform's Liberty. Both are met. The SPEFs handed off are the flow's, since on recover-4 sign-off's gave the same slack; that comparison was not repeated on ports-3.
 
 Pins and sides
 --------------
@@ -176,7 +176,7 @@ Model against the budgets
 
 The Liberty model's arcs count from our clock pins, with an ideal clock edge and ideal input slews, and without the derates and clock uncertainty of our SDC. To set them against the budgets, we add the mean register arrival from the clock pin, measured in the session that writes the model. For an input, the time left to the chip is the period less the setup arc and the mean arrival. For an output, it is the period plus the mean arrival less the clock-to-output arc at the load of the table above. The spare is what the chip has beyond its outside share, and its own uncertainty and derates come out of it.
 
-The figures below are the worst pin of each interface in the views of ports-3 (release 1.1's record run), in ns, as ``make views`` writes them to the port table. The fast corner has the standard cells at 1.32 V and -40 C, and the SRAMs at the kit's -55 C view, because the kit has no -40 C view of them.
+The figures below are the worst pin of each interface in the views of release 1.1 (release run clone-1; ports-3's are the same), in ns, as ``make views`` writes them to the port table. The fast corner has the standard cells at 1.32 V and -40 C, and the SRAMs at the kit's -55 C view, because the kit has no -40 C view of them.
 
 .. list-table::
    :header-rows: 1

@@ -4,16 +4,19 @@ Coyote-RDO release 1.1
 Status
 ------
 
-Release 1.1 is not made yet. Release 1.0, commit e89cfbc, stays the hand-off until release 1.1's release run passes; its note is this file at that commit.
+Release 1.1 is made, and it is the hand-off. Its release commit is named by its hash in the commit after it, since a commit cannot hold its own. Release 1.0, commit e89cfbc, was the hand-off before it; its note is this file at that commit.
 
-Release 1.1 is the power and area recovery of release 1.0: the same RTL, bench, outline, pins and limits, with the cells, area and power that the flow added for reasons other than the function taken back (*Recovery runs towards release 1.1* in runs/). Its flow is main's from commit cb73147 on, whose last change sizes a weak driver at the top of a fanout tree before it gets a buffer (the third attempt at the high-fanout target). Trial fanout-4 runs that flow; it had reached the first ECO round (its global routing: setup WNS +0.153 ns at the slow corner, hold WNS -0.009 ns at the fast corner before the ECO rounds, no overflow; its detailed routing: 0 violations, and one net, ``tree_1556_net``, still over the antenna rule after the stage's two repair rounds, which each ECO round repeats) when this was written.
+Release 1.1 is the power and area recovery of release 1.0: the same RTL, bench, outline, pins and limits, with the cells, area and power that the flow added for reasons other than the function taken back (*Recovery runs towards release 1.1* in runs/). Its flow is that of commit cc22d3b. Between that commit and the release commit only the README and the files under ``doc/`` and ``runs/`` differ.
 
-The flow before that change, commit cc22d3b, has a record run, ports-3 (flow of commit 2898182 with hold-1's stages reused; the documents' figures are still its), and one whole run in one command from a clean clone, clone-1:
+Runs:
 
-- ports-3: ``signoff run signoff/coyote_rdo.toml --record --only`` every check but ``drc``, with ``signoff/pending`` empty: 29 checks passed, none failed, lock compared; ``runs/signoff.csv`` written from it. DRC ran beside it on the same GDS (``--only drc``, an ``--out`` of its own): 0 markers with the kit's main and extra rules (862 rules, 4,854 s). ``make own-checks`` on the final database: ``own checks: all passed``. ``make views``: every view written and read back.
-- clone-1: ``make signoff SIGNOFF_ARGS=--release`` in a clean clone beside the project checkout, with an empty build folder: every stage byte for byte as ports-3's (the GDS, SPEFs and SDC apart from their date fields); ``SIGNOFF PASS coyote_rdo: 31 passed`` (lock 3 of 3, ``frozen`` 3 of 3, LVS 11 of 11, DRC with the main rules, which the command runs without the extra ones at a release of this size, ``record`` 18 of 18); ``own checks: all passed``; ``make views``: every view written and read back, with ports-3's port table and read-back figures.
+- Release run, clone-1: ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit cc22d3b beside the project checkout, with an empty build folder and ``signoff/pending`` empty. Every stage was rebuilt (17,679 s at 8 threads) and came out byte for byte as ports-3's (the GDS, SPEFs and SDC apart from their date fields). ``SIGNOFF PASS coyote_rdo: 31 passed; not applicable: rebuilt, levels, faults`` (lock 3 of 3, bench included; ``frozen`` 3 of 3; LVS 11 of 11; DRC 3 of 3 with the main rules, which the command runs without the extra ones at a release of this size; ``record`` 18 of 18 against ``runs/signoff.csv``). ``own checks: all passed`` in the same target. ``make views`` in the same clone: every view written and read back.
+- Record run, ports-3 (flow of commit 2898182, whose stages cc22d3b builds unchanged, with hold-1's stages reused): ``signoff run signoff/coyote_rdo.toml --record --only`` every check but ``drc``: 29 checks passed, none failed, lock compared; ``runs/signoff.csv`` written from it. DRC beside it on the same GDS (``--only drc``, an ``--out`` of its own): 0 markers with the kit's main and extra rules (862 rules, 4,854 s). ``make own-checks`` on the final database: ``own checks: all passed``. ``make views``: every view written and read back.
+- The kit's extra DRC rules on clone-1's own GDS: ``signoff run --only drc`` with an ``--out`` of its own: passed, 0 markers with the kit's main and extra rules, 862 rules, 4,555 s.
 
-clone-1 is not release 1.1, because its flow leaves four ``u_ctrl`` fanout nets one buffer over their least count, which the third attempt removes. The release run is still to come: ``make signoff SIGNOFF_ARGS=--release`` on release 1.1's flow, in a clean clone beside the project checkout with an empty build folder, then ``make views`` in it. Release 1.1 is made when it ends in SIGNOFF PASS with the record compared and the own scripts pass; the release commit is then named by its hash in a later commit.
+The figures of this note and of the documents are clone-1's, which equal ports-3's; where a document names ports-3, the figure is the same in both runs.
+
+The third attempt at the high-fanout target (commits 2711362 and cb73147: a weak tree driver sized up within its function before it gets a buffer) met every net's least count within 15% at placement, but its whole run, fanout-4, failed in the first ECO round (setup -0.252 ns on 24 ``u_ctrl`` endpoints after repair, then the round's global route stopped on congestion), and a release run started on its flow, clone-2, was stopped. Commit 2472d11 took it back, so the release is made on the flow before it, and the high-fanout target is a listed miss.
 
 Release bars
 ------------
@@ -29,7 +32,7 @@ Changes since release 1.0
 The RTL (every file under ``rtl/``, the RTL list and ``SKID_DEPTH`` of ``design.json``), the bench (``tb/``, now locked), the outline, every pin and the supply pins are release 1.0's; sign-off's ``[frozen]`` section compares the outline, pins and pin order with release 1.0's floorplan database, which ``make frozen-start`` rebuilds from commit e89cfbc. The constraints keep their uncertainty, derates, port budgets and loads. What changed is the flow and the ``shift`` constraints:
 
 - Clock tree (``flow/cts.tcl``): the clock gates come off the port net, the ungated tree and every gated subtree are built in one run, and each gate, or a feed buffer shared by up to 8 gates of like latency, hangs on the register tree net whose arrival plus the gate's latency meets the mean of the registers below it; gated leaves whose registers span over 250 um are split behind leaf buffers; clock nets over the fanout limit after the tree are split by place (*Clock tree of clk_core* and *Recovery runs towards release 1.1* in runs/).
-- Fanout trees (``flow/gpl.tcl``): every signal net over the fanout limit of 8 is built at global placement as a tree planned by location, grouped within the FIFO channels first, between a wirelength pass and a routability-driven timing pass that may not touch it; output ports stay on the root net; a driver too weak for the top of its tree is sized up within its function on the approved list, and only one that misses the slew goal at its largest size gets a buffer beside it (*Fanout trees* and *Recovery runs towards release 1.1*, Fanout trees, third attempt, in runs/).
+- Fanout trees (``flow/gpl.tcl``): every signal net over the fanout limit of 8 is built at global placement as a tree planned by location, grouped within the FIFO channels first, between a wirelength pass and a routability-driven timing pass that may not touch it; output ports stay on the root net (*Fanout trees* and *Recovery runs towards release 1.1* in runs/).
 - ECO rounds (``flow/eco.tcl``, ``flow/parasitics.tcl``): the long-net rule compares each driver with 90% of its own Liberty limit at the binding corner, a buffer steps up a size or gets a twin for its farther loads instead of a buffer in series, the SRAM input slew rule runs in every round but the last, and the last round only lists, so that every round that adds buffers has a hold repair after it on extracted wires; the final stage writes the capacitance report that the own final-layout check judges.
 - Port paths (``flow/ports.tcl``, a stage between the last ECO round and the final stage): each functional port's worst path gets the fastest hold delay master that keeps the ECO hold margin, and larger cells while the port gains.
 - ``shift`` constraints: ``test_mode`` is held by case analysis and ``scan_en`` is timed as an input with the mode's port budget, so its tree and the capture cycle are timed at the tester clock.
@@ -89,8 +92,8 @@ Not checked
 - The IR analysis feeds the block at assumed crossings with a chip TopMetal2 grid of 150 um pitch (*Coyote-RDO integration notes*, Supply). A coarser chip grid needs the analysis repeated.
 - The Murphi protocol models run with two FIFOs and two links, not eight, and leave out record contents, resets and upsets (*Coyote-RDO protocol models*, What the models leave out). ``make model`` is not part of CI.
 - The flow's own ``make lvs`` of the reference flow scripts fails as installed and is not used; LVS is the sign-off ``lvs`` check.
-- The record run's sign-off ran in two parts on a reused build: every check but DRC in one command, and DRC in another. clone-1 ran the whole sign-off of the same layout in one command, with ``--release``, which leaves out the kit's extra DRC rules. Release 1.1's flow (commit cb73147 on) has had no sign-off yet.
-- The kit's extra DRC rules ran on hold-1's GDS (0 markers, with ``--record``) and on ports-3's GDS in the DRC part named above (0 markers). The command notes that density was not checked.
+- The release run's sign-off (``--release``) leaves out the kit's extra DRC rules at a release of this size. They ran apart: on hold-1's GDS (0 markers, with ``--record``), on ports-3's GDS (0 markers) and on clone-1's own GDS (``signoff run --only drc`` with an ``--out`` of its own: passed, 0 markers with the kit's main and extra rules, 862 rules, 4,555 s). The command notes that density was not checked.
+- The record run's sign-off ran in two parts on a reused build: every check but DRC in one command, and DRC in another; the release run ran the whole sign-off of the same layout in one command.
 
 Misses and known weaknesses
 ---------------------------
@@ -100,7 +103,7 @@ None of these is open in ``signoff/pending``.
 Listed misses of release 1.1's own targets:
 
 - Functional hold buffers: 553 (receivers 315) against the target of 300 (release 1.0: 1,332). Attempts: the clock gates on their registers' branch (recover-4, 602), the split of wide gated leaves (hold-1, 553), the split that counts the leaf's driver (hold-2: 610 hold buffers in its first ECO round against hold-1's 580, and global routing then failed with congestion). What limits it: the first ECO round repairs about 580 endpoints, because routed nets read about 0.1 ns worse in hold at the fast corner than global routing estimated, and the round repairs to twice the flow's margin, which this release keeps (*Recovery runs towards release 1.1*).
-- High-fanout nets within 15% of their least buffer count: no longer a miss on release 1.1's flow at placement, by the third attempt (trial fanout-4: the four ``u_ctrl`` nets of 32 to 34 loads that ports-3 left one buffer over are at their least count, and no net is more than 15% over). The first two attempts, planned by place alone and grouped within the FIFO channels first, left five and then four small nets over. This entry stays until the release run's placement shows the same.
+- High-fanout nets within 15% of their least buffer count: four ``u_ctrl`` nets of 32 to 34 loads (``u_ctrl._99_``, ``_743_``, ``_730_``, ``_732_``) are one buffer over their least count (20% and 25%); every other net is within 15%, ``scan_en`` with 1,563 buffers for a least of 1,546 and the resets with 1,528 for 1,510 (release 1.0: 1,958 and 1,734). Attempts: trees planned by place alone (recover-4, five small nets over), grouped within the FIFO channels first (hold-1, whose placement ports-3 and clone-1 keep, four over), and the weak driver sized up within its function before it gets a buffer (fanout-4: no net over at placement, but setup stayed 0.252 ns short on 24 ``u_ctrl`` endpoints after the first ECO round, whose global route then stopped on congestion). What limits it: the four nets' drivers are size-1 gates that reach leaf buffers up to 300 um apart only through one more buffer, and on fanout-4 a larger driver in its place left routed paths that the first ECO round could not repair (*Recovery runs towards release 1.1*, Fanout trees, third attempt).
 
 Known weaknesses carried from release 1.0, with the figures of release 1.1 where they changed:
 
@@ -111,8 +114,8 @@ Known weaknesses carried from release 1.0, with the figures of release 1.1 where
 - A link put back into service can send hit packets for up to 16,384 cycles before its first time packet.
 - Grant to first link byte is at most 5 cycles only for an idle link; the bench probes measure 2 cycles without contention.
 - With every FIFO busy the links carry at most 1.14 hits per cycle in full packets, not the 1.2 of the architecture, which left out the idle byte between packets. The target of 0.8 is met.
-- The requirement's "about 31,000 placed cells" was an estimate. The design places 50,252 cells on the final layout of ports-3 (release 1.0: 52,490), because of triplication, scan, the fanout limit of 8 on scan enable and resets, and the status counters (*Coyote-RDO specification*, Planned size). The locked ceiling of 62,000 holds it.
-- Utilization is 56.1% on the placed design, where the 56% target is judged, and 59.3% on the final layout of ports-3 after the clock tree, hold buffers and ECO rounds (release 1.0: 60.4%; *Coyote-RDO specification*, Utilization).
+- The requirement's "about 31,000 placed cells" was an estimate. The design places 50,252 cells on the final layout of release 1.1 (release 1.0: 52,490), because of triplication, scan, the fanout limit of 8 on scan enable and resets, and the status counters (*Coyote-RDO specification*, Planned size). The locked ceiling of 62,000 holds it.
+- Utilization is 56.1% on the placed design, where the 56% target is judged, and 59.3% on the final layout of release 1.1 after the clock tree, hold buffers and ECO rounds (release 1.0: 60.4%; *Coyote-RDO specification*, Utilization).
 - Global placement does not keep the planned unit bands; the plan follows the placement for ``ctrl`` (*Coyote-RDO specification*, Floorplan).
 - Sign-off's hold WNS at the fast corner is +0.088 ns (release 1.0: +0.101 ns), on a ``drain`` input: the port paths stage keeps the ECO margin of 0.10 ns in its own timing, which counts the budgets from other reference registers than sign-off's.
 - The port paths stage copies the ECO rounds' net signatures and their placement and routing steps instead of sharing one file with them, since moving them would have rerun the rounds; and its report counts the 69 resized registers among "gates made larger".

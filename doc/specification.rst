@@ -405,7 +405,7 @@ Clocks and resets
 
 ``clk_ctrl`` comes from the chip's divider at half the core frequency, with its rising edges aligned to every other ``clk_core`` rising edge at our pins. The two clocks are synchronous, so paths between them are timed as ordinary paths, with one core period (8.51 ns) from a launch on one clock to the next capture on the other. The ``clk_ctrl`` tree is delayed at its root to match the ``clk_core`` insertion delay at the crossing registers, which keeps their hold margin.
 
-The clock tree stage of release 1.1's record run (``runs/clock_tree.tcl`` on the tree stage's database of ports-3, which hold-1 built; estimated wires) gives these mean arrivals at the registers from the clock pins:
+The clock tree stage of release 1.1's record run, ports-3, whose every stage the release run clone-1 rebuilt byte for byte (``runs/clock_tree.tcl`` on the tree stage's database of ports-3, which hold-1 built; estimated wires) gives these mean arrivals at the registers from the clock pins:
 
 .. list-table::
    :header-rows: 1
@@ -670,7 +670,7 @@ Utilization
 
 Utilization is the area of the standard cells and the macros over the core area. The 56% target is set for die cost, so it is judged where it sets the die: on the placed design, that is the cells after global and detailed placement and the repair of those stages, before the clock tree. The outline above is sized from exactly that figure, and the own floorplan check judges it on the placement checkpoint.
 
-The clock tree, the hold repair, the setup repair after the tree, the ECO rounds and the antenna diodes add cells after placement. They do not move the die, so the final layout's utilization is reported beside the judged figure, with its growth broken down by class (see the utilization record in runs/), and is not held to 56%. On release 1.1's record run (ports-3) the placed design is at 56.1% and the final layout at 59.3%, 3.19 points of growth: the clock tree 2.12, hold buffers 0.63, ECO 0.26, and the rest 0.18 (release 1.0: 60.4%, 4.28 points; *Recovery runs towards release 1.1* in runs/).
+The clock tree, the hold repair, the setup repair after the tree, the ECO rounds and the antenna diodes add cells after placement. They do not move the die, so the final layout's utilization is reported beside the judged figure, with its growth broken down by class (see the utilization record in runs/), and is not held to 56%. On release 1.1 (record run ports-3 and release run clone-1, the same layout) the placed design is at 56.1% and the final layout at 59.3%, 3.19 points of growth: the clock tree 2.12, hold buffers 0.63, ECO 0.26, and the rest 0.18 (release 1.0: 60.4%, 4.28 points; *Recovery runs towards release 1.1* in runs/).
 
 Power grid
 ----------
@@ -679,7 +679,7 @@ The grid has Metal1 followpin rails (0.44 um) on every row and TopMetal1 straps 
 
 The IR budget at this level is 3% per rail, 36 mV at the 1.2 V of the typical corner at which the drop is analysed. The block is fed only where the chip's TopMetal2 straps cross our TopMetal1 pins, at the pitch assumed in the integration notes. In a hierarchy the IR-drop limit is divided between the levels, because their drops add. Our 3% is measured from those crossings, and the chip must keep its own drop down to them within the rest of its budget.
 
-The rails are not the limit. A Metal1 rail has 0.135 / 0.44 = 0.31 ohm/um, and a VDD point is at most 37.8 um from a strap, so a 75.6 um segment (23 ohm, drop I R / 8 when fed from both ends) would need more than 1 mA to use a tenth of the budget, far more than its cells draw. The drop will come from the via stacks and the SRAM feeds. On the final layout of release 1.1's record run (ports-3), with the workload's activity (57.6 mW at the typical corner), sign-off measured 1.51 mV (0.13%) on VDD and 0.51 mV (0.04%) on VSS (release 1.0: 63.6 mW, 1.73 and 0.57 mV).
+The rails are not the limit. A Metal1 rail has 0.135 / 0.44 = 0.31 ohm/um, and a VDD point is at most 37.8 um from a strap, so a 75.6 um segment (23 ohm, drop I R / 8 when fed from both ends) would need more than 1 mA to use a tenth of the budget, far more than its cells draw. The drop will come from the via stacks and the SRAM feeds. On the final layout of release 1.1 (record run ports-3 and release run clone-1, the same layout), with the workload's activity (57.6 mW at the typical corner), sign-off measured 1.51 mV (0.13%) on VDD and 0.51 mV (0.04%) on VSS (release 1.0: 63.6 mW, 1.73 and 0.57 mV).
 
 Timing budget
 -------------

@@ -567,7 +567,7 @@ The sign-off step ran in two parts, with DRC apart, so that the record would lan
      - +0.2960 (typical +3.5921, fast +3.7412)
    * - hold WNS ``func``, fast; typical; slow (ns)
      - +0.101; +0.178; +0.278
-     - +0.0880 (``drain[10]`` into ``u_rx[10]``'s line register); +0.1897; +0.2903
+     - +0.0880 (``drain[10]`` into ``u_rx[10]``'s line register); +0.1709 (``time_gray[0]`` output; register paths +0.1897); +0.2903
    * - setup WNS ``shift``, slow (ns)
      - +2.864 (``scan_en`` held at 1)
      - +6.4921 (``scan_en`` timed as an input)
@@ -735,8 +735,8 @@ The fanout trees of ports-3's placement (hold-1's, by ``runs/fanout_trees.tcl``:
 
 No ``test_mode`` or tie net has more than 8 loads. The same four ``u_ctrl`` nets as on recover-4 are more than 15% over their least count, each by one buffer (``u_ctrl._99_``, ``_743_``, ``_730_``, ``_732_``).
 
-Fanout trees, third attempt (fanout-3, fanout-4)
-------------------------------------------------
+Fanout trees, third attempt (fanout-3, fanout-4, clone-2)
+---------------------------------------------------------
 
 The four ``u_ctrl`` nets that ports-3 leaves one buffer over their least count (``u_ctrl._99_``, ``_743_``, ``_730_``, ``_732_``, 32 to 34 loads) are one-level trees: five or four leaf buffers, one for each group of up to 8 loads, all driven from one more buffer beside the logic driver. That top buffer is the one over the count. ``flow/gpl.tcl`` adds it wherever the driver reads a slew over the goal at the top of its tree (1.0 ns for a one-level tree, 0.4 ns for a deeper one), and these drivers are size-1 gates (``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_nor3_1``) that drive leaf buffers up to 300 um apart. ports-3's global placement buffered 141 drivers in this way. The third attempt sizes such a driver up within its own function, one size a pass for every such driver at once, and adds the buffer only where the largest size still misses the goal.
 
@@ -791,7 +791,14 @@ The four ``u_ctrl`` nets that ports-3 leaves one buffer over their least count (
 
 On fanout-4 no net of any class is more than 15% over its least count; the four ``u_ctrl`` nets have exactly theirs (5, 5, 4 and 4 buffers), with the driver's slew at the top of the tree 0.45 to 0.63 ns. The placement holds 44,494 cells (ports-3: 44,589) at 56.1%, with setup WNS +0.832 ns at the slow corner and ideal clocks (ports-3: +0.997 ns). The worst path on fanout-3's placement and tree stage was a ``clk_ctrl`` to ``clk_core`` path through ``u_ctrl._3085_``, now an ``sg13g2_nor2_2`` driving its five leaf buffers itself: 0.15 ns slower at the tree stage than ports-3's ``sg13g2_nor2_1`` with its top buffer (+0.424 against +0.596 ns), and by global routing the repair had made it up (+0.234 against +0.202 ns).
 
-fanout-4 runs the whole flow on commit cb73147 in a build folder of its own, at 8 OpenROAD threads, beside clone-1. It had reached the first ECO round (its global routing: setup WNS +0.153 ns at the slow corner, hold WNS -0.009 ns at the fast corner before the ECO rounds, no overflow; its detailed routing: 0 violations, and one net, ``tree_1556_net``, still over the antenna rule after the stage's two repair rounds, which each ECO round repeats) when this record was written; its figures after placement, its sign-off and its record come with the release of its flow.
+fanout-4 ran the whole flow on commit cb73147 in a build folder of its own, at 8 OpenROAD threads, and failed in the first ECO round:
+
+- Global routing: setup WNS +0.153 ns at the slow corner, hold WNS -0.009 ns at the fast corner before the ECO rounds, no overflow (ports-3: +0.202 and -0.025 ns). Detailed routing: 0 violations, and one net, ``tree_1556_net``, still over the antenna rule after the stage's two repair rounds.
+- First ECO round, on the routed wires' extraction: the setup repair started from WNS -1.772 ns on 147 endpoints, resized 69 gates and swapped 12 pins, and stopped at -0.258 ns on 24 endpoints, all in ``u_ctrl`` (worst ``u_ctrl.u_regs.u_mask/copy_c[4]``), with ``RSZ-0062`` (unable to repair all setup violations); its rebuffering failed (``RSZ-0075``, makeBufferedNet failed) on 22 drivers (16 of them in ``u_ctrl``, 5 tree buffers and one ECO buffer), among them ``u_ctrl._3085_``, the ``sg13g2_nor2_2`` that drives its five leaf buffers itself. ports-3's first round started from -1.846 ns on 128 endpoints and ended at +0.060 ns after resizing 30 gates. The hold repair then added 579 buffers (ports-3: 580), a second setup pass left -0.252 ns, and after detailed placement of the round's 1,183 cells the incremental global route stopped with ``GRT-0232`` (routing congestion too high), 68 minutes into the round. The congestion was not analysed further: the round had already left setup unmet.
+
+So the third attempt meets the count at placement but not timing after routing, and a fourth would need a way to keep the sized drivers' routed paths repairable, with a whole run to show it. The high-fanout target is a listed miss after three attempts, with ports-3's figures as its best (four ``u_ctrl`` nets one buffer over their least count, 20% and 25%; every other net within 15%). Commit 2472d11 takes ``flow/gpl.tcl`` back to that of commit cc22d3b, so that main's flow is again clone-1's.
+
+clone-2, a release run on commit 51b7109 (the third attempt's flow with its records), started in a clean clone beside the project checkout with an empty build folder at the same time as fanout-4 resumed. Its synthesized netlist, floorplan, scan, power grid, global placement, placement, stitch and tree databases and its scan chain list came out byte for byte as fanout-4's (sha256), and it was stopped in global routing once fanout-4 had failed, since its later stages had the same inputs.
 
 clone-1: ports-3's flow in one command
 --------------------------------------
@@ -804,4 +811,4 @@ clone-1: ports-3's flow in one command
 - The own scripts in the same target: ``own checks: all passed`` (cell list on every checkpoint, floorplan at global placement and on the final layout with growth 3.19 points, every driver within 90% of its capacitance limit, scan shift on the final database, model self-test, four-state reset, upset injection, probes).
 - ``make views`` in the same clone: every view written (330 s) and read back (191 s): PASS lef, sdc func (slow setup 0.1572 ns, fast hold 0.0570 ns), sdc shift, gds; the port table equals ports-3's at every corner (``drain``, for example, leaves the chip 7.361, 7.794 and 8.043 ns at the slow, typical and fast corners).
 
-clone-1 shows that ports-3's record run is what the committed flow builds from nothing, and that the release target runs through on it. It is not made release 1.1: its flow leaves the four ``u_ctrl`` nets one buffer over their least count, which the third attempt removes, so release 1.1 waits for a release run on the flow of commit cb73147 or later.
+clone-1 shows that ports-3's record run is what the committed flow builds from nothing, and that the release target runs through on it. It was first not made release 1.1, because its flow left the four ``u_ctrl`` nets one buffer over their least count, which the third attempt removed at placement. Since the third attempt failed in its first ECO round (fanout-4 above), clone-1 is release 1.1's release run: its commit, cc22d3b, and the release commit differ only in the README, ``doc/`` and ``runs/``. The kit's extra DRC rules, which ``--release`` leaves out at this size, ran on ports-3's GDS (0 markers, *The record run*) and again on clone-1's own GDS after it was made the release run (``signoff run signoff/coyote_rdo.toml --only drc`` with an ``--out`` of its own, on 7 cores): passed, 0 markers with the kit's main and extra rules (862 rules, 4,555 s; the SRAMs are black boxes and density was not checked, as the command notes).

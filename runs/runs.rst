@@ -331,7 +331,7 @@ The trial runs are ``make place`` from a clean build folder, at 8 OpenROAD threa
      - 0
      - not run
    * - fanout-4
-     - commit cb73147 (the sizes taken from the approved list), from ports-3's power grid database: ``make gds``, in its first ECO round when recorded; routed with 0 violations and one net over the antenna rule, which the ECO rounds repair again
+     - commit cb73147 (the sizes taken from the approved list), from ports-3's power grid database: ``make gds``, routed with 0 violations, failed in the first ECO round (setup -0.252 ns on 24 ``u_ctrl`` endpoints after repair, then ``GRT-0232``, congestion too high); the third attempt is taken back
      - 3,078 x 1,026
      - 1
      - 44,494
@@ -343,7 +343,7 @@ The trial runs are ``make place`` from a clean build folder, at 8 OpenROAD threa
      - 0
      - not run
    * - clone-1
-     - ``make signoff SIGNOFF_ARGS=--release`` from an empty build folder in a clean clone of commit cc22d3b (ports-3's flow), views; SIGNOFF PASS, not made a release
+     - ``make signoff SIGNOFF_ARGS=--release`` from an empty build folder in a clean clone of commit cc22d3b (ports-3's flow), views; SIGNOFF PASS; release 1.1's release run; the kit's extra DRC rules apart on its GDS, 0 markers
      - 3,078 x 1,026
      - 1
      - 50,252
@@ -354,11 +354,23 @@ The trial runs are ``make place`` from a clean build folder, at 8 OpenROAD threa
      - 0.088
      - 0
      - 0
+   * - clone-2
+     - ``make signoff SIGNOFF_ARGS=--release`` from an empty build folder in a clean clone of commit 51b7109 (fanout-4's flow); byte for byte fanout-4's through the tree stage, stopped in global routing once fanout-4 had failed
+     - 3,078 x 1,026
+     - 1
+     - 44,494
+     - 0.991
+     - 56.1%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 The records of the runs are in *Trial placement* and *Layout*. The figures of layout-1, layout-2, layout-3, layout-5, layout-6 and layout-7 are sign-off's, with its own extraction, and their hold is the worst over all corners. Those of eco-1, eco-2 and layout-4 are the flow's own extraction of the final database (setup at the slow corner, hold at the fast one, except layout-4's, which is its worse slow-corner hold), since those databases were not taken to sign-off. The route stage of every ECO run is the same database, rebuilt by ``make route`` with the same figures as layout-1. layout-7 rebuilt every stage from an empty build folder; its global and detailed routes are byte for byte those in layout-5's build folder, from which layout-6 started, and its final netlist is byte for byte layout-6's.
 
 recover-4's cells are those of its final layout (44,588 placed and 5,554 added after placement), and its slack is sign-off's (``--only slack``); its record is *Recovery runs towards release 1.1*. hold-1's cells are those of its final layout (44,589 at placement and 5,663 added after, by ``scripts/growth.tcl``), and its slack is sign-off's; its record, with recover-5's and hold-2's, is in the same document. ports-1's slack is its final stage's own extraction (setup at the slow corner, hold at the fast one), ports-2's and ports-3's sign-off's; the port paths stage adds no cell, and the three share hold-1's stages up to the last ECO round. Their record is *Recovery runs towards release 1.1*, Port paths and The record run. layout-9's figures are the flow's own extraction of its final database (setup at the slow corner, hold at the fast one), since its sign-off was stopped; layout-8's, layout-10's and release-1's are sign-off's. release-1 rebuilt layout-10 from an empty build folder, and every stage report came out byte for byte the same.
 
-fanout-3's and fanout-4's placed cells, cell area and utilization are those of their placement; fanout-3's slack and overflow are its global routing stage's own (setup at the slow corner, hold at the fast one, before the ECO rounds repair hold on extracted wires), and fanout-4's are its global routing stage's own, as fanout-3's are. clone-1's figures are its sign-off's, which equal ports-3's. Their record is *Recovery runs towards release 1.1*, Fanout trees, third attempt, and clone-1.
+fanout-3's and fanout-4's placed cells, cell area and utilization are those of their placement; their slack and overflow are their global routing stage's own (setup at the slow corner, hold at the fast one, before the ECO rounds repair hold on extracted wires). fanout-4 failed in its first ECO round. clone-2's placement is fanout-4's, byte for byte. clone-1's figures are its sign-off's, which equal ports-3's; clone-1 is release 1.1's release run. Their record is *Recovery runs towards release 1.1*, Fanout trees, third attempt, and clone-1.
 
 ``runs/signoff.csv`` holds the main figures of ports-3's sign-off, written by ``signoff run signoff/coyote_rdo.toml --record --only`` every check but DRC on its build (the sign-off step of ``make signoff``, run by hand since the stages were reused). The command's ``record`` check compares later runs with it; clone-1 passed it, 18 of 18. Release 1.0's record was that of layout-10, which release-1 passed, 18 of 18.

@@ -4,34 +4,35 @@ Coyote-RDO is the digital readout periphery of a hybrid photon-counting pixel ch
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of run ports-3 (3,078 x 1,026 um), the final layout of the record run of commit cc22d3b's flow (clone-1 rebuilt it byte for byte), written by `flow/final.tcl` and reduced to 64 colours for this page. The eight hit FIFOs stand in two stacks at the ends, the two decode tables hang below the receiver and group bands, and the crossbar and framers sit at the bottom centre over the link pins.
+The routed layout of release 1.1 (3,078 x 1,026 um), the final layout of its release run clone-1, which is byte for byte that of the record run ports-3, written by `flow/final.tcl` and reduced to 64 colours for this page. The eight hit FIFOs stand in two stacks at the ends, the two decode tables hang below the receiver and group bands, and the crossbar and framers sit at the bottom centre over the link pins.
 
 ## Status
 
-**Release 1.0 (commit e89cfbc, SIGNOFF PASS) is the hand-off.** Release 1.1 is prepared on main and is not made yet. Release 1.1 takes back cells, area and power that the flow added for reasons other than the function, on release 1.0's RTL, bench, outline and pins and with the same limits (`runs/recovery.rst`, *Recovery runs towards release 1.1*). What changed is the flow and the shift constraints: clock gates hung on their registers' branch of the tree, with the wide gated leaves split; fanout trees planned at global placement, with a weak driver sized up before it gets a buffer of its own; an ECO long-net rule against each driver's own limit; a port paths stage after the last ECO round; and scan enable timed in the shift mode.
+**Release 1.1 (SIGNOFF PASS) is the hand-off**; its release commit is named by its hash in the commit after it, and its note is `doc/release.rst`. Release 1.0 (commit e89cfbc) was the hand-off before it; its note is that file at that commit.
 
-Release 1.1's flow is main's from commit cb73147 on. Its last change is the third attempt at the high-fanout target: a driver too weak for the top of its fanout tree is sized up within its function on the approved list before it gets a buffer, and every such net is then within 15% of its least buffer count at placement (trial fanout-4; *Recovery runs towards release 1.1*, Fanout trees, third attempt). fanout-4 runs the whole flow on that commit; it had reached the first ECO round (its global routing: setup WNS +0.153 ns at the slow corner, hold WNS -0.009 ns at the fast corner before the ECO rounds, no overflow; its detailed routing: 0 violations, and one net, `tree_1556_net`, still over the antenna rule after the stage's two repair rounds, which each ECO round repeats) when this was written, and its sign-off and the release run are still to come.
+Release 1.1 takes back cells, area and power that the flow added for reasons other than the function, on release 1.0's RTL, bench, outline and pins and with the same limits (`runs/recovery.rst`, *Recovery runs towards release 1.1*). What changed is the flow and the shift constraints: clock gates hung on their registers' branch of the tree, with the wide gated leaves split; fanout trees planned at global placement; an ECO long-net rule against each driver's own limit; a port paths stage after the last ECO round; and scan enable timed in the shift mode.
 
-The flow before that change (commit cc22d3b) has a record run, ports-3, whose figures fill the tables below and `runs/signoff.csv`, and it was run in one command as a release run is, in run clone-1: every stage came out byte for byte as ports-3's (the GDS, SPEFs and SDC apart from their date fields), `signoff run --release` ended in `SIGNOFF PASS coyote_rdo: 31 passed` (lock and `frozen` compared, LVS 11 of 11, DRC with the main rules, which a release of this size runs without the extra ones, `record` 18 of 18 against ports-3's record), the own scripts passed, and `make views` wrote every view and read it back with ports-3's figures. It is not made release 1.1, since that flow leaves four `u_ctrl` fanout nets one buffer over their least count, which the third attempt removes.
+Release 1.1's flow is that of commit cc22d3b; between that commit and the release commit only the README, `doc/` and `runs/` differ. Its release run, clone-1: `make signoff SIGNOFF_ARGS=--release` in a clean clone of cc22d3b beside the project checkout, with an empty build folder and `signoff/pending` empty, on 8 cores:
 
-The record run ports-3 (flow of commit 2898182; its stages up to the last ECO round are those of trial hold-1, reused, since main's tree stage came out byte for byte the same as hold-1's), on its build, with `signoff/pending` empty:
-
-- `signoff run signoff/coyote_rdo.toml --record --only` every check but DRC: 29 checks passed, none failed (lock compared, LVS 11 of 11, `frozen`, `equiv`, `gatesim`, `power`, `ir`, `slack`, `clocks`, `electrical`), and `runs/signoff.csv` renewed from it. `SIGNOFF PARTIAL`, since DRC ran apart: `signoff run --only drc` on the same GDS passed, 0 markers with the kit's main and extra rules (862 rules, 4,854 s; density not checked, as the command notes).
-- the own scripts (`make own-checks` on the final database): `own checks: all passed`.
+- every stage rebuilt (4 h 55 min at 8 threads), each byte for byte as the record run ports-3's (the GDS, SPEFs and SDC apart from their date fields), so the figures below are both runs';
+- `SIGNOFF PASS coyote_rdo: 31 passed; not applicable: rebuilt, levels, faults`: lock compared (bench included), `frozen` 3 of 3 against release 1.0's outline and pins, LVS 11 of 11, DRC with the kit's main rules (a release of this size runs without the extra ones), `record` 18 of 18 against `runs/signoff.csv`, which ports-3's `signoff run --record` wrote;
+- `own checks: all passed`, in the same target;
 - `make views`: every view written and read back (PASS lef, sdc func, sdc shift, gds).
 
-Release 1.1 is made when `make signoff SIGNOFF_ARGS=--release` on release 1.1's flow, from a clean clone with an empty build folder, ends in SIGNOFF PASS with the record compared, the own scripts pass and `make views` reads back every view; until then, release 1.0 stays the hand-off. `doc/release.rst` is the note of release 1.1 in preparation, with its listed misses and known weaknesses; release 1.0's note is that file at commit e89cfbc.
+The kit's extra DRC rules ran apart on ports-3's GDS (`signoff run --only drc`: 0 markers, 862 rules; density not checked, as the command notes) and on clone-1's own GDS (`signoff run --only drc` with an `--out` of its own: passed, 0 markers with the kit's main and extra rules, 862 rules, 4,555 s).
+
+Two own targets of the recovery are listed misses after three attempts each (table below; *Coyote-RDO release 1.1*, Misses and known weaknesses): the functional hold buffers, and the high-fanout nets, of which four `u_ctrl` nets stay one buffer over their least count. The third attempt at the fanout target (commits 2711362 and cb73147) met the count at placement, but its whole run, fanout-4, failed in the first ECO round, and commit 2472d11 took it back.
 
 ## Targets and results
 
-Figures are sign-off's, with its own extraction, unless the row says otherwise (runs in `runs/runs.rst`). Release 1.0's are those of its release run, release-1, which rebuilt layout-10. The SRAMs are timed by the kit's Liberty, whose fast view is at -55 C.
+Figures are sign-off's, with its own extraction, unless the row says otherwise (runs in `runs/runs.rst`). Release 1.0's are those of its release run, release-1, which rebuilt layout-10. Release 1.1's are those of its release run, clone-1, on commit cc22d3b, which equal the record run ports-3's. The SRAMs are timed by the kit's Liberty, whose fast view is at -55 C.
 
-| Target | Specification | Release 1.0 (release-1) | ports-3 (record run of commit cc22d3b's flow; clone-1 the same) |
+| Target | Specification | Release 1.0 (release-1) | Release 1.1 (release run clone-1; record run ports-3 the same) |
 |---|---|---|---|
 | Core clock, setup at the slow corner | 8.51 ns (117.5 MHz) with 250 ps uncertainty and 5% OCV | +0.634 ns | +0.296 ns, every endpoint met |
 | Control clock | 17.02 ns, synchronous with the core clock | timed with the core paths, no exception between them | the same |
 | Scan shift | 40 ns (25 MHz), both clocks | setup +2.864 ns (slow), hold +0.101 ns (fast); `scan_en` held at 1 | setup +6.492 ns (slow), hold +0.088 ns (fast); `scan_en` timed as an input |
-| Hold | 50 ps uncertainty, every corner | worst +0.101 ns (fast; +0.178 typical, +0.278 slow) | worst +0.088 ns (fast; +0.190 typical, +0.290 slow) |
+| Hold | 50 ps uncertainty, every corner | worst +0.101 ns (fast; +0.178 typical, +0.278 slow) | worst +0.088 ns (fast, a `drain` input; +0.171 typical at the `time_gray` outputs, +0.190 on register paths; +0.290 slow) |
 | Read-back of the views | the chip times the block with the kit's Liberty | setup WNS 0.455 ns (slow), hold WNS 0.083 ns (fast) | setup WNS 0.157 ns (slow), hold WNS 0.057 ns (fast); sign-off times with an earlier revision of the Liberty (integration notes, Read-back and sign-off figures) |
 | Port budgets | drain 3.0 ns in, time bus 3.0 ns out, links 3.4 ns out, control 8.5 ns each way | SDC through mean clock arrival; sign-off `sdc`, `constrained`, `exceptions` and port skew pass; least spare 3.66 ns (links, slow) | the same checks pass; least spare 4.19 ns (links, slow); every interface leaves the chip at least release 1.0's time at every corner (integration notes, Model against the budgets) |
 | Clock pin slew | 150 ps at the typical corner | worst 137.7 ps | worst 121.7 ps |
@@ -47,20 +48,20 @@ Figures are sign-off's, with its own extraction, unless the row says otherwise (
 | Placed cells | about 31,000 (an estimate; the locked ceiling is 62,000) | 38,801 after synthesis, 45,038 at placement, 52,490 final | 38,801 after synthesis, 44,589 at placement, 50,252 final; the specification's Planned size gives the reasons |
 | DRC and LVS | no marker, no waiver | DRC 0 (main and extra rules), LVS 11 of 11 | DRC 0 (main and extra rules), LVS 11 of 11 |
 
-Release 1.1's own targets (issue of the power and area recovery), measured against release-1. The figures are ports-3's, on the flow before the third fanout attempt, except where the row names another run:
+Release 1.1's own targets (issue of the power and area recovery), measured against release-1. The figures are release 1.1's (clone-1's, which equal ports-3's):
 
-| Target | Release 1.0 | ports-3 (commit cc22d3b's flow) | State |
+| Target | Release 1.0 | Release 1.1 (clone-1, ports-3) | State |
 |---|---|---|---|
 | Functional hold buffers (growth report's chain-end table) at most 300 | 1,332 (receivers 1,026) | 553 (receivers 315) | **listed miss** after three attempts; limited by the first ECO round, whose routed hold reads about 0.1 ns worse than global routing's estimate and which repairs to twice the flow's margin (`runs/recovery.rst`) |
 | Clock network power below 20.1 mW | 20.1 mW | 15.0 mW | met |
 | No ECO buffer on a buffer under 90% of its own limit; ECO class at most 0.37 points; no pin over 90% after the final extraction | 281 needless `sg13g2_buf_4`; 0.499 points | none; 0.263 points; worst pin 78.8% | met |
-| High-fanout nets within 15% of their least buffer count | `scan_en` 1,958 for 1,546, resets 1,734 for 1,510 | `scan_en` 1,563, `core_rst_n` 1,515 (least 1,497); four `u_ctrl` nets of 32 to 34 loads one buffer over (20% and 25%) | **met at placement on release 1.1's flow** by the third attempt (trial fanout-4: no net over, the four `u_ctrl` nets at their least count, `scan_en` 1,563, resets 1,527); to be confirmed on the release run's placement (`runs/recovery.rst`, Fanout trees, third attempt) |
+| High-fanout nets within 15% of their least buffer count | `scan_en` 1,958 for 1,546, resets 1,734 for 1,510 | `scan_en` 1,563, `core_rst_n` 1,515 (least 1,497); four `u_ctrl` nets of 32 to 34 loads one buffer over (20% and 25%) | **listed miss** after three attempts: planned by place (recover-4), grouped within the FIFO channels first (hold-1, ports-3), and the weak tree driver sized up before it gets a buffer (fanout-4: every net within 15% at placement, but setup missed by 0.252 ns on `u_ctrl` after the first ECO round, whose global route then failed on congestion); limited by size-1 logic drivers of the four nets, which need the one buffer over the count to reach leaf buffers up to 300 um apart (`runs/recovery.rst`, Fanout trees, third attempt) |
 | Worst path from `scan_en` timed in the shift mode | not timed | setup +25.157 ns, hold +0.221 ns, in `runs/worst_paths.rst` | met |
 | Final-layout utilization at most 59.7%, placed in the 56% band | 60.4%, 56.1% | 59.3%, 56.1% | met |
 | Power below 63.6 mW | 63.6 mW | 57.6 mW | met |
 | No interface's time left to the chip below release 1.0's, at each corner | see integration notes | every interface at or above, at every corner | met |
 
-Worst paths of each mode are in `runs/worst_paths.rst`, written by `make path-excerpts` from the record run's timing reports.
+Worst paths of each mode are in `runs/worst_paths.rst`, written by `make path-excerpts RUN=clone-1` from the release run's timing reports.
 
 ## Using the repository
 
