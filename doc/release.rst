@@ -4,7 +4,7 @@ Coyote-RDO release 1.1
 Status
 ------
 
-Release 1.1 is made, and it is the hand-off. Its release commit is named by its hash in the commit after it, since a commit cannot hold its own. Release 1.0, commit e89cfbc, was the hand-off before it; its note is this file at that commit.
+Release 1.1 is made, and it is the hand-off. Its release commit is aa5857f; this sentence was added in the commit after it, since a commit cannot hold its own hash. Release 1.0, commit e89cfbc, was the hand-off before it; its note is this file at that commit.
 
 Release 1.1 is the power and area recovery of release 1.0: the same RTL, bench, outline, pins and limits, with the cells, area and power that the flow added for reasons other than the function taken back (*Recovery runs towards release 1.1* in runs/). Its flow is that of commit cc22d3b. Between that commit and the release commit only the README and the files under ``doc/`` and ``runs/`` differ.
 

@@ -8,7 +8,7 @@ The routed layout of release 1.1 (3,078 x 1,026 um), the final layout of its rel
 
 ## Status
 
-**Release 1.1 (SIGNOFF PASS) is the hand-off**; its release commit is named by its hash in the commit after it, and its note is `doc/release.rst`. Release 1.0 (commit e89cfbc) was the hand-off before it; its note is that file at that commit.
+**Release 1.1 (commit aa5857f, SIGNOFF PASS) is the hand-off**; its note is `doc/release.rst` at that commit. The commits after it change only the README, `doc/` and `runs/` unless this section says otherwise. Release 1.0 (commit e89cfbc) was the hand-off before it; its note is that file at that commit.
 
 Release 1.1 takes back cells, area and power that the flow added for reasons other than the function, on release 1.0's RTL, bench, outline and pins and with the same limits (`runs/recovery.rst`, *Recovery runs towards release 1.1*). What changed is the flow and the shift constraints: clock gates hung on their registers' branch of the tree, with the wide gated leaves split; fanout trees planned at global placement; an ECO long-net rule against each driver's own limit; a port paths stage after the last ECO round; and scan enable timed in the shift mode.
 
