@@ -103,8 +103,6 @@ global_placement -routability_driven -density $place_density
 # by location, before the timing-driven pass. The repair inside that pass and
 # in the placement stage then finds these nets within the limit.
 set tree_fanout 8                    ;# the kit's limit, as set_max_fanout
-set tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set tree_max_slew 0.4                ;# ns at the slow corner, inside the trees
 set tree_driver_slew 1.0             ;# ns, at the top of a small tree
 set tree_count 0
 
@@ -116,8 +114,17 @@ proc median {values} {
     lindex [lsort -integer $values] [expr {[llength $values] / 2}]
 }
 
-# Nodes are {x y term}. They are cut across the longer side of their box,
-# again and again, into the given number of groups, each of up to 8 nodes.
+# Nodes are {x y terms}, where terms holds one load or a bundle that must
+# stay together. They are cut across the longer side of their box, again and
+# again, into the given number of groups, each by its share of the loads.
+proc node_loads {nodes} {
+    set loads 0
+    foreach node $nodes {
+        incr loads [llength [lindex $node 2]]
+    }
+    return $loads
+}
+
 proc cluster {nodes groups} {
     if {$groups <= 1} {
         return [list $nodes]
@@ -128,15 +135,42 @@ proc cluster {nodes groups} {
                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $nodes]
     set left_groups [expr {$groups / 2}]
-    set split [expr {round(double([llength $nodes]) * $left_groups / $groups)}]
+    set target [expr {round(double([node_loads $nodes]) * $left_groups / $groups)}]
+    set split 0
+    set loads 0
+    foreach node $sorted {
+        if {$loads >= $target} {
+            break
+        }
+        incr loads [llength [lindex $node 2]]
+        incr split
+    }
     concat [cluster [lrange $sorted 0 $split-1] $left_groups] \
         [cluster [lrange $sorted $split end] [expr {$groups - $left_groups}]]
+}
+
+# Groups of at most the fanout limit of loads each, one more group at a time
+# where a bundle tips a group over it.
+proc fanout_groups {nodes} {
+    set groups [expr {([node_loads $nodes] + $::tree_fanout - 1) / $::tree_fanout}]
+    while 1 {
+        set result [lsearch -all -inline -not -exact [cluster $nodes $groups] {}]
+        set largest [tcl::mathfunc::max {*}[lmap group $result {node_loads $group}]]
+        if {$largest <= $::tree_fanout} {
+            return $result
+        }
+        incr groups
+    }
 }
 
 # A FIFO channel can only be left at its inner end, so a tree net that joins
 # loads in two channels, or in a channel and outside it, runs around the
 # FIFOs through that exit. Loads are therefore grouped within their channel
-# until one node is left there, and only that node joins the others.
+# until at most two nodes are left there, and those join the others as one
+# bundle, in one group. A buffer of their own would add a level that only
+# joins two pins (release 1.1: 14 such buffers on the channel branches of the
+# scan_en and reset trees).
+set tree_bundle 2
 proc channel_of {x y} {
     set index 0
     foreach box $::channel_boxes {
@@ -162,14 +196,16 @@ proc tree_groups {nodes} {
     }
     set groups {}
     dict for {channel members} $channels {
-        if {[llength $members] == 1} {
-            lappend open {*}$members
+        if {[node_loads $members] <= $::tree_bundle} {
+            set x [median [lmap node $members {lindex $node 0}]]
+            set y [median [lmap node $members {lindex $node 1}]]
+            lappend open [list $x $y [concat {*}[lmap node $members {lindex $node 2}]]]
         } else {
-            lappend groups {*}[cluster $members [expr {([llength $members] + $::tree_fanout - 1) / $::tree_fanout}]]
+            lappend groups {*}[fanout_groups $members]
         }
     }
     if {[llength $open]} {
-        lappend groups {*}[cluster $open [expr {([llength $open] + $::tree_fanout - 1) / $::tree_fanout}]]
+        lappend groups {*}[fanout_groups $open]
     }
     return $groups
 }
@@ -230,12 +266,11 @@ proc build_tree {net} {
             set y [median [lmap node $group {lindex $node 1}]]
             set cell [add_tree_buffer $x $y]
             set branch [[$cell findITerm X] getNet]
-            foreach node $group {
-                set term [lindex $node 2]
+            foreach term [concat {*}[lmap node $group {lindex $node 2}]] {
                 $term disconnect
                 $term connect $branch
             }
-            lappend level [list $cell [llength $group]]
+            lappend level [list $cell [node_loads $group]]
             lappend next [list $x $y [$cell findITerm A]]
         }
         lappend levels $level
@@ -277,43 +312,90 @@ proc build_tree {net} {
     return [list $buffers [llength $levels]]
 }
 
-proc pin_slew {inst pin} {
-    set object [get_pins [$inst getName]/$pin]
-    expr {max([get_property $object slew_max_rise], [get_property $object slew_max_fall])}
+# SPARE CELLS
+# Clusters of spare cells for later metal-only fixes (flow/spares.tcl). They
+# are placed on the first pass, where the logic now lies, fixed, and the
+# second pass places the logic around them. The clusters in the logic area
+# stand where every standard cell outside the FIFO channels has one within
+# $spare_radius um of the cluster's centre (flow/spares.py). Each FIFO channel,
+# which opens only at the stack's inner end, gets a small cluster of its own
+# in its spare rows, at the channel's middle.
+source flow/spares.tcl
+set spare_cells {}
+lassign [spare_rows $spare_cluster $spare_cluster_rows] rows_unused cluster_width
+set grow_x [expr {$cluster_width / 2 + [ord::microns_to_dbu 5.0]}]
+set grow_y [expr {$spare_cluster_rows * $row_height / 2 + $row_height}]
+set request [file join $out spare_request.txt]
+set channel_file [open $request w]
+puts $channel_file [format "core %.3f %.3f %.3f %.3f" [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] \
+    [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]
+puts $channel_file "radius $spare_radius"
+puts $channel_file "bin $spare_bin"
+set keepouts [concat [spare_obstacles] $channel_boxes]
+foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    puts $channel_file [format "keepout %.3f %.3f %.3f %.3f" [ord::dbu_to_microns [expr {$x0 - $grow_x}]] \
+        [ord::dbu_to_microns [expr {$y0 - $grow_y}]] [ord::dbu_to_microns [expr {$x1 + $grow_x}]] \
+        [ord::dbu_to_microns [expr {$y1 + $grow_y}]]]
 }
-
-proc load_slew {net} {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set worst [expr {max($worst, [pin_slew [$iterm getInst] [[$iterm getMTerm] getName]])}]
-        }
+# Cells that the first pass left over an SRAM or a blockage are not served,
+# since the second pass moves them out.
+set served 0
+set over 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
     }
-    return $worst
-}
-
-# Each buffer over the slew goal takes the next size up, one step a pass,
-# since its larger input loads the level above.
-proc size_tree_buffers {buffers} {
-    for {set pass 0} {$pass < 6} {incr pass} {
-        set larger {}
-        foreach cell $buffers {
-            set size [lsearch $::tree_buffers [[$cell getMaster] getName]]
-            if {$size < [llength $::tree_buffers] - 1 && [load_slew [[$cell findITerm X] getNet]] > $::tree_max_slew} {
-                lappend larger [list $cell [lindex $::tree_buffers $size+1]]
-            }
-        }
-        if {![llength $larger]} {
+    lassign [centre_of [$inst getBBox]] x y
+    if {[channel_of $x $y] ne ""} {
+        continue
+    }
+    set inside 0
+    foreach box $keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            set inside 1
             break
         }
-        foreach entry $larger {
-            lassign $entry cell master
-            $cell swapMaster [[ord::get_db] findMaster $master]
-        }
-        # A swap drops the parasitics of the cell's nets.
-        estimate_parasitics -placement
     }
+    if {$inside} {
+        incr over
+        continue
+    }
+    puts $channel_file [format "cell %.3f %.3f" [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr served
 }
+close $channel_file
+set centres [exec python3 flow/spares.py < $request]
+set label 0
+foreach line [split $centres \n] {
+    lassign $line word x y
+    if {$word ne "centre"} {
+        utl::error FLW 73 "flow/spares.py wrote '$line'"
+    }
+    lappend spare_cells {*}[spare_cluster [format m%02d $label] $spare_cluster $spare_cluster_rows $x $y $spare_reach]
+    incr label
+}
+set main_clusters $label
+set label 0
+foreach inst [macro_instances $fifo_macro] {
+    set outline [$inst getBBox]
+    set first_row [expr {[$core yMin] + ([$outline yMin] - $halo - [$core yMin]) / $row_height * $row_height - $row_height}]
+    set spare_row [expr {$first_row - 3 * $row_height}]
+    set x [ord::dbu_to_microns [expr {([$outline xMin] + [$outline xMax]) / 2}]]
+    regexp {u_fifo\\?\[(\d+)} [$inst getName] -> index
+    lappend spare_cells {*}[spare_cluster f$index $spare_channel_cluster 2 $x 0 $spare_reach $spare_row]
+    incr label
+}
+set spare_area 0.0
+foreach inst $spare_cells {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+utl::report "spare cells: $over cells over SRAMs and blockages after the first pass not served"
+utl::report [format "spare cells: %d clusters in the logic area for %d cells, %d in FIFO channels, %d cells, %.0f um2, %.2f points of utilization" \
+    $main_clusters $served $label [llength $spare_cells] $spare_area [expr {100.0 * $spare_area / $core_area}]]
 
 # NETS OVER THE LIMIT
 # Clock nets are left to the tree builder. Tie cells are never shared by more

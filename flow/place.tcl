@@ -32,7 +32,8 @@ foreach net {VDD VSS} {
 # CELLS BY UNIT
 # A cell belongs to the first unit (u_*) on its path. Buffers that placement
 # and repair added carry no path, nor do the fanout trees of global placement
-# (tree_*), and the rest is the top level's own logic.
+# (tree_*) and the spare cells (spare_*), and the rest is the top level's own
+# logic.
 proc unit_of {name} {
     set path [string map {\\ {}} $name]
     foreach part [split $path ./] {
@@ -45,6 +46,9 @@ proc unit_of {name} {
     }
     if {[regexp {^tree_\d+$} $path]} {
         return trees
+    }
+    if {[string match $::spare_prefix* $path]} {
+        return spares
     }
     return top
 }

@@ -56,6 +56,8 @@ set macro_strap_offset 10.0          ;# first VSS strap, with VDD 20 um higher o
 set signal_layers Metal2-Metal5      ;# TopMetal1 carries the grid, TopMetal2 is the chip's
 set clock_layers Metal2-Metal5
 set place_density 0.60
+set tree_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tree_max_slew 0.4                ;# ns at the slow corner, inside the fanout trees
 
 # CLOCK TREE
 set cts_root_buffer sg13g2_buf_8
@@ -88,3 +90,22 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# SPARE CELLS
+# Clusters for metal-only fixes (flow/spares.tcl, placed in flow/gpl.tcl).
+# The mix follows the synthesised logic: its register is the scan flop with
+# reset, its most used gates are o21ai_1 and a21oi_1 among the AOI and OAI
+# forms, then the two-input gates, and a mux; inverters and buffers come in
+# two drive strengths, and the three buffers are one for each tree that a
+# spare flop would join (clock, reset, scan enable), so that a full leaf can
+# be split. A FIFO channel's cluster holds what its capture logic would need.
+set spare_prefix spare_
+set spare_cluster {sg13g2_sdfrbpq_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
+    sg13g2_and2_1 sg13g2_or2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4}
+set spare_channel_cluster {sg13g2_sdfrbpq_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1
+    sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4}
+set spare_cluster_rows 3
+set spare_radius 160.0               ;# um from a cluster's centre to the logic that it serves
+set spare_bin 10.0                   ;# um, the grid that the cover counts cells on
+set spare_reach 60.0                 ;# um that a cluster may move to a free place
+set spare_tie_loads 8                ;# the fanout limit

@@ -11,10 +11,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # CLOCK DOMAINS
+# Spare flops (the prefix $spare_prefix, flow/spares.tcl) have their clock
+# and scan pins tied and stay out of the chains; they are counted apart.
 set flops(clk_core) {}
 set flops(clk_ctrl) {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} {
+        continue
+    }
+    if {[string match $spare_prefix* [$inst getName]]} {
+        incr spare_flops
         continue
     }
     set port [clock_port [[$inst findITerm CLK] getNet]]
@@ -25,7 +32,7 @@ foreach inst [$block getInsts] {
     lappend flops($port) [list [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 set flop_count [expr {[llength $flops(clk_core)] + [llength $flops(clk_ctrl)]}]
-utl::report "scan flops: [llength $flops(clk_core)] on clk_core, [llength $flops(clk_ctrl)] on clk_ctrl"
+utl::report "scan flops: [llength $flops(clk_core)] on clk_core, [llength $flops(clk_ctrl)] on clk_ctrl, $spare_flops spare flops left out"
 
 # ORDER BY LOCATION
 # Flops are taken in horizontal bands from the top down, left to right in
@@ -148,6 +155,7 @@ foreach index [array names chain] {
 set channel [open $out/stitch.rpt w]
 puts $channel "chains $chain_count, lengths [join $lengths { }]"
 puts $channel "clk_ctrl segment [llength $flops(clk_ctrl)] flops at the start of chain 0"
+puts $channel "spare flops left out of the chains $spare_flops"
 puts $channel [format "links %.0f um in all, longest %.0f um" $wire $longest]
 puts $channel [format "setup WNS, slow     %.3f ns" [sta::worst_slack -max -corner slow]]
 close $channel

@@ -95,7 +95,7 @@ $(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.hash
 
 # GLOBAL PLACEMENT
 $(BUILD)/gpl/inputs.hash: $(BUILD)/pdn/pdn.odb FORCE
-	$(call inputs_hash,flow/gpl.tcl flow/common.tcl flow/settings.tcl $(SDC) $<)
+	$(call inputs_hash,flow/gpl.tcl flow/spares.tcl flow/spares.py flow/common.tcl flow/settings.tcl $(SDC) $<)
 
 $(BUILD)/gpl/gpl.odb: $(BUILD)/gpl/inputs.hash
 	$(call run_stage,gpl,$(OPENROAD) flow/gpl.tcl)
