@@ -263,3 +263,45 @@ proc check_endpoints {} {
     }
     utl::report "endpoints bounded by a path delay only: $bounded"
 }
+
+# FANOUT TREES
+proc pin_slew {inst pin} {
+    set object [get_pins [$inst getName]/$pin]
+    expr {max([get_property $object slew_max_rise], [get_property $object slew_max_fall])}
+}
+
+proc load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set worst [expr {max($worst, [pin_slew [$iterm getInst] [[$iterm getMTerm] getName]])}]
+        }
+    }
+    return $worst
+}
+
+# Each buffer over the slew goal takes the next size up, one step a pass,
+# since its larger input loads the level above.
+proc size_tree_buffers {buffers} {
+    set swaps 0
+    for {set pass 0} {$pass < 6} {incr pass} {
+        set larger {}
+        foreach cell $buffers {
+            set size [lsearch $::tree_buffers [[$cell getMaster] getName]]
+            if {$size < [llength $::tree_buffers] - 1 && [load_slew [[$cell findITerm X] getNet]] > $::tree_max_slew} {
+                lappend larger [list $cell [lindex $::tree_buffers $size+1]]
+            }
+        }
+        if {![llength $larger]} {
+            break
+        }
+        foreach entry $larger {
+            lassign $entry cell master
+            $cell swapMaster [[ord::get_db] findMaster $master]
+        }
+        # A swap drops the parasitics of the cell's nets.
+        estimate_parasitics -placement
+        incr swaps [llength $larger]
+    }
+    return $swaps
+}

@@ -823,6 +823,22 @@ set removed [remove_dangling [lsort -unique $old_nets]]
 utl::report "chains restitched by clock leaf: $leaf_links links between leaves, $removed buffers left without loads removed"
 estimate_parasitics -placement
 
+# FANOUT TREES AGAIN
+# The tree builder moves clock gates, some across a FIFO (release 1.1:
+# u_fifo[3]'s input gate from its channel to above the SRAM), and their
+# scan_en and test_mode pins go with them. The fanout trees of global
+# placement are sized again to their goal, with the case analysis lifted.
+set tree_cells {}
+foreach inst [$block getInsts] {
+    if {[regexp {^tree_\d+$} [$inst getName]]} {
+        lappend tree_cells $inst
+    }
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+set swaps [size_tree_buffers $tree_cells]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+utl::report "fanout trees: $swaps size steps on [llength $tree_cells] buffers after the clock tree"
+
 # TIMING REPAIR
 # The case analysis on scan_en is lifted for the hold repair, so that the
 # links of the scan chains get their hold fixed as well.
