@@ -459,6 +459,47 @@ foreach inst [concat [macro_instances $fifo_macro] [macro_instances $table_macro
     }
 }
 
+# DRIVERS ON CRITICAL WIRES
+# On a path within $wire_slack of its limit at the slow corner, a single-drive
+# gate or register whose edge is slower than $wire_slew is mostly driving wire,
+# and takes the double drive of its own function where the approved list has
+# one. The long-net rule above leaves edges up to 1.5 ns, and release 1.1's
+# worst path ran through six such drivers at 0.69 to 1.17 ns into 48 to 142 fF.
+set wire_slack 0.3
+set wire_slew 0.6
+set channel [open $build/cells/approved.txt r]
+set approved [split [string trim [read $channel]] \n]
+close $channel
+set wire_drivers [dict create]
+foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $wire_slack \
+        -group_path_count 5000 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+            continue
+        }
+        if {[regexp {^(sg13g2_\w+)_1$} [get_property $cell ref_name] -> base] && "${base}_2" in $approved
+                && [get_property $pin slew_max] > $wire_slew} {
+            dict set wire_drivers [get_full_name $cell] [list ${base}_2 [get_property $pin slew_max] [get_property $path_end slack]]
+        }
+    }
+}
+dict for {name entry} $wire_drivers {
+    lassign $entry larger slew slack
+    if {$last_round} {
+        puts $report [format "%s at %.3f ns on a path at %.3f ns, left" $name $slew $slack]
+    } else {
+        replace_cell $name $larger
+        puts $report [format "%s at %.3f ns on a path at %.3f ns, resized to %s" $name $slew $slack $larger]
+    }
+}
+puts $report "drivers on critical wires [dict size $wire_drivers]"
+
 # REPAIR
 # repair_design is left out: it sees the nets that it changes with no wire,
 # and rebuilt long nets with its smallest buffers.
