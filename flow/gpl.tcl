@@ -312,91 +312,6 @@ proc build_tree {net} {
     return [list $buffers [llength $levels]]
 }
 
-# SPARE CELLS
-# Clusters of spare cells for later metal-only fixes (flow/spares.tcl). They
-# are placed on the first pass, where the logic now lies, fixed, and the
-# second pass places the logic around them. The clusters in the logic area
-# stand where every standard cell outside the FIFO channels has one within
-# $spare_radius um of the cluster's centre (flow/spares.py). Each FIFO channel,
-# which opens only at the stack's inner end, gets a small cluster of its own
-# in its spare rows, at the channel's middle.
-source flow/spares.tcl
-set spare_cells {}
-lassign [spare_rows $spare_cluster $spare_cluster_rows] rows_unused cluster_width
-set grow_x [expr {$cluster_width / 2 + [ord::microns_to_dbu 5.0]}]
-set grow_y [expr {$spare_cluster_rows * $row_height / 2 + $row_height}]
-set request [file join $out spare_request.txt]
-set channel_file [open $request w]
-puts $channel_file [format "core %.3f %.3f %.3f %.3f" [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] \
-    [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]
-puts $channel_file "radius $spare_radius"
-puts $channel_file "bin $spare_bin"
-set keepouts [concat [spare_obstacles] $channel_boxes]
-foreach box $keepouts {
-    lassign $box x0 y0 x1 y1
-    puts $channel_file [format "keepout %.3f %.3f %.3f %.3f" [ord::dbu_to_microns [expr {$x0 - $grow_x}]] \
-        [ord::dbu_to_microns [expr {$y0 - $grow_y}]] [ord::dbu_to_microns [expr {$x1 + $grow_x}]] \
-        [ord::dbu_to_microns [expr {$y1 + $grow_y}]]]
-}
-# Cells that the first pass left over an SRAM or a blockage are not served,
-# since the second pass moves them out.
-set served 0
-set over 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    lassign [centre_of [$inst getBBox]] x y
-    if {[channel_of $x $y] ne ""} {
-        continue
-    }
-    set inside 0
-    foreach box $keepouts {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-            set inside 1
-            break
-        }
-    }
-    if {$inside} {
-        incr over
-        continue
-    }
-    puts $channel_file [format "cell %.3f %.3f" [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    incr served
-}
-close $channel_file
-set centres [exec python3 flow/spares.py < $request]
-set label 0
-foreach line [split $centres \n] {
-    lassign $line word x y
-    if {$word ne "centre"} {
-        utl::error FLW 73 "flow/spares.py wrote '$line'"
-    }
-    lappend spare_cells {*}[spare_cluster [format m%02d $label] $spare_cluster $spare_cluster_rows $x $y $spare_reach]
-    incr label
-}
-set main_clusters $label
-set label 0
-foreach inst [macro_instances $fifo_macro] {
-    set outline [$inst getBBox]
-    set first_row [expr {[$core yMin] + ([$outline yMin] - $halo - [$core yMin]) / $row_height * $row_height - $row_height}]
-    set spare_row [expr {$first_row - 3 * $row_height}]
-    set x [ord::dbu_to_microns [expr {([$outline xMin] + [$outline xMax]) / 2}]]
-    regexp {u_fifo\\?\[(\d+)} [$inst getName] -> index
-    lappend spare_cells {*}[spare_cluster f$index $spare_channel_cluster 2 $x 0 $spare_reach $spare_row]
-    incr label
-}
-set spare_area 0.0
-foreach inst $spare_cells {
-    set master [$inst getMaster]
-    set spare_area [expr {$spare_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-}
-set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-utl::report "spare cells: $over cells over SRAMs and blockages after the first pass not served"
-utl::report [format "spare cells: %d clusters in the logic area for %d cells, %d in FIFO channels, %d cells, %.0f um2, %.2f points of utilization" \
-    $main_clusters $served $label [llength $spare_cells] $spare_area [expr {100.0 * $spare_area / $core_area}]]
-
 # NETS OVER THE LIMIT
 # Clock nets are left to the tree builder. Tie cells are never shared by more
 # than 8 loads (floorplan.tcl), which is checked here.
@@ -508,5 +423,100 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 size_tree_buffers $tree_cells
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# SPARE CELLS
+# Clusters of spare cells for later metal-only fixes (flow/spares.tcl), fixed
+# where the logic lies after the second pass, and legalized around by the
+# placement stage. The clusters in the logic area stand where every standard
+# cell outside the FIFO channels, and every pin, whose port buffer the stitch
+# stage adds beside it, has one within $spare_radius um of the cluster's
+# centre (flow/spares.py). Placed on the first pass, they were up to 200 um
+# from logic at placement and 370 um from the port buffers at the die's
+# corners. Each FIFO channel, which opens only at the stack's inner end, gets
+# a small cluster of its own in its spare rows, at the channel's middle.
+source flow/spares.tcl
+set spare_cells {}
+lassign [spare_rows $spare_cluster $spare_cluster_rows] rows_unused cluster_width
+set grow_x [expr {$cluster_width / 2 + [ord::microns_to_dbu 5.0]}]
+set grow_y [expr {$spare_cluster_rows * $row_height / 2 + $row_height}]
+set request [file join $out spare_request.txt]
+set channel_file [open $request w]
+puts $channel_file [format "core %.3f %.3f %.3f %.3f" [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] \
+    [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]
+puts $channel_file "radius $spare_radius"
+puts $channel_file "bin $spare_bin"
+set keepouts [concat [spare_obstacles] $channel_boxes]
+foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    puts $channel_file [format "keepout %.3f %.3f %.3f %.3f" [ord::dbu_to_microns [expr {$x0 - $grow_x}]] \
+        [ord::dbu_to_microns [expr {$y0 - $grow_y}]] [ord::dbu_to_microns [expr {$x1 + $grow_x}]] \
+        [ord::dbu_to_microns [expr {$y1 + $grow_y}]]]
+}
+# Cells left over an SRAM or a blockage are not served, since legalization
+# moves them out.
+set served 0
+set over 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    lassign [centre_of [$inst getBBox]] x y
+    if {[channel_of $x $y] ne ""} {
+        continue
+    }
+    set inside 0
+    foreach box $keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            set inside 1
+            break
+        }
+    }
+    if {$inside} {
+        incr over
+        continue
+    }
+    puts $channel_file [format "cell %.3f %.3f" [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr served
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    lassign [centre_of [$bterm getBBox]] x y
+    puts $channel_file [format "cell %.3f %.3f" [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr served
+}
+close $channel_file
+set centres [exec python3 flow/spares.py < $request]
+set label 0
+foreach line [split $centres \n] {
+    lassign $line word x y
+    if {$word ne "centre"} {
+        utl::error FLW 73 "flow/spares.py wrote '$line'"
+    }
+    lappend spare_cells {*}[spare_cluster [format m%02d $label] $spare_cluster $spare_cluster_rows $x $y $spare_reach]
+    incr label
+}
+set main_clusters $label
+set label 0
+foreach inst [macro_instances $fifo_macro] {
+    set outline [$inst getBBox]
+    set first_row [expr {[$core yMin] + ([$outline yMin] - $halo - [$core yMin]) / $row_height * $row_height - $row_height}]
+    set spare_row [expr {$first_row - 3 * $row_height}]
+    set x [ord::dbu_to_microns [expr {([$outline xMin] + [$outline xMax]) / 2}]]
+    regexp {u_fifo\\?\[(\d+)} [$inst getName] -> index
+    lappend spare_cells {*}[spare_cluster f$index $spare_channel_cluster 2 $x 0 $spare_reach $spare_row]
+    incr label
+}
+set spare_area 0.0
+foreach inst $spare_cells {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+utl::report "spare cells: $over cells over SRAMs and blockages not served"
+utl::report [format "spare cells: %d clusters in the logic area for %d cells and pins, %d in FIFO channels, %d cells, %.0f um2, %.2f points of utilization" \
+    $main_clusters $served $label [llength $spare_cells] $spare_area [expr {100.0 * $spare_area / $core_area}]]
 
 write_db $out/gpl.odb

@@ -105,7 +105,7 @@ set spare_cluster {sg13g2_sdfrbpq_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_xnor2_1 s
 set spare_channel_cluster {sg13g2_sdfrbpq_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1
     sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4}
 set spare_cluster_rows 3
-set spare_radius 160.0               ;# um from a cluster's centre to the logic that it serves
+set spare_radius 165.0               ;# um from a cluster's centre to the logic that it serves
 set spare_bin 10.0                   ;# um, the grid that the cover counts cells on
 set spare_reach 60.0                 ;# um that a cluster may move to a free place
 set spare_tie_loads 8                ;# the fanout limit
