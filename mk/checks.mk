@@ -9,7 +9,7 @@ OUTLINE_FROZEN ?= 1
 CELL_CHECKPOINTS = $(wildcard $(foreach stage,scan gpl place cts route,$(BUILD)/$(stage)/$(stage).odb) \
 	$(BUILD)/eco/eco.odb $(BUILD)/eco2/eco.odb $(BUILD)/eco3/eco.odb $(BUILD)/eco4/eco.odb $(BUILD)/ports/ports.odb $(BUILD)/final/final.odb)
 
-.PHONY: check-cells check-floorplan check-final-layout bands stage-counts path-excerpts early bench probes model-test upset reset-xcheck own-checks ci
+.PHONY: check-cells check-floorplan check-final-layout bands stage-counts spares path-excerpts early bench probes model-test upset reset-xcheck own-checks ci
 
 check-cells:
 	APPROVED=$(APPROVED_CELLS) DESIGN=$(BUILD)/synth/synth.v $(CHECK_OPENROAD) scripts/check_cells.tcl
@@ -68,6 +68,16 @@ bands:
 # Cells, area and flops after every stage, for the planned size.
 stage-counts:
 	BUILD=$(BUILD) REPORT=$(BUILD)/final/stage_counts.rpt $(CHECK_OPENROAD) scripts/stage_counts.tcl
+
+# The spare cells of the final layout: a table with their distances to the
+# logic and a picture, and with RUN=name both go to runs/ under that run.
+# SPARES_DB takes another checkpoint. A crash in the database reader leaves
+# no line of the script's own, hence the FAIL line here.
+SPARES_DB ?= $(FINAL_DB)
+SPARES_DIR := $(BUILD)/final/spares
+spares:
+	DATABASE=$(SPARES_DB) OUT=$(SPARES_DIR) RUN=$(RUN) $(CHECK_OPENROAD) scripts/spare_table.tcl || { echo "FAIL spares: scripts/spare_table.tcl on $(SPARES_DB)"; exit 1; }
+	@if [ -n "$(RUN)" ]; then cp $(SPARES_DIR)/spares.rst runs/spares.rst && cp $(SPARES_DIR)/spares.png runs/spares.png && echo "spares: runs/spares.rst and runs/spares.png of run $(RUN)"; fi
 
 # Worst-path excerpts of a sign-off run for runs/, with the worst paths from
 # scan_en in the shift mode timed on the build's final netlist and its own

@@ -203,11 +203,15 @@ proc worst_path {args} {
 }
 
 # PLACEMENT
+# Spare cells take rows, so they count in the utilization, but they are
+# listed apart from the function's placed cells.
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set cell_area 0.0
 set macro_area 0.0
 set placed 0
+set spares 0
+set spare_area 0.0
 array set unit_cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -219,8 +223,13 @@ foreach inst [$block getInsts] {
     if {[$master isFiller]} {
         continue
     }
-    incr placed
     set cell_area [expr {$cell_area + $area}]
+    if {[string match $spare_prefix* [$inst getName]]} {
+        incr spares
+        set spare_area [expr {$spare_area + $area}]
+        continue
+    }
+    incr placed
     set name [string map {\\ {}} [$inst getName]]
     if {[string match u_ctrl.* $name]} {
         lappend unit_cells(u_ctrl) [concat [centre $inst] $area]
@@ -278,11 +287,12 @@ foreach bterm [$block getBTerms] {
 # A configuration tree starts at a logic cell of ctrl and ends at logic of
 # another unit, a status tree the other way. Each tree is measured per unit
 # at its far end, as the half-perimeter of its driver and the loads there.
+# The spare cells' tie nets are no part of the design's wire.
 set config {}
 set status {}
 set design_hpwl 0.0
 foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL}} {
+    if {[$net getSigType] ni {SIGNAL} || [string match $spare_prefix* [$net getName]]} {
         continue
     }
     set design_hpwl [expr {$design_hpwl + [net_hpwl $net]}]
@@ -331,6 +341,7 @@ puts $channel "database $::env(DATABASE)"
 puts $channel "wires estimated from placement, lengths are half-perimeters (HPWL) in um, slack is setup at the slow corner in ns"
 puts $channel ""
 puts $channel [format "placed cells        %d" $placed]
+puts $channel [format "spare cells         %d, %.0f um2" $spares $spare_area]
 puts $channel [format "utilization         %.1f %%" $utilization]
 puts $channel [format "setup WNS, slow     %.3f ns" [sta::worst_slack -max -corner slow]]
 puts $channel [format "setup TNS, slow     %.3f ns" [sta::total_negative_slack -max -corner slow]]

@@ -141,7 +141,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 # TREES
 # Which of the tree builder's two clk_core trees each register and clock gate
 # hangs on: the register tree below clkbuf_regs_0_clk_core or the other below
-# clkbuf_0_clk_core, found by walking up from its clock pin.
+# clkbuf_0_clk_core, found by walking up from its clock pin. Spare flops have
+# their clock pin tied and are counted apart.
 proc clock_root {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
@@ -168,8 +169,15 @@ proc clock_root {iterm} {
     return none
 }
 set roots [dict create]
+set spare_flops 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match $spare_prefix* [$inst getName]]} {
+        if {[regexp {^sg13g2_s?df} $master]} {
+            incr spare_flops
+        }
+        continue
+    }
     if {[string match sg13g2_slgcp* $master]} {
         set kind "clock gates"
     } elseif {[regexp {^sg13g2_s?df} $master]} {
@@ -229,6 +237,7 @@ foreach key [lsort [dict keys $roots]] {
     lassign [split $key ,] kind root
     lappend lines [format "  %-12s %-24s %6d" $kind $root [dict get $roots $key]]
 }
+lappend lines [format "  %-12s %-24s %6d" "spare flops" "on no tree" $spare_flops]
 
 set channel [open $::env(REPORT) w]
 puts $channel [join $lines \n]

@@ -14,6 +14,12 @@ foreach name {APPROVED DESIGN} {
 set approved_path $::env(APPROVED)
 set design_path $::env(DESIGN)
 
+# SPARE PREFIX
+set flow [interp create]
+if {[catch {$flow eval {source flow/settings.tcl; set spare_prefix}} spare_prefix]} {
+    fail "flow/settings.tcl gives no spare_prefix: $spare_prefix"
+}
+
 # APPROVED LIST
 if {![file readable $approved_path]} {
     fail "cannot read the approved list $approved_path"
@@ -81,11 +87,17 @@ if {$block eq "NULL"} {
 }
 
 # INSTANCES
+# Spare cells are held to the list like the rest and listed as a class of their own.
 set counts [dict create]
+set spares [dict create]
 set outside {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    dict incr counts $master
+    if {[string match $spare_prefix* [$inst getName]]} {
+        dict incr spares $master
+    } else {
+        dict incr counts $master
+    }
     if {![dict exists $approved $master]} {
         lappend outside [list [$inst getName] $master]
     }
@@ -94,12 +106,18 @@ set total [llength [$block getInsts]]
 if {$total == 0} {
     fail "$design_path has no instances"
 }
+set spare_total [tcl::mathop::+ 0 {*}[dict values $spares]]
 
-puts "check_cells: $design_path, $total instances of [dict size $counts] cells, against [dict size $approved] approved names"
-foreach master [lsort [dict keys $counts]] {
-    set mark [expr {[dict exists $approved $master] ? "" : "  not approved"}]
-    puts [format "  %-34s %7d%s" $master [dict get $counts $master] $mark]
+proc list_counts {counts} {
+    foreach master [lsort [dict keys $counts]] {
+        set mark [expr {[dict exists $::approved $master] ? "" : "  not approved"}]
+        puts [format "  %-34s %7d%s" $master [dict get $counts $master] $mark]
+    }
 }
+puts "check_cells: $design_path, $total instances of [llength [lsort -unique [concat [dict keys $counts] [dict keys $spares]]]] cells, against [dict size $approved] approved names"
+list_counts $counts
+puts "check_cells: spares ($spare_prefix*), $spare_total instances of [dict size $spares] cells"
+list_counts $spares
 
 if {[llength $outside]} {
     foreach entry [lsort -index 1 $outside] {

@@ -42,7 +42,7 @@ if {[catch {$flow eval {source flow/settings.tcl}} message]} {
     puts stderr "check_floorplan: FAIL flow/settings.tcl: $message"
     exit 1
 }
-foreach name {macro_halo table_corridor} {
+foreach name {macro_halo table_corridor spare_prefix} {
     if {[catch {$flow eval [list set $name]} value]} {
         puts stderr "check_floorplan: FAIL flow/settings.tcl sets no $name"
         exit 1
@@ -78,7 +78,8 @@ foreach inst [$block getInsts] {
 # Utilization is judged on the placed design, the cells after placement and its repair. A later
 # checkpoint is judged by the placement checkpoint of its build (PLACED_DATABASE), and its own
 # figure is only reported. Cells that only later stages add are found by the names of
-# scripts/growth.tcl, and fill and antenna diodes by their type.
+# scripts/growth.tcl, and fill and antenna diodes by their type. Spare cells take rows like any
+# cell, so their area counts, and it is shown apart.
 set later_names {(^|/)(clkbuf_|clkload[0-9]|delaybuf_|sram_clock_[0-9]|clk_ctrl_delay_[0-9]|hold[0-9]+$|(input|output)[0-9]+$|eco[0-9]*_(clock|net|pin)_[0-9]+$)}
 proc later_cells {block} {
     set found {}
@@ -94,6 +95,7 @@ proc later_cells {block} {
 proc utilization_of {block} {
     set dbu [$block getDbUnitsPerMicron]
     set cell_area 0.0
+    set spare_area 0.0
     set macro_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -101,7 +103,11 @@ proc utilization_of {block} {
             set box [$inst getBBox]
             set macro_area [expr {$macro_area + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
         } elseif {[$master getType] ne "CORE_SPACER"} {
-            set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+            set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+            set cell_area [expr {$cell_area + $area}]
+            if {[string match $::settings(spare_prefix)* [$inst getName]]} {
+                set spare_area [expr {$spare_area + $area}]
+            }
         }
     }
     set core [$block getCoreArea]
@@ -110,8 +116,8 @@ proc utilization_of {block} {
         return ""
     }
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    return [list $utilization [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-        $utilization $cell_area $macro_area $core_area]]
+    return [list $utilization [format "%.1f%% (cells %.0f um2, of which spares %.0f um2, macros %.0f um2, core %.0f um2)" \
+        $utilization $cell_area $spare_area $macro_area $core_area]]
 }
 
 proc judge_utilization {utilization detail} {
@@ -529,14 +535,21 @@ proc chain_targets {net} {
     return $targets
 }
 
+# Spare flops have their clock and scan pins tied and belong on no chain, so they are counted apart.
 set registers 0
 set plain_registers 0
+set spare_flops 0
 foreach inst $cells {
-    if {[register $inst]} {
-        incr registers
-        if {![scan_flop $inst]} {
-            incr plain_registers
-        }
+    if {![register $inst]} {
+        continue
+    }
+    if {[string match $settings(spare_prefix)* [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
+    incr registers
+    if {![scan_flop $inst]} {
+        incr plain_registers
     }
 }
 
@@ -576,6 +589,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
             lappend chain_errors "chain $index meets $name a second time"
             break
         }
+        if {[string match $settings(spare_prefix)* $name]} {
+            lappend chain_errors "spare flop $name is on chain $index"
+        }
         dict set on_chain $name $index
         incr length
         set output [$target findITerm Q]
@@ -591,13 +607,13 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 
 if {$idle_inputs == $chain_count} {
-    result OPEN scan_chains "not stitched: scan_in drives nothing yet ($registers registers, $plain_registers without scan)"
+    result OPEN scan_chains "not stitched: scan_in drives nothing yet ($registers registers, $plain_registers without scan, $spare_flops spare flops apart)"
 } elseif {[llength $chain_errors] || [llength $lengths] != $chain_count} {
     result FAIL scan_chains "[llength $lengths] of $chain_count chains complete: [join [lrange $chain_errors 0 9] {; }]"
 } else {
     set lengths [lsort -integer $lengths]
     set scanned [dict size $on_chain]
-    set detail "$chain_count chains of [lindex $lengths 0] to [lindex $lengths end] flops, $scanned of $registers registers"
+    set detail "$chain_count chains of [lindex $lengths 0] to [lindex $lengths end] flops, $scanned of $registers registers, $spare_flops spare flops apart"
     if {$scanned == $registers} {
         result PASS scan_chains $detail
     } else {

@@ -14,7 +14,7 @@ set flow [interp create]
 if {[catch {$flow eval {source flow/settings.tcl}} message]} {
     fail "flow/settings.tcl: $message"
 }
-foreach name {antenna_diode tie_high tie_low} {
+foreach name {antenna_diode tie_high tie_low spare_prefix} {
     if {[catch {$flow eval [list set $name]} value]} {
         fail "flow/settings.tcl sets no $name"
     }
@@ -65,7 +65,9 @@ if {$core_area <= 0} {
 # CLASSES
 # Names are those that the flow's tools give: the tree builder and the flow's own tree cells
 # (cts.tcl), the fanout trees of global placement (gpl.tcl), repair_timing and repair_design, buffer_ports (stitch.tcl) and the ECO rounds
-# (eco.tcl). A repair cell inside a unit carries the unit's path before its own name.
+# (eco.tcl). A repair cell inside a unit carries the unit's path before its own name. Spare cells
+# and their tie cells (gpl.tcl) carry the spare prefix and are placed with the logic, so the class
+# only counts those that a later stage added or removed.
 set classes {
     clock_tree   "clock tree"
     hold         "hold buffers"
@@ -74,6 +76,7 @@ set classes {
     eco          "ECO"
     tie          "tie cells"
     antenna      "antenna diodes"
+    spares       "spare cells"
     resizing     "resizing"
 }
 set patterns {
@@ -85,6 +88,9 @@ set patterns {
 }
 
 proc class_of {inst} {
+    if {[string match $::settings(spare_prefix)* [$inst getName]]} {
+        return spares
+    }
     set master [[$inst getMaster] getName]
     if {[string match $::settings(antenna_diode)* $master]} {
         return antenna
@@ -122,7 +128,7 @@ set placed_area 0.0
 set placed_macro_area 0.0
 set placed_later {}
 foreach inst [$placed getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER" || [class_of $inst] ni {"" repair tie}} {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER" || [class_of $inst] ni {"" repair tie spares}} {
         lappend placed_later [$inst getName]
     }
     if {[[$inst getMaster] isBlock]} {
@@ -140,6 +146,10 @@ if {[llength $placed_later]} {
 set final_area 0.0
 set final_macro_area 0.0
 set present [dict create]
+set spare_cells 0
+set spare_area 0.0
+set spare_flops 0
+set spare_ties 0
 foreach inst [$final getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -153,6 +163,16 @@ foreach inst [$final getInsts] {
     set cell_area [master_area $master]
     set final_area [expr {$final_area + $cell_area}]
     dict set present $name 1
+    if {[class_of $inst] eq "spares"} {
+        incr spare_cells
+        set spare_area [expr {$spare_area + $cell_area}]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            incr spare_flops
+        }
+        if {[$master getName] in $tie_cells} {
+            incr spare_ties
+        }
+    }
     if {[dict exists $placed_masters $name]} {
         set before [[dict get $placed_masters $name] getMaster]
         if {[$before getName] ne [$master getName]} {
@@ -523,10 +543,12 @@ foreach root $members(hold) {
 }
 
 # Every scan link of the final layout, with or without hold buffers, by the leaf nets it joins.
+# Spare flops have their scan input tied and are on no chain.
 set all_links [dict create different 0 same 0 port 0 logic 0 crossing 0]
 foreach inst [$final getInsts] {
     set scan_data [$inst findITerm SCD]
-    if {$scan_data eq "NULL" || [$inst findITerm SCE] eq "NULL" || [$scan_data getNet] eq "NULL"} {
+    if {$scan_data eq "NULL" || [$inst findITerm SCE] eq "NULL" || [$scan_data getNet] eq "NULL"
+        || [class_of $inst] eq "spares"} {
         continue
     }
     lassign [source_of [$scan_data getNet]] kind source_inst
@@ -546,10 +568,11 @@ foreach inst [$final getInsts] {
 
 # TIE CELLS
 # Tie cells of the final layout by the pins they hold, and the placement's tie cells that
-# later stages removed, by what they held there.
+# later stages removed, by what they held there. The spare cells' own tie cells are counted
+# with the spares.
 set tie_uses [dict create]
 foreach inst [$final getInsts] {
-    if {[[$inst getMaster] getName] ni $tie_cells} {
+    if {[[$inst getMaster] getName] ni $tie_cells || [class_of $inst] eq "spares"} {
         continue
     }
     set net [output_net $inst]
@@ -611,6 +634,8 @@ line "%-40s %8d %12.1f %8.3f" unaccounted [llength $unaccounted] $left [points $
 set cell_change [expr {[dict size $present] - [dict size $placed_masters]}]
 line "%-40s %8d %12.1f %8.3f" "growth after placement" $cell_change $growth [points $growth]
 line "Resized cells are not in the cell total: %d larger, %d smaller." $resized_up $resized_down
+line "Spare cells in the final layout, not growth: %d, %.1f um2, %.3f points, of them %d flops and %d tie cells." \
+    $spare_cells $spare_area [points $spare_area] $spare_flops $spare_ties
 
 line ""
 line "%-40s %8s %8s" "hold buffers by chain end" buffers chains

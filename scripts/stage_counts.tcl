@@ -9,6 +9,12 @@ foreach name {BUILD REPORT} {
     }
 }
 
+# SPARE PREFIX
+set flow [interp create]
+if {[catch {$flow eval {source flow/settings.tcl; set spare_prefix}} spare_prefix]} {
+    fail "flow/settings.tcl gives no spare_prefix: $spare_prefix"
+}
+
 # CHECKPOINTS
 # Every stage of the flow in order. Each must be there, so that no step of
 # the growth is left out.
@@ -30,7 +36,9 @@ set stages {
 }
 
 # Standard cells only: macros, fill and the flow's tap and end cells are
-# not counted, as sign-off counts its placed cells.
+# not counted, as sign-off counts its placed cells. Spare cells are a class
+# of their own, so the function's cells and the spares add up to sign-off's
+# count.
 proc count_block {path} {
     if {![file readable $path]} {
         fail "cannot read $path"
@@ -41,31 +49,34 @@ proc count_block {path} {
     }
     set block [[$database getChip] getBlock]
     set dbu [$block getDbUnitsPerMicron]
-    set cells 0
-    set area 0.0
-    set flops 0
+    foreach class {function spare} {
+        set cells($class) 0
+        set area($class) 0.0
+        set flops($class) 0
+    }
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master isFiller] || [$master isEndCap]
             || [string match *fill* [$master getName]] || [string match *decap* [$master getName]]} {
             continue
         }
-        incr cells
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set class [expr {[string match $::spare_prefix* [$inst getName]] ? "spare" : "function"}]
+        incr cells($class)
+        set area($class) [expr {$area($class) + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         if {[regexp {^sg13g2_s?df} [$master getName]]} {
-            incr flops
+            incr flops($class)
         }
     }
     odb::dbDatabase_destroy $database
-    return [list $cells $area $flops]
+    return [list $cells(function) $area(function) $flops(function) $cells(spare) $area(spare) $flops(spare)]
 }
 
-set lines [list [format "%-10s %8s %8s %12s %8s" stage cells added area_um2 flops]]
+set lines [list [format "%-10s %8s %8s %12s %8s %8s %10s %12s" stage cells added area_um2 flops spares spare_um2 spare_flops]]
 set previous ""
 foreach {stage path} $stages {
-    lassign [count_block $::env(BUILD)/$path] cells area flops
+    lassign [count_block $::env(BUILD)/$path] cells area flops spares spare_area spare_flops
     set added [expr {$previous eq "" ? "" : $cells - $previous}]
-    lappend lines [format "%-10s %8d %8s %12.0f %8d" $stage $cells $added $area $flops]
+    lappend lines [format "%-10s %8d %8s %12.0f %8d %8d %10.0f %12d" $stage $cells $added $area $flops $spares $spare_area $spare_flops]
     set previous $cells
 }
 set channel [open $::env(REPORT) w]

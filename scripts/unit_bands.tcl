@@ -23,7 +23,7 @@ set die_top [expr {double([$die yMax]) / $dbu}]
 # CELLS BY UNIT
 # A cell belongs to the unit of the first name in its hierarchical
 # instance name. Cells that synthesis left at the top, and the cells that
-# the flow added (tree, repair, ties, fill), are left out.
+# the flow added (tree, repair, ties, fill, spares), are left out.
 set units {u_rx u_grp u_dtab u_fifo u_xbar u_ctrl u_timebase u_core_reset u_ctrl_reset}
 foreach unit $units {
     set cells($unit) {}

@@ -40,7 +40,7 @@ else
     rm -f "$netlist" "$out/traced.txt"
     SCAN_DB=$out/scan.odb SCAN_DIR=$out openroad -exit -no_init -no_splash -threads 4 \
         tests/write_scan_netlist.tcl > "$out/netlist.log" 2>&1 || { tail -20 "$out/netlist.log"; fail "netlist or trace failed"; }
-    grep '^chain' "$out/netlist.log"
+    grep -E '^(chain|spare)' "$out/netlist.log"
     cmp -s "$out/chains.txt" "$out/traced.txt" || fail "traced chains differ from $chains"
     echo "scan shift: traced chains match $chains"
 fi

@@ -1,6 +1,8 @@
 set database $::env(SCAN_DB)
 set out $::env(SCAN_DIR)
 set chain_count 8
+set flow [interp create]
+set spare_prefix [$flow eval {source flow/settings.tcl; set spare_prefix}]
 
 read_db $database
 set block [ord::get_db_block]
@@ -72,9 +74,16 @@ proc clock_source {inst} {
     return "none"
 }
 
+# Spare flops have their scan pins tied and are counted apart.
 set flop_total 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] eq "NULL"} {
+        continue
+    }
+    if {[string match $spare_prefix* [$inst getName]]} {
+        incr spare_flops
+    } else {
         incr flop_total
     }
 }
@@ -121,6 +130,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
             lappend domains $domain
         }
     }
+    foreach name [lsearch -all -inline -glob $names $spare_prefix*] {
+        puts "chain $index holds the spare flop $name"
+        incr errors
+    }
     set last [lindex $names end]
     puts "chain $index: [llength $names] flops, clock domains in order: $domains, last flop $last"
     if {[regexp {^u_c\w*_reset/chain_[abc]\\\[0\\\]} $last]} {
@@ -136,6 +149,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 close $channel
 
+puts "spare flops: $spare_flops, not counted as scan flops"
 if {$traced_flops != $flop_total} {
     puts "$traced_flops of $flop_total scan flops lie on a chain"
     incr errors
