@@ -1,7 +1,7 @@
 Coyote-RDO design review
 ========================
 
-The plan was reviewed against the requirements before design work started, by working concrete cases through it. Cases R1 to R12 come from that review. Cases S1 to S6 come from a second review of the revised plan. Cases F1 to F4 were found while the block was built for release 1.0, and cases G1 to G10 in the power and area recovery towards release 1.1, from release 1.0's layout and the recovery runs (*Recovery runs towards release 1.1* in runs/). Every case was held against the plan and led to the fix shown, which is now in *Coyote-RDO specification* and *Coyote-RDO interface*. The status gives the run that covers the case. Bench runs are those of the bench on the RTL of the commit that set ``SKID_DEPTH`` to 1 (signoff lock, design and bench: PASS). Runs named trial-3000, trial-skid1 and outline-3228 are in the run table.
+The plan was reviewed against the requirements before design work started, by working concrete cases through it. Cases R1 to R12 come from that review. Cases S1 to S6 come from a second review of the revised plan. Cases F1 to F4 were found while the block was built for release 1.0, and cases G1 to G10 in the power and area recovery towards release 1.1, from release 1.0's layout and the recovery runs (*Recovery runs towards release 1.1* in runs/). Cases P1 to P4 come from the review of the plan for release 1.2 (spare cells and sign-off on the kit's libraries, where they are S1 to S4), and cases H1 to H4 from that plan's items, on release 1.1's layout (*Runs towards release 1.2* in runs/). Every case was held against the plan and led to the fix shown, which is now in *Coyote-RDO specification* and *Coyote-RDO interface*. The status gives the run that covers the case. Bench runs are those of the bench on the RTL of the commit that set ``SKID_DEPTH`` to 1 (signoff lock, design and bench: PASS). Runs named trial-3000, trial-skid1 and outline-3228 are in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -211,5 +211,53 @@ The plan was reviewed against the requirements before design work started, by wo
      - A port paths stage after the last ECO round gives each hold delay cell on a functional port's worst path the fastest master that keeps the ECO hold margin, and steps the other cells on it, its register included, up in size while the port gains; it reads the budgets' reference registers after the extracted parasitics, as the hand-off SDC does.
      - the port table of ``make views`` at each corner against release 1.0's
      - ports-3, and release 1.1's release run clone-1 with the same port table: every interface at or above release 1.0's time at every corner (least margin: control outputs at the fast corner, 16.129 against 16.115 ns); ports-1 and ports-2, without the reference fix and without the registers, missed ``time_gray`` by 30 ps and the control outputs by 3 ps (*Recovery runs towards release 1.1*)
+   * - P1
+     - Spare flip-flops stop the scan scripts. The chain stitch takes every cell with an ``SCD`` pin and traces its clock to a port, so a spare scan flop with a tied clock stops it, and a plain flop passes the stitch but fails the floorplan check's ``scan_chains``, which counts every cell with a ``CLK`` pin and no ``GATE`` pin as a register.
+     - high
+     - Spares use the design's scan flop with ``SCD`` and ``SCE`` tied. The stitch, the floorplan check, the scan-shift trace, the growth report, the stage counts and the run scripts pass over the ``spare_`` prefix and report spare flops apart.
+     - the floorplan check and the scan-shift test on each run, with ``tests/cases/spare_in_chain.tcl`` as the bad input
+     - the case fails both checks (``spare flop spare_m00_00_sdfrbpq_1 is on chain 3``); spare-1's stitch and tree stage databases pass both, 8 chains of 1,321 to 1,322 flops, 58 spare flops apart; spare-3's stitch keeps those lengths with 60 spare flops apart
+   * - P2
+     - The 150 um rule cannot be met in the FIFO channels, which open only at the stack's inner end, so their outer capture registers are about 590 um from any spare outside.
+     - medium
+     - A small cluster in each channel's spare rows (flip-flop, mux, NAND, NOR, inverter and a buffer for each tree), and the channel's distance to the other types listed as a known weakness.
+     - ``make spares`` on the final layout (farthest cell from each type, through the channel's inner end)
+     - on the trial placement bt: 290 to 298 um from a channel cell to the types that the channel clusters hold, 740 to 751 um to the others; spare-3's figures to come from its final layout
+   * - P3
+     - A later fix would break the fanout limit of 8: the reset, scan-enable and clock trees are at their least buffer count, so their leaves mostly hold 8 loads, and a spare flop joined to one makes 9.
+     - medium
+     - Each cluster holds a buffer for each tree that its flip-flop would join (``buf_4`` for the clock, ``buf_2`` and ``buf_4`` for the reset and scan enable), and the integration notes write the fix as splitting the leaf through it.
+     - the cluster contents in ``runs/spares.rst``, integration notes (Spare cells)
+     - every cluster of spare-3 holds one ``buf_2`` and two ``buf_4``
+   * - P4
+     - The record run and the release run did not fit the session limit: ``make signoff SIGNOFF_ARGS=--record`` rebuilds every stage (about 5 h) and without ``--release`` also runs the extra DRC rules and LVS, about 6.5 h, before a release run of about 5.5 h.
+     - medium
+     - The record is ``signoff run --record`` on the accepted run's build, with DRC and its extra rules apart by ``--only drc`` with an ``--out`` of its own, and the release run starts at the beginning of a session.
+     - the run table
+     - open until release 1.2's record and release runs
+   * - H1
+     - Sign-off timed the cells and the 256x48 SRAM with the platform's copies of the Liberty (cell revision 0.1.3), the flow and the views with the kit's (0.1.4), so release 1.1 signed off +0.296 ns setup and +0.088 ns hold where the chip sees +0.157 and +0.057 ns.
+     - high
+     - Each corner and each SRAM type gets the kit's Liberty in ``signoff/coyote_rdo.toml``.
+     - sign-off's tool scripts and figures against the read-back
+     - on release 1.1's layout: every corner reads the kit's files, setup +0.157 ns and hold +0.058 ns against the read-back's +0.157 and +0.057 (*Sign-off on the kit's libraries* in runs/)
+   * - H2
+     - A logic fix after tape-out needs new base layers, since release 1.1 has no spare cells.
+     - high
+     - Spare clusters placed at global placement over the logic area (cover of 165 um from a cluster's centre), and small ones in the FIFO channels, inputs tied, outputs open, fixed and untouchable.
+     - ``make spares``, the floorplan check, sign-off's ``structure``, ``equiv``, ``crossings``, ``gatesim`` and ``lvs``
+     - three clusters added to release 1.1's final database passed ``structure``, ``equiv``, ``rtl``, ``crossings``, ``gatesim``, ``electrical`` and ``constrained``; spare-3 at placement: 52 + 8 clusters, 0.45 points, 56.5%; its sign-off to come
+   * - H3
+     - Release 1.1's worst setup path on the kit's Liberty (+0.157 ns) runs from a table capture register through group 2's record logic in FIFO 2's channel on size-1 drivers into 48 to 142 fF, with slews of 0.69 to 1.17 ns.
+     - medium
+     - Each ECO round but the last gives a single-drive driver on a path within 0.3 ns of its limit, whose edge is over 0.6 ns, the double drive of its function.
+     - the ECO reports, sign-off ``slack``
+     - on release 1.1's first ECO database the rule took that round's WNS from -0.408 to +0.330 ns and the path from +0.159 to +0.98 ns (flow timing); spare-3's figures to come
+   * - H4
+     - The ``scan_en`` tree had a level of two loads in a FIFO channel (``tree_3108``) and a leaf of 218 fF at 1.37 ns (``tree_1614``) after the tree stage moved a clock gate out of the channel.
+     - low
+     - A channel's last two nodes join the level above as a bundle, and the tree stage sizes the fanout trees again after moving the gates.
+     - the global placement checkpoint, the tree stage log, ``runs/worst_paths.rst``
+     - no tree buffer of two loads or fewer on the trial placement (14 before); 71 size steps after the tree on spare-3; its ``scan_en`` paths to come
 
 The plan's link capacity figures had also left out the idle byte between packets. With it, full packets carry 1.14 hits per cycle and one-record packets 0.89, and the design is unchanged because packets grow under load.

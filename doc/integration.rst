@@ -349,3 +349,27 @@ Scan and test
 -------------
 
 The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, without lockup latches. In the ``shift`` mode both clock pins run from one tester clock at 40 ns (25 MHz). ``scan_en`` is the shift enable and also opens every clock gate. ``test_mode`` at 1 takes both resets straight from their pins. The ``shift`` constraints hold ``test_mode`` at 1 and leave ``scan_en`` free as an input with 25% of the period, so the shift cycles, the capture cycle and the scan enable tree are all timed at the tester clock. Chains 0 to 3 hold 1,322 flops and chains 4 to 7 hold 1,321 (the chains restitched at the tree stage of release 1.1's record run, as in release 1.0), so a load takes 1,322 shift cycles, 52.9 us at 25 MHz. The ``clk_ctrl`` flops (94) form one segment at the start of chain 0; the chain order is in the final netlist.
+
+Spare cells
+-----------
+
+The layout holds clusters of spare cells for logic fixes in the metal layers alone. Every spare's name begins with ``spare_``: the clusters in the logic area are ``spare_m00`` upwards and the small clusters in the FIFO channels ``spare_f0`` to ``spare_f7`` (one under each FIFO), and each cell adds its place in the cluster and its type (``spare_m07_03_nand2_1``). ``runs/spares.rst`` lists every spare with its cell, place and band, and ``runs/spares.png`` shows the clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Cells
+   * - logic area
+     - ``sdfrbpq_1``, ``mux2_1``, ``xor2_1``, ``xnor2_1``, ``a21oi_1``, ``o21ai_1``, ``and2_1``, ``or2_1``, ``nand2_1``, ``nor2_1``, ``inv_1``, ``inv_2``, ``buf_2``, two ``buf_4``, and four ``tielo``
+   * - FIFO channel
+     - ``sdfrbpq_1``, ``mux2_1``, ``nand2_1``, ``nor2_1``, ``inv_1``, ``buf_2``, two ``buf_4``, and two ``tielo``
+
+Every spare input, the flip-flop's ``CLK``, ``RESET_B``, ``D``, ``SCD`` and ``SCE`` included, is on a tie-low cell of its own cluster, at most eight inputs to a tie cell, and every output is open. A spare flip-flop is therefore held in reset with its clock stopped. It draws no clock power, loads no tree and belongs to no scan chain. The spares are fixed, marked untouchable for the repair, and counted apart in the flow's reports.
+
+A fix in the metal layers alone goes as follows:
+
+1. Take the spares from the nearest cluster that holds the types needed (``runs/spares.rst``). Cut each used input from its tie net and wire it to its signal; unused inputs stay tied.
+2. A spare flip-flop takes its clock from a leaf net of the branch that clocks the registers it joins: the same clock gate for gated registers (``u_*_gate.u_cell``), an ungated leaf otherwise. Its ``RESET_B`` takes the reset tree of its domain (the ``tree_*`` net behind ``u_core_reset`` or ``u_ctrl_reset``). ``SCE`` and ``SCD`` stay tied, so the new register is out of the chains, which keep their lengths.
+3. The leaves of the clock, reset and scan-enable trees mostly hold eight loads, the fanout limit. Where the chosen leaf is full, split it through the cluster's spare buffer of that tree: a ``buf_4`` on the leaf buffer's own input net, as a second leaf beside it, for the clock (the tree's leaf buffer is ``sg13g2_buf_4``), and a ``buf_2`` or ``buf_4`` in the same way for the reset or scan enable. Move half of the leaf's loads and the new flip-flop to it. Where the leaf buffer's input net is itself full, put the spare buffer behind the leaf buffer instead, and time the moved registers' clock again.
+4. Reroute incrementally: ``global_route -start_incremental``, the connections, ``odb::dbWire_destroy`` on every touched net, ``global_route -end_incremental``, ``detailed_route``, then the antenna check, extraction and sign-off as for the release.

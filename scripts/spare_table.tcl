@@ -89,6 +89,10 @@ proc channel_of {x y} {
 # Function cells are the placed standard cells other than spares, fill,
 # decap, antenna diodes and tap or end cells.
 set spare_pattern "^[string map {. \\.} $spare_prefix](\[mf\]\\d+)_(?:\\d+_\[a-z0-9_\]+|tie\\d+)\$"
+# Buffers, tree cells and diodes that the flow adds after synthesis, by the
+# names that its stages give them, so that the synthesized logic is also
+# judged alone.
+set added_names {^(tree_\d+|(place|fanout|wire|max_cap|max_length|split|rebuffer|buffer|clone|load_slew)\d+|clkbuf_|clkload\d|delaybuf_|sram_clock_\d|clk_ctrl_delay_\d|hold\d+$|(input|output)\d+$|eco\d*_(clock|net|pin)_\d+|ANTENNA)}
 set spares {}
 set cells {}
 set macros {}
@@ -117,7 +121,7 @@ foreach inst [$block getInsts] {
     lassign [centre $inst] x y
     set unit ""
     regexp {^\\?(u_[a-z_]+)} $name -> unit
-    lappend cells [list $name $x $y [channel_of $x $y] $unit]
+    lappend cells [list $name $x $y [channel_of $x $y] $unit [regexp $added_names $name]]
 }
 if {![llength $spares]} {
     fail "$database holds no spare cells ($spare_prefix*)"
@@ -239,13 +243,17 @@ proc path {x y channel sx sy spare_channel} {
 # cannot hold a nearer spare even in a straight line.
 set kind_names [lsort [dict keys $kinds]]
 foreach kind $kind_names {
-    foreach side {outside inside} {
+    foreach side {outside inside logic} {
         set farthest($kind,$side) {-1.0 ""}
     }
 }
 set inside_cells 0
+set logic_cells 0
 foreach cell $cells {
-    lassign $cell name x y channel
+    lassign $cell name x y channel unit added
+    if {$channel eq "" && !$added} {
+        incr logic_cells
+    }
     set side [expr {$channel eq "" ? "outside" : "inside"}]
     if {$side eq "inside"} {
         incr inside_cells
@@ -275,7 +283,13 @@ foreach cell $cells {
         if {$best > [lindex $farthest($kind,$side) 0]} {
             set farthest($kind,$side) [list $best $name]
         }
+        if {$side eq "outside" && !$added && $best > [lindex $farthest($kind,logic) 0]} {
+            set farthest($kind,logic) [list $best $name]
+        }
     }
+}
+if {!$logic_cells} {
+    fail "no synthesized cell lies outside the FIFO channels, so their distances cannot be taken"
 }
 if {!$inside_cells} {
     fail "no function cell lies in a FIFO channel, so the distances there cannot be taken"
@@ -401,12 +415,13 @@ set rows {}
 foreach kind $kind_names {
     lassign $farthest($kind,outside) outside_distance outside_cell
     lassign $farthest($kind,inside) inside_distance inside_cell
+    lassign $farthest($kind,logic) logic_distance logic_cell
     lappend rows [list $kind [llength [dict get $kinds $kind]] [format "%.1f" $outside_distance] "``$outside_cell``" \
-        [format "%.1f" $inside_distance] "``$inside_cell``"]
+        [format "%.1f" $logic_distance] "``$logic_cell``" [format "%.1f" $inside_distance] "``$inside_cell``"]
 }
 lappend lines "Farthest function cell from a spare" "-----------------------------------" ""
-lappend lines "For each type among the spares, the largest distance in um from a function cell to the nearest spare of that type, centre to centre, with the cell where it occurs: over the [expr {[llength $cells] - $inside_cells}] cells outside the FIFO channels, and over the $inside_cells cells inside them. A path between a channel and the rest of the die is counted through the channel's inner end." ""
-lappend lines {*}[table {type spares "outside um" "outside, at" "inside um" "inside, at"} $rows]
+lappend lines "For each type among the spares, the largest distance in um from a function cell to the nearest spare of that type, centre to centre, with the cell where it occurs: over the [expr {[llength $cells] - $inside_cells}] cells outside the FIFO channels, over the $logic_cells of them that synthesis made (leaving out the buffers, trees and diodes that the flow adds by name), and over the $inside_cells cells inside the channels. A path between a channel and the rest of the die is counted through the channel's inner end." ""
+lappend lines {*}[table {type spares "outside um" "outside, at" "synthesized um" "synthesized, at" "inside um" "inside, at"} $rows]
 
 set rows {}
 foreach entry [lsort -dictionary -index 0 [lmap entry $spares {list [[lindex $entry 0] getName] {*}$entry}]] {
@@ -428,7 +443,7 @@ if {[catch {
 puts [format "spare_table: %s, %d clusters in the logic area and %d in FIFO channels, %d spare cells, %d flops, %.1f um2 (%.3f points)" \
     $database $main_clusters $channel_clusters [llength $spares] $spare_flops $spare_area [expr {100.0 * $spare_area / $core_area}]]
 foreach kind $kind_names {
-    puts [format "spare_table: %-18s farthest %7.1f um outside the channels, %7.1f um inside" $kind \
-        [lindex $farthest($kind,outside) 0] [lindex $farthest($kind,inside) 0]]
+    puts [format "spare_table: %-18s farthest %7.1f um outside the channels (%7.1f um synthesized), %7.1f um inside" $kind \
+        [lindex $farthest($kind,outside) 0] [lindex $farthest($kind,logic) 0] [lindex $farthest($kind,inside) 0]]
 }
 puts "spare_table: wrote $rst_path and $picture_path"

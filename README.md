@@ -8,7 +8,16 @@ The routed layout of release 1.1 (3,078 x 1,026 um), the final layout of its rel
 
 ## Status
 
-**Release 1.1 (commit aa5857f, SIGNOFF PASS) is the hand-off**; its note is `doc/release.rst` at that commit. The commits after it change only the README, `doc/` and `runs/` unless this section says otherwise. Release 1.0 (commit e89cfbc) was the hand-off before it; its note is that file at that commit.
+**Release 1.1 (commit aa5857f, SIGNOFF PASS) is the hand-off**; its note is `doc/release.rst` at that commit. Release 1.0 (commit e89cfbc) was the hand-off before it; its note is that file at that commit.
+
+Release 1.2 is in progress and not made. It keeps release 1.1's RTL, bench, outline, pins, constraints and limits, and changes the flow and the sign-off configuration (*Runs towards release 1.2* in `runs/`):
+
+- sign-off times the cells and both SRAM types with the installed kit's Liberty, the files that the flow and the views use; on release 1.1's layout that gives setup +0.157 ns and hold +0.058 ns, equal to the views' read-back (`runs/kit_library.rst`), and `runs/signoff.csv`, still release 1.1's record on the platform's copies, must be renewed before `record` passes again;
+- spare-cell clusters for metal-only fixes are placed at global placement (prefix `spare_`, integration notes, Spare cells), and every script that finds registers by their pins passes over them;
+- a single-drive driver on a near-critical path whose edge is slow takes the double drive in the ECO rounds (release 1.1's worst path on the kit's Liberty ran through six);
+- the fanout trees lose their two-load buffers in the FIFO channels and are sized again after the clock tree moves the gates.
+
+The first whole run on this flow, spare-3, had reached its first ECO round when this was written (routed with 0 violations, setup WNS -2.034 ns before the ECO repair, against release 1.1's -2.314 ns). Until it ends and its record and release runs pass, the figures below are release 1.1's.
 
 Release 1.1 takes back cells, area and power that the flow added for reasons other than the function, on release 1.0's RTL, bench, outline and pins and with the same limits (`runs/recovery.rst`, *Recovery runs towards release 1.1*). What changed is the flow and the shift constraints: clock gates hung on their registers' branch of the tree, with the wide gated leaves split; fanout trees planned at global placement; an ECO long-net rule against each driver's own limit; a port paths stage after the last ECO round; and scan enable timed in the shift mode.
 
@@ -73,6 +82,7 @@ Worst paths of each mode are in `runs/worst_paths.rst`, written by `make path-ex
 | `make model` | the Murphi protocol models (needs the Debian package rumur; not in CI) |
 | `make signoff` | rebuilds everything from a clean checkout to GDS and runs the whole sign-off and the own scripts; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars. On commit cc22d3b (run clone-1, 8 cores, beside another run) the stages took 4 h 55 min at 8 threads (global route 77 minutes, detailed route 49, the ECO rounds 48, 29, 12 and 10, the port paths stage 42) and the sign-off step 24 minutes with `--release` |
 | `make frozen-start` | rebuilds release 1.0's floorplan database from commit e89cfbc in `build/release_1_0`, the start that sign-off's `[frozen]` section compares the outline and pins with; `make signoff` makes it first |
+| `make spares` | the table of every spare cell on the final layout, with its band and the farthest function cell from each spare type, and a picture of the clusters, in `build/coyote_rdo/final/spares`; with `RUN=name` both go to `runs/` |
 | `make path-excerpts RUN=name` | the worst setup and hold path of each mode from a sign-off run's timing reports into `runs/worst_paths.rst` |
 | `make own-checks` | the own scripts alone: cell list on every checkpoint, floorplan at global placement and on the final layout (with the growth by class and every driver within 90% of its capacitance limit), scan shift (on `SCAN_DB`, the stitched database unless given; `make signoff` gives the final one), model self-test, four-state reset, upset injection; each runs even after a failure |
 
