@@ -366,11 +366,73 @@ The trial runs are ``make place`` from a clean build folder, at 8 OpenROAD threa
      - not run
      - not run
      - not run
+   * - kit-1.1
+     - ``signoff run --only timing,macros,power -D build=rel11`` on clone-1's build with the kit's Liberty at every corner (commit ed1260a); 10 of 10 passed
+     - 3,078 x 1,026
+     - 1
+     - 50,252
+     - 1.089
+     - 59.3%
+     - 0.157
+     - 0
+     - 0.058
+     - -
+     - not run
+   * - spare-1
+     - commit e5891b7 without the bundle rule: spare clusters on the first global placement pass (160 um), trees sized again after the clock tree; ``make gds`` stopped in global routing for the bundle rule
+     - 3,078 x 1,026
+     - 1
+     - 45,612
+     - 1.005
+     - 56.5%
+     - 0.992
+     - 0
+     - not run
+     - not run
+     - not run
+   * - spare-2
+     - commit e662a61 (spare-1 with the bundle rule and the ECO rule for drivers on critical wires); ``make gds`` stopped at global routing when the cover moved to the second pass
+     - 3,078 x 1,026
+     - 1
+     - 45,600
+     - 1.005
+     - 56.5%
+     - 0.615
+     - 0
+     - 0.036
+     - not run
+     - not run
+   * - bt
+     - trial of the cover on the second pass at 160 um, global placement and placement only, in ``bt_build``
+     - 3,078 x 1,026
+     - 1
+     - 45,719
+     - 1.006
+     - 56.6%
+     - 0.934
+     - 0
+     - not run
+     - not run
+     - not run
+   * - spare-3
+     - commit 653982c: the cover on the second pass at 165 um; ``make gds``, routed with 0 violations, in its ECO rounds when recorded
+     - 3,078 x 1,026
+     - 1
+     - 45,643
+     - 1.005
+     - 56.5%
+     - -0.108
+     - -0.108
+     - -0.095
+     - 0
+     - not run
 
 The records of the runs are in *Trial placement* and *Layout*. The figures of layout-1, layout-2, layout-3, layout-5, layout-6 and layout-7 are sign-off's, with its own extraction, and their hold is the worst over all corners. Those of eco-1, eco-2 and layout-4 are the flow's own extraction of the final database (setup at the slow corner, hold at the fast one, except layout-4's, which is its worse slow-corner hold), since those databases were not taken to sign-off. The route stage of every ECO run is the same database, rebuilt by ``make route`` with the same figures as layout-1. layout-7 rebuilt every stage from an empty build folder; its global and detailed routes are byte for byte those in layout-5's build folder, from which layout-6 started, and its final netlist is byte for byte layout-6's.
 
 recover-4's cells are those of its final layout (44,588 placed and 5,554 added after placement), and its slack is sign-off's (``--only slack``); its record is *Recovery runs towards release 1.1*. hold-1's cells are those of its final layout (44,589 at placement and 5,663 added after, by ``scripts/growth.tcl``), and its slack is sign-off's; its record, with recover-5's and hold-2's, is in the same document. ports-1's slack is its final stage's own extraction (setup at the slow corner, hold at the fast one), ports-2's and ports-3's sign-off's; the port paths stage adds no cell, and the three share hold-1's stages up to the last ECO round. Their record is *Recovery runs towards release 1.1*, Port paths and The record run. layout-9's figures are the flow's own extraction of its final database (setup at the slow corner, hold at the fast one), since its sign-off was stopped; layout-8's, layout-10's and release-1's are sign-off's. release-1 rebuilt layout-10 from an empty build folder, and every stage report came out byte for byte the same.
 
 fanout-3's and fanout-4's placed cells, cell area and utilization are those of their placement; their slack and overflow are their global routing stage's own (setup at the slow corner, hold at the fast one, before the ECO rounds repair hold on extracted wires). fanout-4 failed in its first ECO round. clone-2's placement is fanout-4's, byte for byte. clone-1's figures are its sign-off's, which equal ports-3's; clone-1 is release 1.1's release run. Their record is *Recovery runs towards release 1.1*, Fanout trees, third attempt, and clone-1.
+
+kit-1.1's figures are sign-off's on the kit's Liberty for release 1.1's final layout (*Sign-off on the kit's libraries*). spare-1's, spare-2's and bt's cells, area and utilization are those of their placement, spare-3's too; their slack is that of the last stage reached, estimated (spare-1 and bt at placement, spare-2 after the clock tree, spare-3 at global routing, setup at the slow corner, hold at the fast one). Their record is *Runs towards release 1.2*.
 
 ``runs/signoff.csv`` holds the main figures of ports-3's sign-off, written by ``signoff run signoff/coyote_rdo.toml --record --only`` every check but DRC on its build (the sign-off step of ``make signoff``, run by hand since the stages were reused). The command's ``record`` check compares later runs with it; clone-1 passed it, 18 of 18. Release 1.0's record was that of layout-10, which release-1 passed, 18 of 18.
