@@ -222,7 +222,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - medium
      - A small cluster in each channel's spare rows (flip-flop, mux, NAND, NOR, inverter and a buffer for each tree), and the channel's distance to the other types listed as a known weakness.
      - ``make spares`` on the final layout (farthest cell from each type, through the channel's inner end)
-     - on the trial placement bt: 290 to 298 um from a channel cell to the types that the channel clusters hold, 740 to 751 um to the others; spare-3's figures to come from its final layout
+     - spare-3's final layout: 296 to 306 um from a channel cell to the types that the channel clusters hold, 752 to 767 um to the others, listed as a known weakness
    * - P3
      - A later fix would break the fanout limit of 8: the reset, scan-enable and clock trees are at their least buffer count, so their leaves mostly hold 8 loads, and a spare flop joined to one makes 9.
      - medium
@@ -234,30 +234,30 @@ The plan was reviewed against the requirements before design work started, by wo
      - medium
      - The record is ``signoff run --record`` on the accepted run's build, with DRC and its extra rules apart by ``--only drc`` with an ``--out`` of its own, and the release run starts at the beginning of a session.
      - the run table
-     - open until release 1.2's record and release runs
+     - the record is spare-3's (``--record`` on its build, without DRC); its DRC and the release run are still to run
    * - H1
      - Sign-off timed the cells and the 256x48 SRAM with the platform's copies of the Liberty (cell revision 0.1.3), the flow and the views with the kit's (0.1.4), so release 1.1 signed off +0.296 ns setup and +0.088 ns hold where the chip sees +0.157 and +0.057 ns.
      - high
      - Each corner and each SRAM type gets the kit's Liberty in ``signoff/coyote_rdo.toml``.
      - sign-off's tool scripts and figures against the read-back
-     - on release 1.1's layout: every corner reads the kit's files, setup +0.157 ns and hold +0.058 ns against the read-back's +0.157 and +0.057 (*Sign-off on the kit's libraries* in runs/)
+     - on release 1.1's layout: every corner reads the kit's files, setup +0.157 ns and hold +0.058 ns against the read-back's +0.157 and +0.057 (*Sign-off on the kit's libraries* in runs/); spare-3: sign-off +0.389 and +0.073 ns, read-back +0.3888 and +0.0747 ns
    * - H2
      - A logic fix after tape-out needs new base layers, since release 1.1 has no spare cells.
      - high
      - Spare clusters placed at global placement over the logic area (cover of 165 um from a cluster's centre), and small ones in the FIFO channels, inputs tied, outputs open, fixed and untouchable.
      - ``make spares``, the floorplan check, sign-off's ``structure``, ``equiv``, ``crossings``, ``gatesim`` and ``lvs``
-     - three clusters added to release 1.1's final database passed ``structure``, ``equiv``, ``rtl``, ``crossings``, ``gatesim``, ``electrical`` and ``constrained``; spare-3 at placement: 52 + 8 clusters, 0.45 points, 56.5%; its sign-off to come
+     - spare-3: 52 + 8 clusters, 1,068 cells, 0.45 points, placed 56.5%, final 59.7%; its sign-off passed every check but DRC, which has not run (``structure``, ``equiv``, ``crossings``, ``gatesim``, LVS 11 of 11 among them, no ``[[allow]]`` added); the synthesized logic lies 169 to 176 um from each spare type, over the plan's 150 um
    * - H3
      - Release 1.1's worst setup path on the kit's Liberty (+0.157 ns) runs from a table capture register through group 2's record logic in FIFO 2's channel on size-1 drivers into 48 to 142 fF, with slews of 0.69 to 1.17 ns.
      - medium
      - Each ECO round but the last gives a single-drive driver on a path within 0.3 ns of its limit, whose edge is over 0.6 ns, the double drive of its function.
      - the ECO reports, sign-off ``slack``
-     - on release 1.1's first ECO database the rule took that round's WNS from -0.408 to +0.330 ns and the path from +0.159 to +0.98 ns (flow timing); spare-3's figures to come
+     - spare-3: the path at +0.568 ns (release 1.1 on the kit's Liberty: +0.157 ns), sign-off setup WNS +0.389 ns at the slow corner, now in the crossbar
    * - H4
      - The ``scan_en`` tree had a level of two loads in a FIFO channel (``tree_3108``) and a leaf of 218 fF at 1.37 ns (``tree_1614``) after the tree stage moved a clock gate out of the channel.
      - low
      - A channel's last two nodes join the level above as a bundle, and the tree stage sizes the fanout trees again after moving the gates.
      - the global placement checkpoint, the tree stage log, ``runs/worst_paths.rst``
-     - no tree buffer of two loads or fewer on the trial placement (14 before); 71 size steps after the tree on spare-3; its ``scan_en`` paths to come
+     - no tree buffer of two loads or fewer on the trial placement (14 before); spare-3: 71 size steps after the tree, worst ``scan_en`` leaf 69 fF at 0.44 ns, shift setup +25.517 ns and hold +0.206 ns
 
 The plan's link capacity figures had also left out the idle byte between packets. With it, full packets carry 1.14 hits per cycle and one-record packets 0.89, and the design is unchanged because packets grow under load.

@@ -88,3 +88,79 @@ Release 1.1's worst ``scan_en`` path in the shift mode (``runs/worst_paths.rst``
 ``tree_3108`` comes from the tree script's FIFO channel rule. Loads in a channel are grouped within it until one node is left, so that the net above enters the channel once. FIFO 3's channel held two nodes at the third level, and the rule gave them a buffer of their own, which joins two pins 23 um apart. The same happened in 7 channels of the ``scan_en`` tree and 7 of the reset tree (14 buffers of two loads on the global placement checkpoint of spare-1). A net that reaches two pins in a channel still enters it once, so the script now lets a channel's last two nodes join the level above as one bundle, which the grouping keeps in one group. On the trial placement after the change no tree buffer has two loads or fewer, and the ``scan_en`` tree has three top buffers of eight loads where it had four of seven.
 
 ``tree_1614`` was sized ``sg13g2_buf_1`` at global placement for loads that lay together in FIFO 3's channel. The tree stage then moved one of them, ``u_fifo[3].hfifo.u_input_gate.u_cell``, from the channel to above the FIFO (from y = 593 to 733 um), and its ``SCE`` wire now runs out of the channel's inner end and back, 218 fF with an antenna diode (the ninth load, which sign-off counts as capacitance only). 175 cells moved more than 40 um in release 1.1's tree stage, most of them clock gates. The cause is outside the tree script, but the script's sizing applies again: the tree stage now sizes every ``tree_*`` buffer to the trees' goal of 0.4 ns again, with the case analysis on ``scan_en`` and ``test_mode`` lifted, after the gates have moved. On spare-1's tree stage that took 72 size steps on 4,993 buffers, and on spare-2's 78 on 4,982.
+
+spare-3
+-------
+
+spare-3 is ``make gds`` on commit 653982c's flow from global placement on (its synthesis, floorplan and power grid byte for byte release 1.1's). It routed with 0 violations. The ECO rounds, from the first round's extracted state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round, extracted state
+     - spare-3 setup WNS, TNS (slow)
+     - spare-3 hold WNS (fast)
+     - release 1.1 (ports-3) setup WNS, TNS (slow)
+     - release 1.1 hold WNS (fast)
+   * - routed (before ``eco``)
+     - -2.034, -78.30 ns
+     - -0.074 ns
+     - -2.314, -130.02 ns
+     - -0.119 ns
+   * - after ``eco`` (before ``eco2``)
+     - +0.147, 0 ns
+     - -0.024 ns
+     - -0.408, -0.554 ns
+     - -0.026 ns
+   * - after ``eco2`` (before ``eco3``)
+     - +0.388, 0 ns
+     - +0.091 ns
+     - not recorded here
+     - not recorded here
+
+The first round resized 43 drivers on critical wires, the second one, the third and fourth none. The record sign-off on its build (``signoff run signoff/coyote_rdo.toml --record --only`` every check but DRC) passed 29 checks, LVS 11 of 11 with the spares in, and ``make own-checks`` on the final database passed every script. On the kit's Liberty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.1 (kit-1.1)
+     - spare-3
+   * - ``func`` setup, slow / typical / fast (ns)
+     - +0.157 / +3.470 / +3.738
+     - +0.389 / +3.560 / +3.723
+   * - ``func`` hold, slow / typical / fast (ns)
+     - +0.252 / +0.158 / +0.058
+     - +0.188 / +0.119 / +0.073
+   * - ``shift`` setup, slow (ns)
+     - +6.000
+     - +6.087
+   * - read-back of the views, setup slow / hold fast (ns)
+     - +0.157 / +0.057
+     - +0.3888 / +0.0747
+   * - power, clock network (mW)
+     - 58.03, 15.31
+     - 57.98, 15.31
+   * - static IR drop
+     - not run
+     - 0.079% (0.94 mV)
+   * - worst clock pin slew (typical)
+     - 122.2 ps
+     - 128.8 ps
+   * - mean ``clk_core`` arrival, slow / typical / fast (ns)
+     - 2.848 / 1.776 / 1.179
+     - 2.867 / 1.788 / 1.191
+   * - placed cells, final (spares included)
+     - 50,252
+     - 51,289 (1,068 spares)
+   * - utilization, placed and final
+     - 56.1%, 59.3%
+     - 56.5%, 59.7%
+
+The path from ``u_dtab[0].dtab.captured[7]`` to ``u_fifo[2].hfifo.input_record[4]`` now has +0.568 ns (sta on spare-3's final netlist and its slow-corner SPEF), with ``u_grp[2].grp._521_`` an ``sg13g2_nor2_2`` at 0.62 ns where the ``nor2_1`` had 1.17 ns. The worst ``func`` path at the slow corner is now in the crossbar, from ``u_xbar.lane[5].u_framer.u_packet/copy_b[2]`` to ``u_xbar.queue[1].u_count/copy_a[1]`` at +0.389 ns.
+
+The spare table of the final layout (``make spares RUN=spare-3``, ``runs/spares.rst``) puts the synthesized logic outside the FIFO channels 169 to 176 um from the nearest spare of each type and the flow's buffers up to 230 um (``wire2774``, a repair buffer at the right die edge beside FIFO 4). That misses the plan's "about 150 um" by a fifth. A cover of 150 um needed 57 clusters on the same placement, 0.54 points with the channel clusters, over the area limit of 0.5 points. The FIFO channels' cells lie up to 306 um from the types that their own clusters hold and up to 767 um from the others, through the channel's inner end, which stays a known weakness.
+
+The worst ``scan_en`` paths of spare-3 in the shift mode (``make path-excerpts RUN=spare-3``, ``runs/worst_paths.rst``) pass no two-load level, and their last leaf drives 69 fF at 0.44 ns where ``tree_1614`` drove 218 fF at 1.37 ns: setup +25.517 ns (release 1.1: +25.157 ns) and hold +0.206 ns at the fast corner (release 1.1: +0.221 ns).
+
+Not run yet on spare-3: the DRC deck (main and extra rules), the port table of its views against release 1.0's, and release 1.2's release run.

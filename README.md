@@ -17,7 +17,17 @@ Release 1.2 is in progress and not made. It keeps release 1.1's RTL, bench, outl
 - a single-drive driver on a near-critical path whose edge is slow takes the double drive in the ECO rounds (release 1.1's worst path on the kit's Liberty ran through six);
 - the fanout trees lose their two-load buffers in the FIFO channels and are sized again after the clock tree moves the gates.
 
-The first whole run on this flow, spare-3, had reached its first ECO round when this was written (routed with 0 violations, setup WNS -2.034 ns before the ECO repair, against release 1.1's -2.314 ns). Until it ends and its record and release runs pass, the figures below are release 1.1's.
+The first whole run on this flow, spare-3 (commit 653982c's flow; its sign-off on the scripts of this commit), is release 1.2's record run: `signoff run signoff/coyote_rdo.toml --record --only` every check but DRC on its build gave `SIGNOFF PARTIAL: 29 passed; not applicable: rebuilt, levels, faults, record; not run: drc`, LVS 11 of 11 and `frozen` 3 of 3 among them, and renewed `runs/signoff.csv`; `make own-checks` on its final database passed every script. Its DRC (main and extra rules, apart) and release 1.2's release run from a clean clone have not run yet, so release 1.2 is not made. spare-3 against release 1.1 on the same (the kit's) Liberty:
+
+| Own target of release 1.2 | Release 1.1 (kit-1.1) | spare-3 | State |
+|---|---|---|---|
+| Setup at the slow corner, at or above release 1.1's | +0.157 ns | +0.389 ns | met |
+| Hold at the fast corner, at or above release 1.1's | +0.058 ns | +0.073 ns | met |
+| Final utilization at most 59.8%, placed in the 56% band | 59.3%, 56.1% | 59.7%, 56.5% (spares 0.45 points, growth after placement 3.20 points) | met |
+| Power at the sign-off workload within 1% of release 1.1's | 58.03 mW | 57.98 mW (-0.08%) | met |
+| Spares within about 150 um of every function cell, about 1% of the cell area | none | 52 + 8 clusters, 1,068 cells, 13,782 um2 (1.25% of the cell area, 0.45 points); the synthesized logic 169 to 176 um from the nearest spare of each type, the flow's buffers up to 230 um, the FIFO channels' cells up to 306 um from the types their clusters hold and 767 um from the others (`runs/spares.rst`) | over 150 um, a known weakness (*Runs towards release 1.2*) |
+| Sign-off and read-back within 5 ps | 0 to 1 ps | `make views` on spare-3: setup +0.3888 ns (slow), +3.7233 ns (fast), hold +0.1876 ns (slow), +0.0747 ns (fast), at most 1.4 ps from sign-off; every view read back | met |
+| No interface's time to the chip below release 1.0's, and the mean clock arrivals | see integration notes | mean `clk_core` arrival 2.867 / 1.788 / 1.191 ns (slow, typical, fast) against release 1.1's 2.848 / 1.776 / 1.179 ns on the same Liberty; the port table against release 1.0's not yet taken | open |
 
 Release 1.1 takes back cells, area and power that the flow added for reasons other than the function, on release 1.0's RTL, bench, outline and pins and with the same limits (`runs/recovery.rst`, *Recovery runs towards release 1.1*). What changed is the flow and the shift constraints: clock gates hung on their registers' branch of the tree, with the wide gated leaves split; fanout trees planned at global placement; an ECO long-net rule against each driver's own limit; a port paths stage after the last ECO round; and scan enable timed in the shift mode.
 
