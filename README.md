@@ -27,6 +27,7 @@ The first whole run on this flow, spare-3 (commit 653982c's flow; its sign-off o
 | Power at the sign-off workload within 1% of release 1.1's | 58.03 mW | 57.98 mW (-0.08%) | met |
 | Spares within about 150 um of every function cell, about 1% of the cell area | none | 52 + 8 clusters, 1,068 cells, 13,782 um2 (1.25% of the cell area, 0.45 points); the synthesized logic 169 to 176 um from the nearest spare of each type, the flow's buffers up to 230 um, the FIFO channels' cells up to 306 um from the types their clusters hold and 767 um from the others (`runs/spares.rst`) | over 150 um, a known weakness (*Runs towards release 1.2*) |
 | Sign-off and read-back within 5 ps | 0 to 1 ps | `make views` on spare-3: setup +0.3888 ns (slow), +3.7233 ns (fast), hold +0.1876 ns (slow), +0.0747 ns (fast), at most 1.4 ps from sign-off; every view read back | met |
+| Release 1.1's listed misses on this layout | functional hold buffers 553 (receivers 315) against 300; four `u_ctrl` fanout nets one buffer over | functional hold buffers 492 (receivers 254), from the growth report's chain-end table; the fanout nets not yet taken | both stay listed misses |
 | No interface's time to the chip below release 1.0's, and the mean clock arrivals | see integration notes | mean `clk_core` arrival 2.867 / 1.788 / 1.191 ns (slow, typical, fast) against release 1.1's 2.848 / 1.776 / 1.179 ns on the same Liberty; the port table against release 1.0's not yet taken | open |
 
 Release 1.1 takes back cells, area and power that the flow added for reasons other than the function, on release 1.0's RTL, bench, outline and pins and with the same limits (`runs/recovery.rst`, *Recovery runs towards release 1.1*). What changed is the flow and the shift constraints: clock gates hung on their registers' branch of the tree, with the wide gated leaves split; fanout trees planned at global placement; an ECO long-net rule against each driver's own limit; a port paths stage after the last ECO round; and scan enable timed in the shift mode.
