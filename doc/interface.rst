@@ -71,16 +71,16 @@ Outside a frame, a cycle with the line at 1 is taken as a start bit, and the 39 
 A locked receiver handles each frame as follows:
 
 - A good frame is written to the line's skid buffer, or dropped and counted as an overflow when the buffer already holds ``SKID_DEPTH`` frames (1 in this build). The check uses the occupancy at the start of the cycle, so a frame that the group takes from the buffer in the same cycle still counts.
-- A bad frame is dropped and counted as an error. The receiver stays locked and looks for the next start bit at once. If the frame before it was also bad, the frame is still counted as an error, but the receiver unlocks and goes on as an unlocked receiver after a bad frame.
+- A bad frame is dropped and counted as an error. The receiver stays locked and looks for the next start bit at once. If the frame before it was also bad, the frame is still counted as an error, but the receiver unlocks and goes on as an unlocked receiver after a bad frame. Only a frame that ended while the receiver was locked counts as the frame before it.
 
 An unlocked receiver drops every complete frame and counts it as unlocked. It locks in either of two ways:
 
 - after eight good frames in a row, all eight dropped, so that the ninth frame is the first to be forwarded;
 - when the line has been 0 for 40 cycles in a row outside a frame, so that the next frame is forwarded. No frame holds more than 39 zeros after its start bit, so such a gap proves that the next 1 is a start bit.
 
-After a bad frame, an unlocked receiver ignores the line for one cycle before it looks for a start bit again, so that each failure moves its search by one bit.
+After a bad frame, an unlocked receiver ignores the line for one cycle before it looks for a start bit again, so that each failure moves its search by one bit. The ignored cycle counts toward the 40 when the line is 0.
 
-A single bit error in a payload, parity or stop bit of a locked stream of frames therefore costs exactly the frame that holds it. A start bit turned to 0 makes the receiver take the next 1 as a start bit, and that window passes both checks about one time in four, so it can leave one false record before the receiver finds the frames again.
+A single bit error in a payload, parity or stop bit of a locked stream of frames therefore costs exactly the frame that holds it. A start bit turned to 0 makes the receiver take the next 1 as a start bit, and that window passes both checks about one time in four, so it can leave one false record before the receiver finds the frames again. A 1 on an idle line followed by 39 zeros is a good frame with every field 0, so a locked receiver forwards it as one false record.
 
 Records
 -------
@@ -149,7 +149,7 @@ A link is free from the cycle after the one in which it takes its current packet
 Time packets
 ^^^^^^^^^^^^
 
-In every cycle in which the low 14 bits of the time count are 0, the first cycle after the core reset among them, every link in service is given one time packet to send. The epoch is bits 31:14 of the time count in that cycle. The link sends the time packet as soon as its current packet and any packet already granted to it have ended, and it gets no grant while the time packet waits. It can be granted again from the cycle in which the time header is on the port, and the next hit header then follows the time packet's check byte at once.
+In every cycle in which the low 14 bits of the time count are 0 (the tick cycle), the first cycle after the core reset among them, every link in service is given one time packet to send. The epoch is bits 31:14 of the time count in that cycle. The link sends the time packet as soon as its current packet and any packet already granted to it have ended. A packet granted in the tick cycle or the cycle after it still goes before the time packet. From the second cycle after the tick the link gets no grant until the time header is on the port. It can be granted again in that cycle, and the next hit header then follows the time packet's check byte at once.
 
 A link taken out of service finishes its current packet and any packet already granted to it, drops a time packet that it has not started, and then stays idle. A link put back into service gets its next time packet in the next cycle in which the low 14 bits of the time count are 0, and it can carry hit packets before then.
 
@@ -206,7 +206,7 @@ Address        Name         Type  Reset        Fields
 
 Bits that the table does not name read as 0 and are ignored on writes.
 
-RC registers are counters that any write clears, whatever its data. A write to ``TABLE_STAT`` clears both fields, a write to ``MISMATCH0`` or ``MISMATCH1`` clears its four bytes, and a write to ``LINE_STAT`` of line i clears the three fields of that line. All counters saturate: LINE_STAT fields and MISMATCH bytes at 255, TABLE_STAT fields at 65,535.
+RC registers are counters that any write clears, whatever its data. Reads leave them unchanged. A write to ``TABLE_STAT`` clears both fields, a write to ``MISMATCH0`` or ``MISMATCH1`` clears its four bytes, and a write to ``LINE_STAT`` of line i clears the three fields of that line. All counters saturate: LINE_STAT fields and MISMATCH bytes at 255, TABLE_STAT fields at 65,535.
 
 ``STATUS.DRAINED`` is 1 while acquisition is stopped and every skid buffer, group and table pipeline is empty. It is 0 while acquisition runs. After a stop it rises no earlier than 8 cycles after ``ACQ.RUN`` has fallen in the core domain. Records already in the hit FIFOs and on the links go on after it rises.
 

@@ -75,7 +75,7 @@ The specification leaves these choices open. The crossbar RTL makes them as foll
 #. The owner table entry clears at the same edge that places the check byte in the port register, so the FIFO is free in the check byte's cycle and its next header can be on a port two cycles later at the earliest.
 #. A record read from the hit FIFO in cycle t is counted in the queue from cycle t+4. A pop in cycle t sets ``fifo_credit`` in cycle t+1, and the hit FIFO can use the credit in cycle t+3. Pops read the occupancy registered at the start of the cycle, and a record arriving in the same cycle is not available to them. The queue tests for room against the registered occupancy too, so a pop in the same cycle does not make room.
 #. Each crossbar queue holds 4 records and the hit FIFO's credit counter resets to 4. A packet takes at most three of them. The round trip from a pop to a new record in the queue is 7 cycles, one more than the 6 cycles between pops on one link.
-#. The registered time tick sets the time-pending flag at the end of the tick cycle for each link in service in that cycle. A grant decided in the tick cycle counts as already granted and goes before the time packet.
+#. The tick cycle is the cycle in which the low 14 bits of the time count are 0. The crossbar registers the tick, so the time-pending flag of each link in service is set at the end of the cycle after the tick cycle. A grant decided in the tick cycle or the cycle after it counts as already granted and goes before the time packet. From the second cycle after the tick cycle the link takes no grant until the flag clears.
 #. The time-pending flag clears at the edge that places the time header (0xC0) in the port register. The link can be granted from the next cycle, while its time packet is on the port, and a hit header granted then follows the time packet's check byte at once.
 #. A link taken out of service keeps its waiting grant and sends it before it stays idle. A time packet that it has not started is dropped at the first edge at which the link is out of service, and a tick gives no time packet to a link out of service.
 

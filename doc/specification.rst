@@ -265,7 +265,7 @@ These rules keep a group's hits in the order of their stop bits. The allocation 
 - The order of the round robin is fixed. Both pointers reset to 0. The allocator takes the lowest-numbered eligible FIFO at or above the FIFO pointer, or the lowest-numbered eligible FIFO if there is none above it, and chooses the link from the link pointer in the same way. It grants when both exist, and then sets each pointer to the granted number plus one, modulo 8.
 - A packet takes only records that are in the FIFO's crossbar queue at the grant, three at most. No other link can take them.
 - The FIFO is owned until its packet's check byte is in the port register. A link is free again once the packet's last record has been taken, so its next packet can be granted early and its header follows the check byte directly.
-- Every link in service gets one time packet at each time tick. It is sent after the current packet and any packet already granted, and the link gets no grant while it is pending.
+- Every link in service gets one time packet at each time tick, the cycle in which the low 14 bits of the time count are 0. It is sent after the current packet and any packet already granted. A packet granted in the tick cycle or the cycle after it goes before the time packet, and from the second cycle after the tick the link gets no grant until the time header is on the port.
 
 Backpressure and the longest skid wait
 --------------------------------------
@@ -336,7 +336,7 @@ The costs of the rule are then:
 
 - A flipped bit among bits 1 to 39 of a frame in a locked stream costs that frame and no other. Parity or the stop bit fails, the frame is counted as an error, and the receiver looks for the next start bit at once. It unlocks only on a second bad frame in a row.
 - A flipped start bit is not seen as an error. The receiver takes the next 1 as a start bit, and that window passes about one time in four, so it can leave one false record. The following windows fail, and two failures in a row unlock the receiver.
-- A 1 on an idle line opens a frame that fails its checks and costs nothing more, unless a real frame starts within it.
+- A 1 on an idle line followed by 39 zeros is a good frame with every field 0, so a locked receiver forwards it as one false record.
 - At an acquisition start after an idle line, no frame is lost. The zero count runs while acquisition is stopped, so a line idle for 40 cycles is locked when ``ACQ.RUN`` reaches the core domain.
 - At an acquisition start in back-to-back traffic there is no run of 40 zeros. The search starts at a random phase and moves at least one bit on each failure. About 19 frames per busy line (760 cycles) are dropped and counted as unlocked, eight of them for the lock run.
 

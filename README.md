@@ -12,7 +12,7 @@ The routed layout of release 1.1 (3,078 x 1,026 um), the final layout of its rel
 
 Release 1.2 is in progress and not made. It keeps release 1.1's RTL, bench, outline, pins, constraints and limits, and changes the flow and the sign-off configuration (*Runs towards release 1.2* in `runs/`):
 
-- sign-off times the cells and both SRAM types with the installed kit's Liberty, the files that the flow and the views use; on release 1.1's layout that gives setup +0.157 ns and hold +0.058 ns, equal to the views' read-back (`runs/kit_library.rst`), and `runs/signoff.csv`, still release 1.1's record on the platform's copies, must be renewed before `record` passes again;
+- sign-off times the cells and both SRAM types with the installed kit's Liberty, the files that the flow and the views use; on release 1.1's layout that gives setup +0.157 ns and hold +0.058 ns, equal to the views' read-back (`runs/kit_library.rst`);
 - spare-cell clusters for metal-only fixes are placed at global placement (prefix `spare_`, integration notes, Spare cells), and every script that finds registers by their pins passes over them;
 - a single-drive driver on a near-critical path whose edge is slow takes the double drive in the ECO rounds (release 1.1's worst path on the kit's Liberty ran through six);
 - the fanout trees lose their two-load buffers in the FIFO channels and are sized again after the clock tree moves the gates.
