@@ -216,7 +216,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - high
      - Spares use the design's scan flop with ``SCD`` and ``SCE`` tied. The stitch, the floorplan check, the scan-shift trace, the growth report, the stage counts and the run scripts pass over the ``spare_`` prefix and report spare flops apart.
      - the floorplan check and the scan-shift test on each run, with ``tests/cases/spare_in_chain.tcl`` as the bad input
-     - the case fails both checks (``spare flop spare_m00_00_sdfrbpq_1 is on chain 3``); spare-1's stitch and tree stage databases pass both, 8 chains of 1,321 to 1,322 flops, 58 spare flops apart; spare-3's stitch keeps those lengths with 60 spare flops apart
+     - the case fails both checks (``spare flop spare_m00_00_sdfrbpq_1 is on chain 3``); spare-1's stitch and tree stage databases pass both, 8 chains of 1,321 to 1,322 flops, 58 spare flops apart; spare-3's and clone-3's stitch keep those lengths with 60 spare flops apart
    * - P2
      - The 150 um rule cannot be met in the FIFO channels, which open only at the stack's inner end, so their outer capture registers are about 590 um from any spare outside.
      - medium
@@ -234,7 +234,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - medium
      - The record is ``signoff run --record`` on the accepted run's build, with DRC and its extra rules apart by ``--only drc`` with an ``--out`` of its own, and the release run starts at the beginning of a session.
      - the run table
-     - the record is spare-3's (``--record`` on its build, without DRC); its DRC and the release run are still to run
+     - the record is spare-3's (``--record`` on its build, without DRC); the release run clone-3 started at the beginning of a session and passed (``SIGNOFF PASS``, 31 checks, record 18 of 18) in 2 h 23 min of stages and about 14 minutes of sign-off; the kit's extra DRC rules ran apart on its GDS and passed (0 markers)
    * - H1
      - Sign-off timed the cells and the 256x48 SRAM with the platform's copies of the Liberty (cell revision 0.1.3), the flow and the views with the kit's (0.1.4), so release 1.1 signed off +0.296 ns setup and +0.088 ns hold where the chip sees +0.157 and +0.057 ns.
      - high
@@ -246,13 +246,13 @@ The plan was reviewed against the requirements before design work started, by wo
      - high
      - Spare clusters placed at global placement over the logic area (cover of 165 um from a cluster's centre), and small ones in the FIFO channels, inputs tied, outputs open, fixed and untouchable.
      - ``make spares``, the floorplan check, sign-off's ``structure``, ``equiv``, ``crossings``, ``gatesim`` and ``lvs``
-     - spare-3: 52 + 8 clusters, 1,068 cells, 0.45 points, placed 56.5%, final 59.7%; its sign-off passed every check but DRC, which has not run (``structure``, ``equiv``, ``crossings``, ``gatesim``, LVS 11 of 11 among them, no ``[[allow]]`` added); the synthesized logic lies 169 to 176 um from each spare type, over the plan's 150 um
+     - spare-3 and the release run clone-3: 52 + 8 clusters, 1,068 cells, 0.45 points, placed 56.5%, final 59.7%; clone-3's sign-off passed every check (``structure``, ``equiv``, ``crossings``, ``gatesim``, LVS 11 of 11 and DRC with the main rules among them, no ``[[allow]]`` added); the synthesized logic lies 169 to 176 um from each spare type, over the plan's 150 um
    * - H3
      - Release 1.1's worst setup path on the kit's Liberty (+0.157 ns) runs from a table capture register through group 2's record logic in FIFO 2's channel on size-1 drivers into 48 to 142 fF, with slews of 0.69 to 1.17 ns.
      - medium
      - Each ECO round but the last gives a single-drive driver on a path within 0.3 ns of its limit, whose edge is over 0.6 ns, the double drive of its function.
      - the ECO reports, sign-off ``slack``
-     - spare-3: the path at +0.568 ns (release 1.1 on the kit's Liberty: +0.157 ns), sign-off setup WNS +0.389 ns at the slow corner, now in the crossbar
+     - spare-3 and clone-3: the path at +0.568 ns (release 1.1 on the kit's Liberty: +0.157 ns), sign-off setup WNS +0.389 ns at the slow corner, now in the crossbar
    * - H4
      - The ``scan_en`` tree had a level of two loads in a FIFO channel (``tree_3108``) and a leaf of 218 fF at 1.37 ns (``tree_1614``) after the tree stage moved a clock gate out of the channel.
      - low

@@ -57,7 +57,7 @@ Read-back
      - KLayout
      - ``coyote_rdo`` is the only top cell, its boundary matches the LEF size, and every pin has a label on its own layer inside one of its shapes
 
-The views of release 1.1, from the final layout of its release run clone-1 (``make views`` in its clone, written in 330 s and read back in 191 s), read back as follows. The views of the record run ports-3, from the same layout, read back with the same figures and port table.
+The views of release 1.2, from the final layout of its release run clone-3 (``make views`` in its clone, written in 161 s and read back in 94 s), read back as follows.
 
 .. list-table::
    :header-rows: 1
@@ -67,22 +67,22 @@ The views of release 1.1, from the final layout of its release run clone-1 (``ma
    * - LEF and slow Liberty
      - placed at (200.16, 200.34) um in a 3,478 x 1,426 um die, 240 signal pins on the outline at the pin order file's places and as in the slow Liberty, supply pins VDD and VSS
    * - ``func`` SDC
-     - setup WNS 0.157 ns (slow) and 3.738 ns (fast), hold WNS 0.252 ns (slow) and 0.057 ns (fast), at most 0.33 ps from the committed SDC
+     - setup WNS 0.3888 ns (slow) and 3.7233 ns (fast), hold WNS 0.1876 ns (slow) and 0.0747 ns (fast), at most 0.36 ps from the committed SDC
    * - ``shift`` SDC
-     - setup WNS 6.001 ns (slow) and 8.346 ns (fast), hold WNS 0.252 ns (slow) and 0.057 ns (fast), at most 0.33 ps from the committed SDC
+     - setup WNS 6.0870 ns (slow) and 8.4866 ns (fast), hold WNS 0.1876 ns (slow) and 0.0747 ns (fast), at most 0.36 ps from the committed SDC
    * - GDS
      - top cell ``coyote_rdo``, 3,078 x 1,026 um as in the LEF, a label on each of the 242 pins
 
-Release 1.0's views (layout-10) read back setup WNS 0.455 ns and hold WNS 0.083 ns in the ``func`` mode, and ``shift`` setup WNS 2.820 ns (the shift constraints then held ``scan_en`` at 1; they now time it as an input).
+Release 1.1's views (clone-1) read back setup WNS 0.157 ns and hold WNS 0.057 ns in the ``func`` mode, and release 1.0's (layout-10) 0.455 and 0.083 ns.
 
 The differences from the committed SDC come from the reference register of ``clk_core``. OpenROAD, which writes the SDC, and OpenSTA rank two registers of nearly the same arrival apart.
 
 Read-back and sign-off figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The read-back of release 1.0 gives setup WNS 0.455 ns (slow) and hold WNS 0.083 ns (fast), where its sign-off gave +0.634 and +0.101 ns. The parasitics are not the cause. On the final layout of run recover-4 the read-back gave the same slack with the flow's SPEFs and with sign-off's own extraction, and with both corners loaded in one session or each alone; it matched sign-off within 0.4 ps once the standard cells and the FIFO SRAM were read from the Liberty that sign-off uses (*Recovery runs towards release 1.1* in runs/). Sign-off times the standard cells with the copy in OpenROAD-flow-scripts' IHP platform (revision 0.1.3), while the flow, the Liberty models of the block and the read-back use the kit's own Liberty (revision 0.1.4), which is about 1.5% slower a cell.
+The read-back of release 1.0 gives setup WNS 0.455 ns (slow) and hold WNS 0.083 ns (fast), where its sign-off gave +0.634 and +0.101 ns. The parasitics are not the cause. On the final layout of run recover-4 the read-back gave the same slack with the flow's SPEFs and with sign-off's own extraction, and with both corners loaded in one session or each alone; it matched sign-off within 0.4 ps once the standard cells and the FIFO SRAM were read from the Liberty that sign-off uses (*Recovery runs towards release 1.1* in runs/). Sign-off then timed the standard cells with the copy in OpenROAD-flow-scripts' IHP platform (revision 0.1.3), while the flow, the Liberty models of the block and the read-back use the kit's own Liberty (revision 0.1.4), which is about 1.5% slower a cell.
 
-For release 1.1 (release run clone-1, and record run ports-3 the same) the read-back gives setup WNS 0.157 ns (slow) and hold WNS 0.057 ns (fast), and sign-off +0.296 and +0.088 ns. The chip sees the read-back figures when it times the block with the kit's Liberty, as the views do. Sign-off's figures hold for the platform's Liberty. Both are met. The SPEFs handed off are the flow's, since on recover-4 sign-off's gave the same slack; that comparison was not repeated on ports-3.
+For release 1.1 (release run clone-1) the read-back gave setup WNS 0.157 ns (slow) and hold WNS 0.057 ns (fast), and sign-off on the platform's Liberty +0.296 and +0.088 ns. From release 1.2 on, sign-off times the cells and both SRAM types with the kit's own Liberty (``runs/kit_library.rst``), so the two agree: on release 1.2 (clone-3) sign-off gives setup +0.3888 ns (slow) and hold +0.0733 ns (fast), and the read-back 0.3888 and 0.0747 ns, 1.4 ps apart. The SPEFs handed off are the flow's, sign-off's own extraction is its own, and the small difference in hold comes from the two.
 
 Pins and sides
 --------------
@@ -115,7 +115,7 @@ VDD and VSS are TopMetal1 straps across the whole height of the block, 5.0 um wi
 
 We assume that the chip's TopMetal2 straps cross the block horizontally, one VDD and one VSS strap in every 150 um of height, with vias at every crossing of a TopMetal1 pin of the same net. Counted from the block's lower edge, the VDD straps are taken at 37.5 um plus multiples of 150 um and the VSS straps at 112.5 um plus multiples of 150 um. ``make power-sources`` writes these crossings from the power grid into the sign-off configuration (280 VDD and 287 VSS points). Our IR analysis feeds each net only at those crossings, six or seven rows of crossings on each of the 40 straps of a net. A chip grid with a coarser pitch, or without vias at some crossings, needs our analysis repeated with its own pitch.
 
-Our limit is 3% per rail (36 mV at 1.2 V), measured from the crossings. In a hierarchy the IR-drop limit is divided between the levels, because their drops add, so the chip must hold its own drop from the pads to the crossings within the rest of its budget. On the sustained workload the block draws 57.6 mW at the typical corner (15.0 mW of it in the clock network and 8.6 mW in the SRAMs), and its own drop from the crossings is 1.51 mV (0.13%) on VDD and 0.51 mV (0.04%) on VSS, by the sign-off of release 1.1's record run, ports-3 (release 1.0: 63.6 mW, 20.1 mW in the clock network, 1.73 and 0.57 mV).
+Our limit is 3% per rail (36 mV at 1.2 V), measured from the crossings. In a hierarchy the IR-drop limit is divided between the levels, because their drops add, so the chip must hold its own drop from the pads to the crossings within the rest of its budget. On the sustained workload the block draws 57.98 mW at the typical corner (15.31 mW of it in the clock network and 8.57 mW in the SRAMs), and its own drop from the crossings is 0.94 mV (0.079%) on VDD and 0.46 mV (0.038%) on VSS, by the sign-off of release 1.2's release run, clone-3, on the kit's Liberty (release 1.1's layout on the same Liberty: 58.03 mW; release 1.1 on the platform's Liberty: 57.6 mW, 1.51 and 0.51 mV; release 1.0: 63.6 mW, 20.1 mW in the clock network, 1.73 and 0.57 mV).
 
 Clocks and resets
 -----------------
@@ -176,7 +176,7 @@ Model against the budgets
 
 The Liberty model's arcs count from our clock pins, with an ideal clock edge and ideal input slews, and without the derates and clock uncertainty of our SDC. To set them against the budgets, we add the mean register arrival from the clock pin, measured in the session that writes the model. For an input, the time left to the chip is the period less the setup arc and the mean arrival. For an output, it is the period plus the mean arrival less the clock-to-output arc at the load of the table above. The spare is what the chip has beyond its outside share, and its own uncertainty and derates come out of it.
 
-The figures below are the worst pin of each interface in the views of release 1.1 (release run clone-1; ports-3's are the same), in ns, as ``make views`` writes them to the port table. The fast corner has the standard cells at 1.32 V and -40 C, and the SRAMs at the kit's -55 C view, because the kit has no -40 C view of them.
+The figures below are the worst pin of each interface in the views of release 1.2 (release run clone-3), in ns, as ``make views`` writes them to the port table. The fast corner has the standard cells at 1.32 V and -40 C, and the SRAMs at the kit's -55 C view, because the kit has no -40 C view of them.
 
 .. list-table::
    :header-rows: 1
@@ -190,41 +190,41 @@ The figures below are the worst pin of each interface in the views of release 1.
      - Spare (slow)
    * - ``drain``
      - setup
-     - -1.564
-     - -0.989
-     - -0.674
+     - -1.624
+     - -1.059
+     - -0.706
      - 3.0
-     - 4.361
+     - 4.418
    * - ``ctrl_*`` inputs
      - setup
-     - -0.206
-     - -0.158
-     - -0.153
+     - -0.230
+     - -0.164
+     - -0.156
      - 8.5
-     - 6.196
+     - 6.207
    * - ``time_gray``
      - clock to output
-     - 3.158
-     - 1.988
-     - 1.340
+     - 3.076
+     - 1.949
+     - 1.319
      - 3.0
-     - 5.066
+     - 5.150
    * - ``link_data``
      - clock to output
-     - 3.634
-     - 2.248
-     - 1.478
+     - 3.683
+     - 2.287
+     - 1.506
      - 3.4
-     - 4.189
+     - 4.143
    * - ``ctrl_*`` outputs
      - clock to output
-     - 4.727
-     - 2.960
-     - 1.981
+     - 4.844
+     - 3.026
+     - 2.016
      - 8.5
-     - 6.323
+     - 6.219
 
-The time left to the chip at each corner, against release 1.0's (layout-10's views; its typical and fast figures are worked out from the arcs and mean arrivals that its notes gave). No interface leaves the chip less time than release 1.0 did, at any corner:
+The time left to the chip at each corner, against release 1.0's (layout-10's views; its typical and fast figures are worked out from the arcs and mean arrivals that its notes gave) and release 1.1's (clone-1's views). Every interface leaves the chip at least release 1.0's time at every corner except the control outputs at the typical and fast corners, which leave 7 and 17 ps less. Release 1.2 gives the control outputs 0.10 ns less than release 1.1 at the slow corner, because their clock-to-output arc grew from 4.727 to 4.844 ns:
 
 .. list-table::
    :header-rows: 1
@@ -232,45 +232,63 @@ The time left to the chip at each corner, against release 1.0's (layout-10's vie
    * - Ports
      - Slow, 1.0
      - Slow, 1.1
+     - Slow, 1.2
      - Typical, 1.0
      - Typical, 1.1
+     - Typical, 1.2
      - Fast, 1.0
      - Fast, 1.1
+     - Fast, 1.2
    * - ``drain``
      - 6.837
      - 7.361
+     - 7.418
      - 7.510
      - 7.794
+     - 7.856
      - 7.876
      - 8.043
+     - 8.066
    * - ``ctrl_*`` inputs
      - 14.381
      - 14.696
+     - 14.707
      - 15.399
      - 15.584
+     - 15.583
      - 15.976
      - 16.082
+     - 16.083
    * - ``time_gray``
      - 7.958
      - 8.066
+     - 8.150
      - 8.169
      - 8.227
+     - 8.274
      - 8.288
      - 8.311
+     - 8.341
    * - ``link_data``
      - 7.061
      - 7.589
+     - 7.543
      - 7.665
      - 7.967
+     - 7.935
      - 7.987
      - 8.173
+     - 8.155
    * - ``ctrl_*`` outputs
      - 14.716
      - 14.823
+     - 14.719
      - 15.602
      - 15.654
+     - 15.595
      - 16.115
      - 16.129
+     - 16.098
 
 The time left to the chip is least at the slow corner on every interface. The mean register arrivals from the clock pins, measured in the sessions that write the model, are these (in ns). They are lower than with the SDC's ``sg13g2_buf_8`` driver on the clock pins.
 
@@ -280,24 +298,33 @@ The time left to the chip is least at the slow corner on every interface. The me
    * - Clock
      - Slow, 1.0
      - Slow, 1.1
+     - Slow, 1.2
      - Typical, 1.0
      - Typical, 1.1
+     - Typical, 1.2
      - Fast, 1.0
      - Fast, 1.1
+     - Fast, 1.2
    * - ``clk_core``
      - 2.699
      - 2.713
+     - 2.716
      - 1.737
      - 1.705
+     - 1.713
      - 1.197
      - 1.141
+     - 1.151
    * - ``clk_ctrl``
      - 2.464
      - 2.530
+     - 2.543
      - 1.556
      - 1.594
+     - 1.601
      - 1.066
      - 1.090
+     - 1.094
 
 Of the 67 control inputs, 49 have arcs. The other 18 are the inputs that the block does not read (address bits 1:0, the write strobes and data bits 15:11 and 31:27), and they have none.
 
@@ -348,7 +375,7 @@ Upsets in the triplicated state are corrected within a cycle and counted. The ch
 Scan and test
 -------------
 
-The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, without lockup latches. In the ``shift`` mode both clock pins run from one tester clock at 40 ns (25 MHz). ``scan_en`` is the shift enable and also opens every clock gate. ``test_mode`` at 1 takes both resets straight from their pins. The ``shift`` constraints hold ``test_mode`` at 1 and leave ``scan_en`` free as an input with 25% of the period, so the shift cycles, the capture cycle and the scan enable tree are all timed at the tester clock. Chains 0 to 3 hold 1,322 flops and chains 4 to 7 hold 1,321 (the chains restitched at the tree stage of release 1.1's record run, as in release 1.0), so a load takes 1,322 shift cycles, 52.9 us at 25 MHz. The ``clk_ctrl`` flops (94) form one segment at the start of chain 0; the chain order is in the final netlist.
+The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, without lockup latches. In the ``shift`` mode both clock pins run from one tester clock at 40 ns (25 MHz). ``scan_en`` is the shift enable and also opens every clock gate. ``test_mode`` at 1 takes both resets straight from their pins. The ``shift`` constraints hold ``test_mode`` at 1 and leave ``scan_en`` free as an input with 25% of the period, so the shift cycles, the capture cycle and the scan enable tree are all timed at the tester clock. Chains 0 to 3 hold 1,322 flops and chains 4 to 7 hold 1,321 (the chains restitched at the tree stage of release 1.2's release run, as in releases 1.0 and 1.1), so a load takes 1,322 shift cycles, 52.9 us at 25 MHz. The 60 spare flops are on no chain. The ``clk_ctrl`` flops (94) form one segment at the start of chain 0; the chain order is in the final netlist.
 
 Spare cells
 -----------

@@ -426,7 +426,7 @@ The clock tree stage of release 1.1's record run, ports-3, whose every stage the
      - 1.807 to 2.135 ns
      - 0.858 to 1.020 ns
 
-The two register means differ by 27 ps (slow) and 69 ps (fast) on that tree. On the final layout, timed by sign-off with extracted wires and the SDC's drivers on the clock pins, the ``clk_core`` mean is 2.848 ns (slow), 1.777 ns (typical) and 1.179 ns (fast), and the ``clk_ctrl`` mean 2.583, 1.623 and 1.105 ns, so ``clk_ctrl`` arrives 265 ps earlier at the slow corner (release 1.0: 2.875, 1.828 and 1.245 ns, and 2.534, 1.593 and 1.085 ns). Paths between the domains are timed with these arrivals and meet setup and hold in that run. The widest spread of the port registers around their clock's mean is 0.341 ns for ``clk_core`` and 0.004 ns for ``clk_ctrl`` (slow; sign-off's limit is 0.5 ns). The port budgets count from the register means of the database being timed (``at_mean_arrival`` in the SDC); the hand-off SDC carries the final layout's means as numbers.
+The two register means differ by 27 ps (slow) and 69 ps (fast) on that tree. On release 1.2's final layout (release run clone-3), timed by sign-off with extracted wires, the kit's Liberty and the SDC's drivers on the clock pins, the ``clk_core`` mean is 2.867 ns (slow), 1.788 ns (typical) and 1.191 ns (fast), and the ``clk_ctrl`` mean 2.592, 1.627 and 1.107 ns, so ``clk_ctrl`` arrives 275 ps earlier at the slow corner (release 1.1's layout on the same Liberty: 2.848, 1.776 and 1.179 ns for ``clk_core``). Paths between the domains are timed with these arrivals and meet setup and hold in that run. The widest spread of the port registers around their clock's mean is 0.373 ns for ``clk_core`` and 0.006 ns for ``clk_ctrl`` (slow; sign-off's limit is 0.5 ns). The port budgets count from the register means of the database being timed (``at_mean_arrival`` in the SDC); the hand-off SDC carries the final layout's means as numbers.
 
 Each domain has its own ``reset_sync``: three chains of three stages, each with its own voter, and no asynchronous clear. The domain therefore enters and leaves reset only after a clock edge. Registers behind it may use their clear pins, because the synchronized reset is a timed signal like data (recovery and removal). The raw reset reaches only the first stages, over a path bounded to 4.0 ns (about half a core period) so that the three chains see a change close together. In scan test, ``test_mode`` takes each domain's reset straight from its pin.
 
@@ -460,7 +460,7 @@ Each gate hangs on the ``clk_core`` tree of the ungated registers among which it
 Scan
 ----
 
-The design has eight chains, ``scan_in[i]`` to ``scan_out[i]``, stitched after placement and balanced in length. Every one of the 10,572 flops of the synthesized netlist is a scan flop. The chains of release 1.1's record run (ports-3, restitched at its tree stage) hold 1,322 flops (chains 0 to 3) and 1,321 flops (chains 4 to 7), as release 1.0's did, so a load takes 1,322 shift cycles, 52.9 us at the 25 MHz shift clock. The 94 ``clk_ctrl`` flops form one segment at the start of chain 0. In shift both clock pins run from one tester clock at 40 ns.
+The design has eight chains, ``scan_in[i]`` to ``scan_out[i]``, stitched after placement and balanced in length. Every one of the 10,572 flops of the synthesized netlist is a scan flop. The chains of release 1.2's release run (clone-3, restitched at its tree stage) hold 1,322 flops (chains 0 to 3) and 1,321 flops (chains 4 to 7), as in releases 1.0 and 1.1, and the 60 spare flops belong to none, so a load takes 1,322 shift cycles, 52.9 us at the 25 MHz shift clock. The 94 ``clk_ctrl`` flops form one segment at the start of chain 0. In shift both clock pins run from one tester clock at 40 ns.
 
 - The approved list has no latch other than the clock gates, so chains have no lockup latches. A chain may change clock domain only once, at one link that is hold-fixed in shift mode.
 - After the clock tree is built, each chain is stitched again in the same flops, leaf by leaf: the leaves of a chain follow the placement serpentine by their centres, and the flops of one leaf are taken nearest first. A link inside one leaf has no skew, so only the links between leaves can need hold buffers in shift.
@@ -508,6 +508,9 @@ The floorplan follows the data flow, from the drain lines on the top edge down t
    * - ``timebase``
      - top centre, below the receiver band
      - ``time_gray`` pins at the centre of the top edge
+   * - spare cells
+     - 52 clusters of 16 cells and 4 tie cells over the logic area, and one of 8 cells and 2 tie cells in each FIFO channel's rows, placed at global placement and fixed
+     - every cell and pin of the logic within 165 um of a cluster's centre, for at most 0.5 points of utilization (integration notes, Spare cells; *Runs towards release 1.2* in runs/)
 
 At ``SKID_DEPTH`` 2 the band would need about 255 um against 257 um free above the stacks on the first trial's outline, and depth 3 about 60 um more. Depth 1 leaves margin above the stacks. Macros have a 5.04 um halo.
 
@@ -641,27 +644,29 @@ The flop count is near the plan's. The other cells are not, for these reasons:
 - Status counters. The ``LINE_STAT`` counters of the 32 lines (24 bits each), the ``TABLE_STAT`` and the ``MISMATCH`` counters hold 864 flops, each bit with its share of a saturating incrementer and clear logic.
 - Scan. Every flop is a scan flop, which adds area (19% at the scan stage) but no cells.
 
-After synthesis the flow adds cells at every stage. The counts of release 1.1's record run (``make stage-counts`` on the build of ports-3, macros and fill left out; the stages up to ``eco4`` are hold-1's, reused unchanged) and of release 1.0's (layout-10):
+After synthesis the flow adds cells at every stage. The counts of release 1.2's release run (``make stage-counts`` on the build of clone-3, macros and fill left out, the spare cells apart) and of release 1.1's (ports-3):
 
 ::
 
-   stage         cells    added     area_um2    flops    release 1.0: cells    added     area_um2
+   stage         cells    added     area_um2    flops    release 1.1: cells    added     area_um2
    floorplan     39003                794542    10572                 39003                794542
    scan          39003        0       947997    10572                 39003        0       947997
-   gpl           44588     5585       991209    10572                 43079     4076       978172
-   place         44589        1       991232    10572                 45038     1959       992392
-   stitch        44808      219       992939    10572                 45257      219       994083
-   cts           48412     3604      1063260    10572                 49354     4097      1079795
-   grt           48874      462      1069184    10572                 50058      704      1089897
-   route         48898       24      1069315    10572                 50086       28      1090050
-   eco           50122     1224      1087203    10572                 51730     1644      1114321
-   eco2          50242      120      1088909    10572                 52051      321      1118334
-   eco3          50252       10      1089066    10572                 52271      220      1120971
-   eco4          50252        0      1089066    10572                 52490      219      1123593
-   ports         50252        0      1089085    10572                     -        -            -
-   final         50252        0      1089085    10572                 52490        0      1123593
+   gpl           44575     5572       991118    10572                 44588     5585       991209
+   place         44575        0       991118    10572                 44589        1       991232
+   stitch        44795      220       992849    10572                 44808      219       992939
+   cts           48398     3603      1063217    10572                 48412     3604      1063260
+   grt           48861      463      1069113    10572                 48874      462      1069184
+   route         48891       30      1069277    10572                 48898       24      1069315
+   eco           50077     1186      1086630    10572                 50122     1224      1087203
+   eco2          50200      123      1088391    10572                 50242      120      1088909
+   eco3          50220       20      1088651    10572                 50252       10      1089066
+   eco4          50221        1      1088667    10572                 50252        0      1089066
+   ports         50221        0      1089139    10572                 50252        0      1089085
+   final         50221        0      1089139    10572                 50252        0      1089085
 
-Global placement builds the nets over the kit's fanout limit of 8 (scan enable, the resets, the clock gates' enables, and wide logic nets) as planned trees, which is where its cells come from; placement then adds one. The growth after placement is the clock tree, the hold buffers and the ECO rounds (see Utilization). The port paths stage resizes cells and adds none.
+The 1,068 spare cells (13,782 um2, 60 of them flops) come in at global placement and stay to the end, so the final layout holds 51,289 cells.
+
+Global placement builds the nets over the kit's fanout limit of 8 (scan enable, the resets, the clock gates' enables, and wide logic nets) as planned trees, which is where its cells come from. The growth after placement is the clock tree, the hold buffers and the ECO rounds (see Utilization). The port paths stage resizes cells and adds none.
 
 The locked ceiling of 62,000 cells holds the design with its growth.
 
@@ -670,7 +675,7 @@ Utilization
 
 Utilization is the area of the standard cells and the macros over the core area. The 56% target is set for die cost, so it is judged where it sets the die: on the placed design, that is the cells after global and detailed placement and the repair of those stages, before the clock tree. The outline above is sized from exactly that figure, and the own floorplan check judges it on the placement checkpoint.
 
-The clock tree, the hold repair, the setup repair after the tree, the ECO rounds and the antenna diodes add cells after placement. They do not move the die, so the final layout's utilization is reported beside the judged figure, with its growth broken down by class (see the utilization record in runs/), and is not held to 56%. On release 1.1 (record run ports-3 and release run clone-1, the same layout) the placed design is at 56.1% and the final layout at 59.3%, 3.19 points of growth: the clock tree 2.12, hold buffers 0.63, ECO 0.26, and the rest 0.18 (release 1.0: 60.4%, 4.28 points; *Recovery runs towards release 1.1* in runs/).
+The clock tree, the hold repair, the setup repair after the tree, the ECO rounds and the antenna diodes add cells after placement. They do not move the die, so the final layout's utilization is reported beside the judged figure, with its growth broken down by class (see the utilization record in runs/), and is not held to 56%. On release 1.2 (release run clone-3, with the figures of the record run spare-3) the placed design is at 56.5% and the final layout at 59.7%, 3.20 points of growth: the clock tree 2.12, hold buffers 0.63, ECO 0.26, and the rest 0.19. The spare cells take 0.45 points of the placed figure (release 1.1: 56.1% and 59.3%, 3.19 points; release 1.0: 60.4%, 4.28 points; *Recovery runs towards release 1.1* in runs/).
 
 Power grid
 ----------
@@ -679,7 +684,7 @@ The grid has Metal1 followpin rails (0.44 um) on every row and TopMetal1 straps 
 
 The IR budget at this level is 3% per rail, 36 mV at the 1.2 V of the typical corner at which the drop is analysed. The block is fed only where the chip's TopMetal2 straps cross our TopMetal1 pins, at the pitch assumed in the integration notes. In a hierarchy the IR-drop limit is divided between the levels, because their drops add. Our 3% is measured from those crossings, and the chip must keep its own drop down to them within the rest of its budget.
 
-The rails are not the limit. A Metal1 rail has 0.135 / 0.44 = 0.31 ohm/um, and a VDD point is at most 37.8 um from a strap, so a 75.6 um segment (23 ohm, drop I R / 8 when fed from both ends) would need more than 1 mA to use a tenth of the budget, far more than its cells draw. The drop will come from the via stacks and the SRAM feeds. On the final layout of release 1.1 (record run ports-3 and release run clone-1, the same layout), with the workload's activity (57.6 mW at the typical corner), sign-off measured 1.51 mV (0.13%) on VDD and 0.51 mV (0.04%) on VSS (release 1.0: 63.6 mW, 1.73 and 0.57 mV).
+The rails are not the limit. A Metal1 rail has 0.135 / 0.44 = 0.31 ohm/um, and a VDD point is at most 37.8 um from a strap, so a 75.6 um segment (23 ohm, drop I R / 8 when fed from both ends) would need more than 1 mA to use a tenth of the budget, far more than its cells draw. The drop will come from the via stacks and the SRAM feeds. On the final layout of release 1.2 (release run clone-3), with the workload's activity (57.98 mW at the typical corner on the kit's Liberty), sign-off measured 0.94 mV (0.079%) on VDD and 0.46 mV (0.038%) on VSS (release 1.1, on the platform's Liberty: 57.6 mW, 1.51 and 0.51 mV; release 1.0: 63.6 mW, 1.73 and 0.57 mV).
 
 Timing budget
 -------------

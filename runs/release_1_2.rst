@@ -163,4 +163,23 @@ The spare table of the final layout (``make spares RUN=spare-3``, ``runs/spares.
 
 The worst ``scan_en`` paths of spare-3 in the shift mode (``make path-excerpts RUN=spare-3``, ``runs/worst_paths.rst``) pass no two-load level, and their last leaf drives 69 fF at 0.44 ns where ``tree_1614`` drove 218 fF at 1.37 ns: setup +25.517 ns (release 1.1: +25.157 ns) and hold +0.206 ns at the fast corner (release 1.1: +0.221 ns).
 
-Not run yet on spare-3: the DRC deck (main and extra rules), the port table of its views against release 1.0's, and release 1.2's release run.
+The build of spare-3 was lost with the machine that held it, before its DRC ran.
+
+clone-3
+-------
+
+clone-3 is release 1.2's release run: ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit c7bc5d8 beside the project checkout, with an empty build folder, an empty HOME and ``signoff/pending`` empty, at 8 threads beside another run, on a new machine. Its stages took 8,558 s (global route 918 s, detailed route 1,588 s, the ECO rounds 1,272, 1,105, 646 and 269 s, the port paths stage 1,462 s), and its placement (45,643 cells, 56.5%), the ECO rounds' timing, the spare table (``make spares RUN=clone-3``) and the worst paths (``make path-excerpts RUN=clone-3``) came out the same as spare-3's. Sign-off:
+
+::
+
+   PASS  lvs          11 of 11 items passed, 763 s
+   PASS  drc          3 of 3 items passed, 825 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS coyote_rdo: 31 passed; not applicable: rebuilt, levels, faults
+
+``own checks: all passed`` followed in the same target, and ``make views`` in the clone wrote every view and read it back (setup 0.3888 ns slow, hold 0.0747 ns fast, at most 0.36 ps from the committed SDC). The kit's extra DRC rules ran apart on its GDS (``signoff run --only drc`` with an ``--out`` of its own): passed, 0 markers with the main and extra rules, 862 rules, 2,464 s.
+
+The port table of clone-3's views leaves the chip at least release 1.0's time on every interface at every corner but one: the control outputs leave 15.595 ns at the typical corner and 16.098 ns at the fast one, against release 1.0's 15.602 and 16.115 ns, and 14.719 ns at the slow corner against release 1.1's 14.823 ns. Their clock-to-output arc grew from 4.727 to 4.844 ns (slow). The outside share of 8.5 ns still has 6.2 ns to spare. This is a listed miss of release 1.2; the cause in the layout of the control outputs' registers and buffers was not looked into.
+
+On clone-3's placement (``runs/fanout_trees.tcl``), the four ``u_ctrl`` nets of release 1.1's fanout miss are one buffer over their least count as before (``_99_`` and ``_743_`` with 6 for 5, ``_730_`` and ``_732_`` with 5 for 4), ``scan_en`` has 1,558 buffers for 1,546 and ``core_rst_n`` 1,509 for 1,497.

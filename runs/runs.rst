@@ -415,7 +415,7 @@ The trial runs are ``make place`` from a clean build folder, at 8 OpenROAD threa
      - not run
      - not run
    * - spare-3
-     - commit 653982c: the cover on the second pass at 165 um; ``make gds``, routed with 0 violations; release 1.2's record run: sign-off ``--record`` without DRC (29 passed, LVS 11 of 11), own checks and views passed; DRC not yet run
+     - commit 653982c: the cover on the second pass at 165 um; ``make gds``, routed with 0 violations; release 1.2's record run: sign-off ``--record`` without DRC (29 passed, LVS 11 of 11), own checks and views passed; its build was lost with its machine before its DRC ran
      - 3,078 x 1,026
      - 1
      - 51,289
@@ -426,6 +426,18 @@ The trial runs are ``make place`` from a clean build folder, at 8 OpenROAD threa
      - 0.073
      - 0
      - not run
+   * - clone-3
+     - release 1.2's release run: ``make signoff SIGNOFF_ARGS=--release`` in a clean clone of commit c7bc5d8, every stage rebuilt; SIGNOFF PASS (31 checks, record 18 of 18), own checks and views passed
+     - 3,078 x 1,026
+     - 1
+     - 51,289
+     - 1.103
+     - 59.7%
+     - 0.389
+     - 0
+     - 0.073
+     - 0
+     - 0 (main and extra rules)
 
 The records of the runs are in *Trial placement* and *Layout*. The figures of layout-1, layout-2, layout-3, layout-5, layout-6 and layout-7 are sign-off's, with its own extraction, and their hold is the worst over all corners. Those of eco-1, eco-2 and layout-4 are the flow's own extraction of the final database (setup at the slow corner, hold at the fast one, except layout-4's, which is its worse slow-corner hold), since those databases were not taken to sign-off. The route stage of every ECO run is the same database, rebuilt by ``make route`` with the same figures as layout-1. layout-7 rebuilt every stage from an empty build folder; its global and detailed routes are byte for byte those in layout-5's build folder, from which layout-6 started, and its final netlist is byte for byte layout-6's.
 
@@ -433,6 +445,6 @@ recover-4's cells are those of its final layout (44,588 placed and 5,554 added a
 
 fanout-3's and fanout-4's placed cells, cell area and utilization are those of their placement; their slack and overflow are their global routing stage's own (setup at the slow corner, hold at the fast one, before the ECO rounds repair hold on extracted wires). fanout-4 failed in its first ECO round. clone-2's placement is fanout-4's, byte for byte. clone-1's figures are its sign-off's, which equal ports-3's; clone-1 is release 1.1's release run. Their record is *Recovery runs towards release 1.1*, Fanout trees, third attempt, and clone-1.
 
-kit-1.1's figures are sign-off's on the kit's Liberty for release 1.1's final layout (*Sign-off on the kit's libraries*). spare-1's, spare-2's and bt's cells, area and utilization are those of their placement, and their slack that of the last stage reached, estimated (spare-1 and bt at placement, spare-2 after the clock tree, setup at the slow corner, hold at the fast one). spare-3's figures are its sign-off's on the kit's Liberty, its 51,289 cells including the 1,068 spare cells (its placement: 45,643 cells, 56.5%, setup -0.108 ns and hold -0.095 ns at global routing). Their record is *Runs towards release 1.2*.
+kit-1.1's figures are sign-off's on the kit's Liberty for release 1.1's final layout (*Sign-off on the kit's libraries*). spare-1's, spare-2's and bt's cells, area and utilization are those of their placement, and their slack that of the last stage reached, estimated (spare-1 and bt at placement, spare-2 after the clock tree, setup at the slow corner, hold at the fast one). spare-3's figures are its sign-off's on the kit's Liberty, its 51,289 cells including the 1,068 spare cells (its placement: 45,643 cells, 56.5%, setup -0.108 ns and hold -0.095 ns at global routing). clone-3's are its sign-off's, and they, its placement, the spare table and the worst paths equal spare-3's. Their record is *Runs towards release 1.2*.
 
-``runs/signoff.csv`` holds the main figures of spare-3's sign-off on the kit's Liberty, written by ``signoff run signoff/coyote_rdo.toml --record --only`` every check but DRC on its build. Before it, the file held those of ports-3's sign-off, written by ``signoff run signoff/coyote_rdo.toml --record --only`` every check but DRC on its build (the sign-off step of ``make signoff``, run by hand since the stages were reused). The command's ``record`` check compares later runs with it; clone-1 passed it, 18 of 18. Release 1.0's record was that of layout-10, which release-1 passed, 18 of 18.
+``runs/signoff.csv`` holds the main figures of spare-3's sign-off on the kit's Liberty, written by ``signoff run signoff/coyote_rdo.toml --record --only`` every check but DRC on its build. Before it, the file held those of ports-3's sign-off, written by ``signoff run signoff/coyote_rdo.toml --record --only`` every check but DRC on its build (the sign-off step of ``make signoff``, run by hand since the stages were reused). The command's ``record`` check compares later runs with it; clone-3 passed it, 18 of 18, and clone-1 passed ports-3's record, 18 of 18. Release 1.0's record was that of layout-10, which release-1 passed, 18 of 18.

@@ -4,84 +4,73 @@ Coyote-RDO is the digital readout periphery of a hybrid photon-counting pixel ch
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of release 1.1 (3,078 x 1,026 um), the final layout of its release run clone-1, which is byte for byte that of the record run ports-3, written by `flow/final.tcl` and reduced to 64 colours for this page. The eight hit FIFOs stand in two stacks at the ends, the two decode tables hang below the receiver and group bands, and the crossbar and framers sit at the bottom centre over the link pins.
+The routed layout of release 1.2 (3,078 x 1,026 um), the final layout of its release run clone-3, written by `flow/final.tcl` and reduced to 64 colours for this page. The eight hit FIFOs stand in two stacks at the ends, the two decode tables hang below the receiver and group bands, and the crossbar and framers sit at the bottom centre over the link pins.
 
 ## Status
 
-**Release 1.1 (commit aa5857f, SIGNOFF PASS) is the hand-off**; its note is `doc/release.rst` at that commit. Release 1.0 (commit e89cfbc) was the hand-off before it; its note is that file at that commit.
+**Release 1.2 (SIGNOFF PASS) is the hand-off**; its note is `doc/release.rst`. Release 1.1 (commit aa5857f) and release 1.0 (commit e89cfbc) were the hand-offs before it; the note of each is that file at its commit.
 
-Release 1.2 is in progress and not made. It keeps release 1.1's RTL, bench, outline, pins, constraints and limits, and changes the flow and the sign-off configuration (*Runs towards release 1.2* in `runs/`):
+Release 1.2 keeps release 1.1's RTL, bench, outline, pins, constraints and limits, and changes the flow and the sign-off configuration (*Runs towards release 1.2* in `runs/`):
 
 - sign-off times the cells and both SRAM types with the installed kit's Liberty, the files that the flow and the views use; on release 1.1's layout that gives setup +0.157 ns and hold +0.058 ns, equal to the views' read-back (`runs/kit_library.rst`);
 - spare-cell clusters for metal-only fixes are placed at global placement (prefix `spare_`, integration notes, Spare cells), and every script that finds registers by their pins passes over them;
 - a single-drive driver on a near-critical path whose edge is slow takes the double drive in the ECO rounds (release 1.1's worst path on the kit's Liberty ran through six);
 - the fanout trees lose their two-load buffers in the FIFO channels and are sized again after the clock tree moves the gates.
 
-The first whole run on this flow, spare-3 (commit 653982c's flow; its sign-off on the scripts of this commit), is release 1.2's record run: `signoff run signoff/coyote_rdo.toml --record --only` every check but DRC on its build gave `SIGNOFF PARTIAL: 29 passed; not applicable: rebuilt, levels, faults, record; not run: drc`, LVS 11 of 11 and `frozen` 3 of 3 among them, and renewed `runs/signoff.csv`; `make own-checks` on its final database passed every script. Its DRC (main and extra rules, apart) and release 1.2's release run from a clean clone have not run yet, so release 1.2 is not made. spare-3 against release 1.1 on the same (the kit's) Liberty:
+Release 1.2's flow is that of commit c7bc5d8; between that commit and the release commit only the README, `doc/` and `runs/` differ. Its release run, clone-3: `make signoff SIGNOFF_ARGS=--release` in a clean clone of c7bc5d8 beside the project checkout, with an empty build folder, an empty HOME and `signoff/pending` empty, on 8 cores beside another run:
 
-| Own target of release 1.2 | Release 1.1 (kit-1.1) | spare-3 | State |
+- every stage rebuilt (2 h 23 min at 8 threads); the placement, the ECO rounds' timing, the sign-off figures, the spare table and the worst paths came out the same as those of the record run spare-3, whose build was lost with its machine;
+- `SIGNOFF PASS coyote_rdo: 31 passed; not applicable: rebuilt, levels, faults`: lock compared (bench included), `frozen` 3 of 3 against release 1.0's outline and pins, LVS 11 of 11, DRC 3 of 3 with the kit's main rules (a release of this size runs without the extra ones), `record` 18 of 18 against `runs/signoff.csv`, which spare-3's `signoff run --record` wrote;
+- `own checks: all passed`, in the same target;
+- `make views` in the same clone: every view written and read back (PASS lef, sdc func, sdc shift, gds).
+
+The kit's extra DRC rules ran apart on clone-3's GDS (`signoff run --only drc` with an `--out` of its own): passed, 0 markers with the kit's main and extra rules, 862 rules, 2,464 s; density is not checked, as the command notes.
+
+Release 1.2's own targets, against release 1.1 on the same (the kit's) Liberty (kit-1.1 is release 1.1's final layout signed off on it):
+
+| Own target of release 1.2 | Release 1.1 (kit-1.1) | Release 1.2 (clone-3) | State |
 |---|---|---|---|
 | Setup at the slow corner, at or above release 1.1's | +0.157 ns | +0.389 ns | met |
 | Hold at the fast corner, at or above release 1.1's | +0.058 ns | +0.073 ns | met |
 | Final utilization at most 59.8%, placed in the 56% band | 59.3%, 56.1% | 59.7%, 56.5% (spares 0.45 points, growth after placement 3.20 points) | met |
 | Power at the sign-off workload within 1% of release 1.1's | 58.03 mW | 57.98 mW (-0.08%) | met |
-| Spares within about 150 um of every function cell, about 1% of the cell area | none | 52 + 8 clusters, 1,068 cells, 13,782 um2 (1.25% of the cell area, 0.45 points); the synthesized logic 169 to 176 um from the nearest spare of each type, the flow's buffers up to 230 um, the FIFO channels' cells up to 306 um from the types their clusters hold and 767 um from the others (`runs/spares.rst`) | over 150 um, a known weakness (*Runs towards release 1.2*) |
-| Sign-off and read-back within 5 ps | 0 to 1 ps | `make views` on spare-3: setup +0.3888 ns (slow), +3.7233 ns (fast), hold +0.1876 ns (slow), +0.0747 ns (fast), at most 1.4 ps from sign-off; every view read back | met |
-| Release 1.1's listed misses on this layout | functional hold buffers 553 (receivers 315) against 300; four `u_ctrl` fanout nets one buffer over | functional hold buffers 492 (receivers 254), from the growth report's chain-end table; the fanout nets not yet taken | both stay listed misses |
-| No interface's time to the chip below release 1.0's, and the mean clock arrivals | see integration notes | mean `clk_core` arrival 2.867 / 1.788 / 1.191 ns (slow, typical, fast) against release 1.1's 2.848 / 1.776 / 1.179 ns on the same Liberty; the port table against release 1.0's not yet taken | open |
+| Spares within about 150 um of every function cell, about 1% of the cell area | none | 52 + 8 clusters, 1,068 cells, 13,782 um2 (1.25% of the cell area, 0.45 points); the synthesized logic 169 to 176 um from the nearest spare of each type, the flow's buffers up to 230 um, the FIFO channels' cells up to 306 um from the types their clusters hold and 767 um from the others (`runs/spares.rst`) | **known weakness**: over 150 um (*Runs towards release 1.2*) |
+| Sign-off and read-back within 5 ps | 0 to 1 ps | `make views` on clone-3: setup +0.3888 ns (slow), +3.7233 ns (fast), hold +0.1876 ns (slow), +0.0747 ns (fast), at most 1.4 ps from sign-off; every view read back | met |
+| Release 1.1's listed misses on this layout | functional hold buffers 553 (receivers 315) against 300; four `u_ctrl` fanout nets one buffer over | functional hold buffers 492 (receivers 254), from the growth report's chain-end table; the same four `u_ctrl` nets one buffer over at placement (34, 33, 32 and 32 loads, 6, 6, 5 and 5 buffers for least counts of 5, 5, 4 and 4) | both stay **listed misses** |
+| No interface's time to the chip below release 1.0's, and the mean clock arrivals | every interface at or above release 1.0's at every corner | every interface at or above release 1.0's at every corner except the control outputs at the typical and fast corners, 7 and 17 ps below (15.595 and 16.098 ns against 15.602 and 16.115 ns; 6.2 ns above the outside share at the slow corner); mean `clk_core` arrival 2.867 / 1.788 / 1.191 ns (slow, typical, fast) against release 1.1's 2.848 / 1.776 / 1.179 ns on the same Liberty (integration notes, Model against the budgets) | **listed miss** at the control outputs |
 
-Release 1.1 takes back cells, area and power that the flow added for reasons other than the function, on release 1.0's RTL, bench, outline and pins and with the same limits (`runs/recovery.rst`, *Recovery runs towards release 1.1*). What changed is the flow and the shift constraints: clock gates hung on their registers' branch of the tree, with the wide gated leaves split; fanout trees planned at global placement; an ECO long-net rule against each driver's own limit; a port paths stage after the last ECO round; and scan enable timed in the shift mode.
+Release 1.1 took back cells, area and power that the flow added for reasons other than the function, on release 1.0's RTL, bench, outline and pins (`runs/recovery.rst`, *Recovery runs towards release 1.1*). Its two listed misses, the functional hold buffers and four `u_ctrl` fanout nets one buffer over their least count, stay listed misses in release 1.2.
 
-Release 1.1's flow is that of commit cc22d3b; between that commit and the release commit only the README, `doc/` and `runs/` differ. Its release run, clone-1: `make signoff SIGNOFF_ARGS=--release` in a clean clone of cc22d3b beside the project checkout, with an empty build folder and `signoff/pending` empty, on 8 cores:
-
-- every stage rebuilt (4 h 55 min at 8 threads), each byte for byte as the record run ports-3's (the GDS, SPEFs and SDC apart from their date fields), so the figures below are both runs';
-- `SIGNOFF PASS coyote_rdo: 31 passed; not applicable: rebuilt, levels, faults`: lock compared (bench included), `frozen` 3 of 3 against release 1.0's outline and pins, LVS 11 of 11, DRC with the kit's main rules (a release of this size runs without the extra ones), `record` 18 of 18 against `runs/signoff.csv`, which ports-3's `signoff run --record` wrote;
-- `own checks: all passed`, in the same target;
-- `make views`: every view written and read back (PASS lef, sdc func, sdc shift, gds).
-
-The kit's extra DRC rules ran apart on ports-3's GDS (`signoff run --only drc`: 0 markers, 862 rules; density not checked, as the command notes) and on clone-1's own GDS (`signoff run --only drc` with an `--out` of its own: passed, 0 markers with the kit's main and extra rules, 862 rules, 4,555 s).
-
-Two own targets of the recovery are listed misses after three attempts each (table below; *Coyote-RDO release 1.1*, Misses and known weaknesses): the functional hold buffers, and the high-fanout nets, of which four `u_ctrl` nets stay one buffer over their least count. The third attempt at the fanout target (commits 2711362 and cb73147) met the count at placement, but its whole run, fanout-4, failed in the first ECO round, and commit 2472d11 took it back.
+Known faults of releases 1.1 and 1.2, found after release 1.2's run: the control port can accept an access one or two `clk_core` cycles after the core domain has entered reset (answered SLVERR), against "no port accepts a transfer while the logic behind it is in reset"; and the changes that a reset's assertion makes at registers read by the other domain or by an SRAM pin are not timed. Timed with the clear arcs on clone-3's final layout (the flow's extraction), the control reset reaches the core register file with -0.409 ns of setup slack at the slow corner, and every other crossing has margin (*Coyote-RDO release 1.2*, Misses and known weaknesses).
 
 ## Targets and results
 
-Figures are sign-off's, with its own extraction, unless the row says otherwise (runs in `runs/runs.rst`). Release 1.0's are those of its release run, release-1, which rebuilt layout-10. Release 1.1's are those of its release run, clone-1, on commit cc22d3b, which equal the record run ports-3's. The SRAMs are timed by the kit's Liberty, whose fast view is at -55 C.
+Figures are sign-off's, with its own extraction, unless the row says otherwise (runs in `runs/runs.rst`). Release 1.2's are those of its release run, clone-3, on commit c7bc5d8, which equal the record run spare-3's, and sign-off times them with the kit's own Liberty. Release 1.1's are those of its release run, clone-1, on commit cc22d3b, timed with the platform's copies of the Liberty, about 1.5% faster a cell; on the kit's Liberty its layout gives setup +0.157 ns and hold +0.058 ns (kit-1.1). The SRAMs are timed by the kit's Liberty in both, whose fast view is at -55 C.
 
-| Target | Specification | Release 1.0 (release-1) | Release 1.1 (release run clone-1; record run ports-3 the same) |
+| Target | Specification | Release 1.1 (release run clone-1) | Release 1.2 (release run clone-3) |
 |---|---|---|---|
-| Core clock, setup at the slow corner | 8.51 ns (117.5 MHz) with 250 ps uncertainty and 5% OCV | +0.634 ns | +0.296 ns, every endpoint met |
+| Core clock, setup at the slow corner | 8.51 ns (117.5 MHz) with 250 ps uncertainty and 5% OCV | +0.296 ns (platform's Liberty), every endpoint met | +0.389 ns, every endpoint met |
 | Control clock | 17.02 ns, synchronous with the core clock | timed with the core paths, no exception between them | the same |
-| Scan shift | 40 ns (25 MHz), both clocks | setup +2.864 ns (slow), hold +0.101 ns (fast); `scan_en` held at 1 | setup +6.492 ns (slow), hold +0.088 ns (fast); `scan_en` timed as an input |
-| Hold | 50 ps uncertainty, every corner | worst +0.101 ns (fast; +0.178 typical, +0.278 slow) | worst +0.088 ns (fast, a `drain` input; +0.171 typical at the `time_gray` outputs, +0.190 on register paths; +0.290 slow) |
-| Read-back of the views | the chip times the block with the kit's Liberty | setup WNS 0.455 ns (slow), hold WNS 0.083 ns (fast) | setup WNS 0.157 ns (slow), hold WNS 0.057 ns (fast); sign-off times with an earlier revision of the Liberty (integration notes, Read-back and sign-off figures) |
-| Port budgets | drain 3.0 ns in, time bus 3.0 ns out, links 3.4 ns out, control 8.5 ns each way | SDC through mean clock arrival; sign-off `sdc`, `constrained`, `exceptions` and port skew pass; least spare 3.66 ns (links, slow) | the same checks pass; least spare 4.19 ns (links, slow); every interface leaves the chip at least release 1.0's time at every corner (integration notes, Model against the budgets) |
-| Clock pin slew | 150 ps at the typical corner | worst 137.7 ps | worst 121.7 ps |
-| Capacitance, slew, fanout | Liberty's limits, fanout 8 | no pin over at any corner in either mode | the same; no driver over 90% of its capacitance limit on the final layout (worst 78.8%, own check) |
-| Modes | functional and scan shift, full scan in eight chains, clock gating | 8 chains of 1,321 to 1,322 flops; 237 clock gates | the same; scan shift simulation on the final database passes (own scripts) |
-| Utilization | 56%, judged on the placed design | 56.1% placed; 60.4% final, +4.28 points after placement | 56.1% placed; 59.3% final, +3.19 points after placement |
-| Power (sign-off workload, typical corner) | no limit; release 1.1 aims below 63.6 mW | 63.6 mW, clock network 20.1 mW (31.6%) | 57.6 mW, clock network 15.0 mW (26.1%) |
-| Static IR drop | 3% per rail | 0.14% (1.73 mV) | 0.13% (1.51 mV) |
-| Cells outside the approved list | zero | zero on every checkpoint | zero on the synthesized netlist and every checkpoint from scan to the final database, the port paths stage included (own scripts) |
-| Throughput | 0.8 hits per cycle at the links | 0.8000 | 0.8000 (bench `+test=workload`, RTL unchanged) |
-| Stop bit to FIFO write | at most 8 cycles without contention | 8 cycles | the same (`make probes`) |
-| Grant to first link byte | at most 5 cycles | 2 cycles to an idle link | the same (`make probes`) |
-| Placed cells | about 31,000 (an estimate; the locked ceiling is 62,000) | 38,801 after synthesis, 45,038 at placement, 52,490 final | 38,801 after synthesis, 44,589 at placement, 50,252 final; the specification's Planned size gives the reasons |
-| DRC and LVS | no marker, no waiver | DRC 0 (main and extra rules), LVS 11 of 11 | DRC 0 (main and extra rules), LVS 11 of 11 |
+| Scan shift | 40 ns (25 MHz), both clocks | setup +6.492 ns (slow), hold +0.088 ns (fast); `scan_en` timed as an input | setup +6.087 ns (slow), hold +0.073 ns (fast) |
+| Hold | 50 ps uncertainty, every corner | worst +0.088 ns (fast, a `drain` input; +0.171 typical, +0.290 slow) | worst +0.073 ns (fast, `time_gray[0]`; +0.119 typical, +0.188 slow) |
+| Read-back of the views | the chip times the block with the kit's Liberty | setup WNS 0.157 ns (slow), hold WNS 0.057 ns (fast) | setup WNS 0.3888 ns (slow), hold WNS 0.0747 ns (fast), within 1.4 ps of sign-off |
+| Port budgets | drain 3.0 ns in, time bus 3.0 ns out, links 3.4 ns out, control 8.5 ns each way | SDC through mean clock arrival; sign-off `sdc`, `constrained`, `exceptions` and port skew pass; least spare 4.19 ns (links, slow) | the same checks pass; least spare 4.14 ns (links, slow) (integration notes, Model against the budgets) |
+| Clock pin slew | 150 ps at the typical corner | worst 121.7 ps | worst 128.8 ps |
+| Capacitance, slew, fanout | Liberty's limits, fanout 8 | no pin over at any corner in either mode; no driver over 90% of its capacitance limit on the final layout (worst 78.8%, own check) | the same (worst 78.8%) |
+| Modes | functional and scan shift, full scan in eight chains, clock gating | 8 chains of 1,321 to 1,322 flops; 237 clock gates; scan shift simulation on the final database passes (own scripts) | the same, the 60 spare flops on no chain |
+| Utilization | 56%, judged on the placed design | 56.1% placed; 59.3% final, +3.19 points after placement | 56.5% placed, 0.45 points of it spares; 59.7% final, +3.20 points after placement |
+| Power (sign-off workload, typical corner) | no limit; release 1.2 aims within 1% of release 1.1 | 57.6 mW, clock network 15.0 mW (platform's Liberty); 58.03 mW on the kit's | 57.98 mW, clock network 15.31 mW (26.4%) |
+| Static IR drop | 3% per rail | 0.13% (1.51 mV) | 0.079% (0.94 mV) |
+| Cells outside the approved list | zero | zero on the synthesized netlist and every checkpoint (own scripts) | the same, spares included |
+| Throughput | 0.8 hits per cycle at the links | 0.8000 (bench `+test=workload`) | 0.8000 (RTL unchanged) |
+| Stop bit to FIFO write | at most 8 cycles without contention | 8 cycles (`make probes`) | the same |
+| Grant to first link byte | at most 5 cycles | 2 cycles to an idle link (`make probes`) | the same |
+| Placed cells | about 31,000 (an estimate; the locked ceiling is 62,000) | 38,801 after synthesis, 44,589 at placement, 50,252 final | 38,801 after synthesis, 45,643 at placement (1,068 of them spares), 51,289 final; the specification's Planned size gives the reasons |
+| DRC and LVS | no marker, no waiver | DRC 0 (main and extra rules), LVS 11 of 11 | DRC 0 (main rules in the release run, main and extra rules apart on its GDS), LVS 11 of 11 |
 
-Release 1.1's own targets (issue of the power and area recovery), measured against release-1. The figures are release 1.1's (clone-1's, which equal ports-3's):
+Release 1.1's own targets (the power and area recovery against release 1.0) are in its note, `doc/release.rst` at commit aa5857f. Two of them stay listed misses in release 1.2: the functional hold buffers (492 against 300) and four `u_ctrl` fanout nets one buffer over their least count.
 
-| Target | Release 1.0 | Release 1.1 (clone-1, ports-3) | State |
-|---|---|---|---|
-| Functional hold buffers (growth report's chain-end table) at most 300 | 1,332 (receivers 1,026) | 553 (receivers 315) | **listed miss** after three attempts; limited by the first ECO round, whose routed hold reads about 0.1 ns worse than global routing's estimate and which repairs to twice the flow's margin (`runs/recovery.rst`) |
-| Clock network power below 20.1 mW | 20.1 mW | 15.0 mW | met |
-| No ECO buffer on a buffer under 90% of its own limit; ECO class at most 0.37 points; no pin over 90% after the final extraction | 281 needless `sg13g2_buf_4`; 0.499 points | none; 0.263 points; worst pin 78.8% | met |
-| High-fanout nets within 15% of their least buffer count | `scan_en` 1,958 for 1,546, resets 1,734 for 1,510 | `scan_en` 1,563, `core_rst_n` 1,515 (least 1,497); four `u_ctrl` nets of 32 to 34 loads one buffer over (20% and 25%) | **listed miss** after three attempts: planned by place (recover-4), grouped within the FIFO channels first (hold-1, ports-3), and the weak tree driver sized up before it gets a buffer (fanout-4: every net within 15% at placement, but setup missed by 0.252 ns on `u_ctrl` after the first ECO round, whose global route then failed on congestion); limited by size-1 logic drivers of the four nets, which need the one buffer over the count to reach leaf buffers up to 300 um apart (`runs/recovery.rst`, Fanout trees, third attempt) |
-| Worst path from `scan_en` timed in the shift mode | not timed | setup +25.157 ns, hold +0.221 ns, in `runs/worst_paths.rst` | met |
-| Final-layout utilization at most 59.7%, placed in the 56% band | 60.4%, 56.1% | 59.3%, 56.1% | met |
-| Power below 63.6 mW | 63.6 mW | 57.6 mW | met |
-| No interface's time left to the chip below release 1.0's, at each corner | see integration notes | every interface at or above, at every corner | met |
-
-Worst paths of each mode are in `runs/worst_paths.rst`, written by `make path-excerpts RUN=clone-1` from the release run's timing reports.
+Worst paths of each mode are in `runs/worst_paths.rst`, written by `make path-excerpts RUN=clone-3` from the release run's timing reports.
 
 ## Using the repository
 
@@ -91,7 +80,7 @@ Worst paths of each mode are in `runs/worst_paths.rst`, written by `make path-ex
 | `make place`, `make route`, `make gds` | the flow up to that stage, from the last checkpoint whose inputs changed; after routing come four rounds of extraction and ECO (`extract`, `eco` to `extract4`, `eco4`), of which the last two leave the clock nets and SRAM pins alone, and the port paths stage (`extract5`, `ports`), which sizes the cells on each functional port's worst path |
 | `make views` | the hand-off views from the final database: GDS, LEF abstract, Liberty at three corners, netlist, SPEF, SDC and pin order |
 | `make model` | the Murphi protocol models (needs the Debian package rumur; not in CI) |
-| `make signoff` | rebuilds everything from a clean checkout to GDS and runs the whole sign-off and the own scripts; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars. On commit cc22d3b (run clone-1, 8 cores, beside another run) the stages took 4 h 55 min at 8 threads (global route 77 minutes, detailed route 49, the ECO rounds 48, 29, 12 and 10, the port paths stage 42) and the sign-off step 24 minutes with `--release` |
+| `make signoff` | rebuilds everything from a clean checkout to GDS and runs the whole sign-off and the own scripts; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars. On commit c7bc5d8 (run clone-3, 8 cores, beside another run) the stages took 2 h 23 min at 8 threads (global route 15 minutes, detailed route 26, the ECO rounds 21, 18, 11 and 4, the port paths stage 24) and the sign-off step about 14 minutes with `--release` |
 | `make frozen-start` | rebuilds release 1.0's floorplan database from commit e89cfbc in `build/release_1_0`, the start that sign-off's `[frozen]` section compares the outline and pins with; `make signoff` makes it first |
 | `make spares` | the table of every spare cell on the final layout, with its band and the farthest function cell from each spare type, and a picture of the clusters, in `build/coyote_rdo/final/spares`; with `RUN=name` both go to `runs/` |
 | `make path-excerpts RUN=name` | the worst setup and hold path of each mode from a sign-off run's timing reports into `runs/worst_paths.rst` |
