@@ -4,7 +4,7 @@ Coyote-RDO release 1.2
 Status
 ------
 
-Release 1.2 is made, and it is the hand-off. Its release commit is the commit that brings this note to its release run; the commit after it names it, since a commit cannot hold its own hash. Release 1.1 (commit aa5857f) and release 1.0 (commit e89cfbc) were the hand-offs before it; the note of each is this file at its commit.
+Release 1.2 is made, and it is the hand-off. Its release commit is f22e49b; this sentence was added in the commit after it, since a commit cannot hold its own hash. Release 1.1 (commit aa5857f) and release 1.0 (commit e89cfbc) were the hand-offs before it; the note of each is this file at its commit.
 
 Release 1.2 adds spare cells for fixes in the metal layers alone and signs off with the installed kit's own Liberty, on release 1.1's RTL, bench, outline, pins, constraints and limits (*Runs towards release 1.2* in runs/). Its flow and scripts are those of commit c7bc5d8. Between that commit and the release commit only the README and the files under ``doc/`` and ``runs/`` differ.
 

@@ -8,7 +8,7 @@ The routed layout of release 1.2 (3,078 x 1,026 um), the final layout of its rel
 
 ## Status
 
-**Release 1.2 (SIGNOFF PASS) is the hand-off**; its note is `doc/release.rst`. Release 1.1 (commit aa5857f) and release 1.0 (commit e89cfbc) were the hand-offs before it; the note of each is that file at its commit.
+**Release 1.2 (commit f22e49b, SIGNOFF PASS) is the hand-off**; its note is `doc/release.rst` at that commit. Release 1.1 (commit aa5857f) and release 1.0 (commit e89cfbc) were the hand-offs before it; the note of each is that file at its commit.
 
 Release 1.2 keeps release 1.1's RTL, bench, outline, pins, constraints and limits, and changes the flow and the sign-off configuration (*Runs towards release 1.2* in `runs/`):
 
