@@ -76,5 +76,33 @@ set_max_delay -ignore_clock_latency 4.0 -from $raw_resets
 # An asynchronous input has no hold relation to either clock.
 set_false_path -hold -from $raw_resets
 
+# RESET ASSERTION
+# The clear arcs to the register outputs are timed, so that a change that a reset's assertion makes at a register
+# read by the other domain or by an SRAM pin is timed from the synchronizer like data.
+set sta_preset_clear_arcs_enabled 1
+
+# Registers with a reset, by domain. A register without one has its clear tied high.
+set tied_clears [dict create]
+foreach pin [get_pins -quiet -filter "lib_pin_name == RESET_B" -of_objects \
+        [get_nets -of_objects [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_tiehi" *] -filter "direction == output"]]] {
+    dict set tied_clears [get_full_name $pin] 1
+}
+foreach domain {core ctrl} {
+    set clears($domain) [list]
+    foreach pin [get_pins -filter "lib_pin_name == RESET_B" -of_objects [all_registers -clock clk_$domain]] {
+        if {![dict exists $tied_clears [get_full_name $pin]]} {
+            lappend clears($domain) $pin
+        }
+    }
+    set captures($domain) [get_pins -filter "direction == input && lib_pin_name != RESET_B && lib_pin_name != CLK" \
+        -of_objects [get_cells -of_objects $clears($domain)]]
+}
+
+# A register cleared by its own domain's reset is held from the edge at which the reset asserts until it ends, at
+# least 10 clk_core cycles later, so it never captures what the assertion changes at the registers of that domain.
+set_false_path -from [get_cells u_core_reset/chain_*] -through $clears(core) -to $captures(core)
+# The same holds for the control domain's registers and its own reset.
+set_false_path -from [get_cells u_ctrl_reset/chain_*] -through $clears(ctrl) -to $captures(ctrl)
+
 # DESIGN RULES
 set_max_fanout 8 [current_design]

@@ -68,5 +68,10 @@ set_max_delay -ignore_clock_latency [expr {2 * $port_budget}] -from $raw_resets
 # An asynchronous input has no hold relation to either clock.
 set_false_path -hold -from $raw_resets
 
+# RESET ASSERTION
+# The tester holds both resets inactive through shift and capture, so the clear arcs to the register outputs carry
+# no change in test and stay untimed, as the timer has them by default.
+set sta_preset_clear_arcs_enabled 0
+
 # DESIGN RULES
 set_max_fanout 8 [current_design]

@@ -245,12 +245,12 @@ Where requests meet
 Resets
 ------
 
-Both resets assert and release inside the block on a rising edge of their own clock, through three synchronizer stages. Each must be held low for at least 10 ``clk_core`` cycles (5 ``clk_ctrl`` cycles, 85.1 ns) with both clocks running. That covers the three stages of ``clk_ctrl`` plus two ``clk_ctrl`` cycles in which the other domain sees the reset and ends a pending access.
+Both resets assert and release inside the block on a rising edge of their own clock, the core reset through five synchronizer stages of ``clk_core`` and the control reset through three of ``clk_ctrl``. Each must be held low for at least 10 ``clk_core`` cycles (5 ``clk_ctrl`` cycles, 85.1 ns) with both clocks running. That covers the three stages of ``clk_ctrl`` plus two ``clk_ctrl`` cycles in which the other domain sees the reset and ends a pending access.
 
 A core reset alone clears every register of the core domain: configuration (acquisition stops, every link in service), receivers, groups, FIFOs, crossbar, framers, counters and the time count. The tables keep their contents. The links show 0x00 and ``time_gray`` shows 0 while the reset lasts. An access in flight on the control port ends with SLVERR.
 
 A control reset alone clears the AXI4-Lite slave. Acquisition goes on. An access that the core domain has already taken completes there, and its response is lost.
 
-No port accepts a transfer while the logic behind it is in reset. Frames on the drain lines are ignored during a core reset. The control port holds ``ctrl_awready``, ``ctrl_wready`` and ``ctrl_arready`` low from the first ``clk_ctrl`` edge after either domain's reset has asserted inside the block until both have ended (an access accepted in the cycle in which a reset asserts ends with SLVERR), and accepts an access from the first ``clk_ctrl`` cycle after both resets have ended inside the block, which is at most six ``clk_ctrl`` cycles after the later reset input rises.
+No port accepts a transfer while the logic behind it is in reset. Frames on the drain lines are ignored during a core reset. The control port accepts no access at a ``clk_ctrl`` edge after either domain's reset has asserted inside the block, and accepts one again from the first ``clk_ctrl`` cycle after both resets have ended inside the block, which is at most six ``clk_ctrl`` cycles after the later reset input rises. It stops raising ``ctrl_awready``, ``ctrl_wready`` and ``ctrl_arready`` two ``clk_core`` cycles before the core reset asserts inside the block, so the last access that it can accept is the one at the edge at which a reset asserts. That access ends with SLVERR after a core reset, and its response is lost after a control reset.
 
 In scan test, ``test_mode`` at 1 takes both resets straight from their ports.

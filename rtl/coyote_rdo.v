@@ -43,24 +43,30 @@ module coyote_rdo #(
 
     // RESETS
     wire core_rst_n;
+    wire core_rst_early_n;
     wire ctrl_rst_n;
     wire core_sync_mismatch;
     wire ctrl_sync_mismatch;
 
-    reset_sync u_core_reset (
-        .clk       (clk_core),
-        .raw_rst_n (rst_core_n),
-        .test_mode (test_mode),
-        .rst_n     (core_rst_n),
-        .mismatch  (core_sync_mismatch)
+    // Five stages, so that the control port sees the core reset coming two clk_core edges before it asserts.
+    reset_sync #(
+        .STAGES (5)
+    ) u_core_reset (
+        .clk         (clk_core),
+        .raw_rst_n   (rst_core_n),
+        .test_mode   (test_mode),
+        .rst_n       (core_rst_n),
+        .rst_early_n (core_rst_early_n),
+        .mismatch    (core_sync_mismatch)
     );
 
     reset_sync u_ctrl_reset (
-        .clk       (clk_ctrl),
-        .raw_rst_n (rst_ctrl_n),
-        .test_mode (test_mode),
-        .rst_n     (ctrl_rst_n),
-        .mismatch  (ctrl_sync_mismatch)
+        .clk         (clk_ctrl),
+        .raw_rst_n   (rst_ctrl_n),
+        .test_mode   (test_mode),
+        .rst_n       (ctrl_rst_n),
+        .rst_early_n (),
+        .mismatch    (ctrl_sync_mismatch)
     );
 
     // CONFIGURATION AND STATUS
@@ -242,6 +248,7 @@ module coyote_rdo #(
     ctrl u_ctrl (
         .clk_core           (clk_core),
         .rst_core_n         (core_rst_n),
+        .rst_core_early_n   (core_rst_early_n),
         .clk_ctrl           (clk_ctrl),
         .rst_ctrl_n         (ctrl_rst_n),
         .test_enable        (scan_en),

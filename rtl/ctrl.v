@@ -3,6 +3,7 @@ module ctrl (
     // CLOCKS AND RESETS
     input  wire         clk_core,
     input  wire         rst_core_n,
+    input  wire         rst_core_early_n,       // low two clk_core edges ahead of rst_core_n
     input  wire         clk_ctrl,
     input  wire         rst_ctrl_n,
     input  wire         test_enable,
@@ -101,6 +102,7 @@ module ctrl (
         .in_reset        (ctrl_in_reset),
         .mismatch_toggle (ctrl_mismatch_toggle),
         .core_in_reset   (core_in_reset),
+        .core_rst_early_n (rst_core_early_n),
         .acknowledge     (acknowledge),
         .response        (response),
         .response_data   (response_data)

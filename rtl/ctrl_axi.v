@@ -32,6 +32,7 @@ module ctrl_axi (
 
     // ANSWER FROM THE REGISTER FILE
     input  wire        core_in_reset,
+    input  wire        core_rst_early_n,    // low two clk_core edges before the core domain enters reset
     input  wire        acknowledge,
     input  wire [1:0]  response,
     input  wire [31:0] response_data
@@ -55,13 +56,18 @@ module ctrl_axi (
     wire       held_response_mismatch;
 
     // HANDSHAKE STATE
+    // A ready raised at a control edge stays up until the next one, two clk_core cycles later. The slave therefore
+    // looks at the early core reset, which falls two clk_core edges before the core domain enters reset, so that
+    // no access is accepted after the core domain has entered reset.
+    wire core_open = !core_in_reset && core_rst_early_n;
+
     always @(*) begin
         state_next = state;
         case (state)
             IDLE: begin
-                if (!core_in_reset && awvalid && wvalid) begin
+                if (core_open && awvalid && wvalid) begin
                     state_next = ACCEPT_WRITE;
-                end else if (!core_in_reset && arvalid) begin
+                end else if (core_open && arvalid) begin
                     state_next = ACCEPT_READ;
                 end
             end
@@ -159,8 +165,9 @@ module ctrl_axi (
     end
 
     // PORT OUTPUTS
-    // Ready is decoded from registered state, so it can stay high for the control cycle in which the core domain
-    // enters reset. That access is then answered with SLVERR.
+    // Ready is decoded from registered state and is never raised after the early core reset has fallen, so the last
+    // access that can be accepted is the one at the clk_core edge at which the core domain enters reset. That access
+    // is answered with SLVERR.
     assign awready = (state == ACCEPT_WRITE);
     assign wready = (state == ACCEPT_WRITE);
     assign arready = (state == ACCEPT_READ);

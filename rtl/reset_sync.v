@@ -6,6 +6,7 @@ module reset_sync #(
     input  wire raw_rst_n,
     input  wire test_mode,
     output wire rst_n,
+    output wire rst_early_n,    // two clock edges ahead of rst_n
     output wire mismatch
 );
 
@@ -33,7 +34,15 @@ module reset_sync #(
     wire last_c = chain_c[STAGES-1];
     wire voted = (last_a & (last_b | last_c)) | (last_b & last_c);
 
+    // The early vote is taken two stages before the last one, so it has passed three stages only when STAGES is 5
+    // or more. Leave rst_early_n open on a shorter chain.
+    wire early_a = chain_a[STAGES-3];
+    wire early_b = chain_b[STAGES-3];
+    wire early_c = chain_c[STAGES-3];
+    wire early_voted = (early_a & (early_b | early_c)) | (early_b & early_c);
+
     assign rst_n = test_mode ? raw_rst_n : voted;
+    assign rst_early_n = test_mode ? raw_rst_n : early_voted;
     assign mismatch = (last_a ^ last_b) | (last_b ^ last_c);
 
 endmodule
