@@ -428,17 +428,21 @@ The clock tree stage of release 1.1's record run, ports-3, whose every stage the
 
 The two register means differ by 27 ps (slow) and 69 ps (fast) on that tree. On the final layout, timed by sign-off with extracted wires and the SDC's drivers on the clock pins, the ``clk_core`` mean is 2.848 ns (slow), 1.777 ns (typical) and 1.179 ns (fast), and the ``clk_ctrl`` mean 2.583, 1.623 and 1.105 ns, so ``clk_ctrl`` arrives 265 ps earlier at the slow corner (release 1.0: 2.875, 1.828 and 1.245 ns, and 2.534, 1.593 and 1.085 ns). Paths between the domains are timed with these arrivals and meet setup and hold in that run. The widest spread of the port registers around their clock's mean is 0.341 ns for ``clk_core`` and 0.004 ns for ``clk_ctrl`` (slow; sign-off's limit is 0.5 ns). The port budgets count from the register means of the database being timed (``at_mean_arrival`` in the SDC); the hand-off SDC carries the final layout's means as numbers.
 
-Each domain has its own ``reset_sync``: three chains of three stages, each with its own voter, and no asynchronous clear. The domain therefore enters and leaves reset only after a clock edge. Registers behind it may use their clear pins, because the synchronized reset is a timed signal like data (recovery and removal). The raw reset reaches only the first stages, over a path bounded to 4.0 ns (about half a core period) so that the three chains see a change close together. In scan test, ``test_mode`` takes each domain's reset straight from its pin.
+Each domain has its own ``reset_sync`` of three chains, each with its own voter and no asynchronous clear, with five stages on ``clk_core`` and three on ``clk_ctrl``. The domain therefore enters and leaves reset only after a clock edge. The core synchronizer also votes at its third stage, and gives that vote (``rst_early_n``) to the AXI slave, two ``clk_core`` edges before the core domain enters reset.
 
-The minimum reset length covers the synchronizer and the handshake between the domains. A chain may hold any value before the low level has passed its three stages (after power-up, scan or an upset). Once a domain is in reset, the other domain needs two ``clk_ctrl`` cycles, one to register the in-reset flag and one to end a pending access. Counted in ``clk_ctrl`` cycles for both resets:
+Registers behind a synchronizer may use their clear pins, because the synchronized reset is a timed signal like data. Its release is timed by recovery and removal. Its assertion is timed through the clear arcs to the register outputs (``sta_preset_clear_arcs_enabled`` in the operating-mode SDC), so a change that a reset makes at a register read by the other domain or at an SRAM pin is timed as a path from the synchronizer. Inside a domain such a path can also end at a register that the same reset clears. That register is held from the edge at which the reset asserts until the reset ends, so it never captures the change, and the SDC makes those paths false. Registers without a reset stay timed. ``scripts/reset_arcs.tcl`` checks on the final layout that every register with a clear is cleared from its own domain's synchronizer through buffers and inverters only, and reports the worst slack of each crossing at each corner. The tester holds both resets inactive in test, so the shift SDC leaves the clear arcs untimed.
+
+The raw reset reaches only the first stages, over a path bounded to 4.0 ns (about half a core period) so that the three chains see a change close together. In scan test, ``test_mode`` takes each domain's reset straight from its pin.
+
+The minimum reset length covers the synchronizer and the handshake between the domains. A chain may hold any value before the low level has passed its stages (after power-up, scan or an upset). Once a domain is in reset, the other domain needs two ``clk_ctrl`` cycles, one to register the in-reset flag and one to end a pending access. Counted in ``clk_ctrl`` cycles for both resets:
 
   3 stages + 2 cycles = 5 ``clk_ctrl`` cycles = 10 ``clk_core`` cycles = 10 x 8.51 ns = 85.1 ns
 
-The core reset alone would need 3 ``clk_core`` + 2 ``clk_ctrl`` cycles = 7 ``clk_core`` cycles, but both resets use the one figure. The first edge after the falling input may resolve either way. A pulse of exactly 85.1 ns is still sampled low at four ``clk_ctrl`` edges at least, and the domain stays in reset for as many cycles, twice what the handshake needs. Both clocks must run during the reset.
+The core reset alone would need 5 ``clk_core`` + 2 ``clk_ctrl`` cycles = 9 ``clk_core`` cycles, but both resets use the one figure. The first edge after the falling input may resolve either way. A pulse of exactly 85.1 ns is still sampled low at four ``clk_ctrl`` edges at least, and the domain stays in reset for as many cycles, twice what the handshake needs. Both clocks must run during the reset.
 
 What each reset does alone is stated in *Coyote-RDO interface* (Resets). Inside the block it works as follows:
 
-- A core reset clears every core register, including the core half of the control handshake. The AXI slave sees the core's in-reset flag on a timed path, holds its ready outputs low, and ends an access in flight with SLVERR. The tables are SRAM and keep their contents. A table write that reached the macro before the reset stays written, even though its response is SLVERR.
+- A core reset clears every core register, including the core half of the control handshake. The AXI slave sees the core's in-reset flag and the early vote on timed paths. It raises no ready output once the early vote has fallen, so the last access that it can accept is the one at the edge at which the core domain enters reset, and it ends an access in flight with SLVERR. The tables are SRAM and keep their contents. A table write that reached the macro before the reset stays written, even though its response is SLVERR.
 - A control reset clears the AXI slave and its half of the handshake. The core half sees the control in-reset flag, completes an access that it has already taken, and drops its acknowledge. Acquisition goes on.
 - No port accepts a transfer while the logic behind it is in reset. The receivers ignore the drain lines during a core reset, and the AXI slave holds ``ctrl_awready``, ``ctrl_wready`` and ``ctrl_arready`` low while either domain is in reset.
 

@@ -9,7 +9,7 @@ OUTLINE_FROZEN ?= 1
 CELL_CHECKPOINTS = $(wildcard $(foreach stage,scan gpl place cts route,$(BUILD)/$(stage)/$(stage).odb) \
 	$(BUILD)/eco/eco.odb $(BUILD)/eco2/eco.odb $(BUILD)/eco3/eco.odb $(BUILD)/eco4/eco.odb $(BUILD)/ports/ports.odb $(BUILD)/final/final.odb)
 
-.PHONY: check-cells check-floorplan check-final-layout bands stage-counts spares path-excerpts early bench probes model-test upset reset-xcheck own-checks ci
+.PHONY: check-cells check-floorplan check-final-layout reset-arcs bands stage-counts spares path-excerpts early bench probes model-test upset reset-xcheck own-checks ci
 
 check-cells:
 	APPROVED=$(APPROVED_CELLS) DESIGN=$(BUILD)/synth/synth.v $(CHECK_OPENROAD) scripts/check_cells.tcl
@@ -94,9 +94,19 @@ path-excerpts:
 	python3 scripts/path_excerpts.py $(SIGNOFF_OUT) $(RUN) $(SCAN_EN_DIR) > runs/worst_paths.rst.new || { rm -f runs/worst_paths.rst.new; exit 1; }
 	mv runs/worst_paths.rst.new runs/worst_paths.rst
 
+# The reset's assertion through the clear arcs by crossing, and the clear
+# sources that the SDC's false paths rest on, one corner a session.
+RESET_ARCS_DB ?= $(FINAL_DB)
+RESET_ARCS_DIR ?= $(dir $(RESET_ARCS_DB))
+reset-arcs:
+	CORNER=slow DATABASE=$(RESET_ARCS_DB) SPEF=$(RESET_ARCS_DIR)max.spef REPORT=$(RESET_ARCS_DIR)reset_arcs_slow.rpt \
+	    $(CHECK_OPENROAD) scripts/reset_arcs.tcl
+	CORNER=fast DATABASE=$(RESET_ARCS_DB) SPEF=$(RESET_ARCS_DIR)min.spef REPORT=$(RESET_ARCS_DIR)reset_arcs_fast.rpt \
+	    $(CHECK_OPENROAD) scripts/reset_arcs.tcl
+
 # The own scripts of a whole sign-off run, on the final database. Every one
 # runs even after a failure, and the target fails if any failed.
-OWN_CHECKS := check-cells check-floorplan check-final-layout scan-shift model-test reset-xcheck upset probes
+OWN_CHECKS := check-cells check-floorplan check-final-layout reset-arcs scan-shift model-test reset-xcheck upset probes
 own-checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
