@@ -43,7 +43,8 @@
       "+test=reset_core",
       "+test=reset_ctrl",
       "+test=reset_both +verilator+rand+reset+2 +seed=7",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=reset_accept"
     ]
   },
   "spec": "doc/specification.rst",

@@ -891,6 +891,175 @@
         finish_run(10000);
     endtask
 
+    // RESET ACCEPT
+    // A core reset falls at each core cycle of offset into a stream of back-to-back reads of ID and writes of
+    // LINE_STAT, so the reset enters the core domain at a control edge for one offset and between two control
+    // edges for the next. The edge of entry is the first sample after the fall with time_gray at 0. A handshake
+    // on AW, W or AR at that edge is allowed, and at any later control edge until time_gray counts again it is not.
+    // A read and a write of the stream take 24 core cycles from handshake to handshake, so 28 offsets put the
+    // fall at every point of both.
+    localparam int ACCEPT_OFFSETS = 28;
+
+    int     accept_offset = -1;
+    longint accept_entry = -1;             // sample of the edge at which the core domain entered reset
+    bit     accept_window = 1'b0;          // from that edge to the last one before time_gray counts again
+    bit     accept_entry_on_ctrl = 1'b0;
+    int     accept_phases [2] = '{0, 0};   // entries between control edges, and at a control edge
+    // read and write valid towards the first control edge after the entry, by phase
+    int     accept_held [2][2] = '{'{0, 0}, '{0, 0}};
+    longint accept_late_edge = -1;
+    int     accepted_at_entry = 0;
+    int     accepted_after = 0;            // accesses that waited through the reset
+    int     accept_answers [4] = '{0, 0, 0, 0};
+
+    // Samples valid and ready before each control edge and judges the handshake at the sample after the edge.
+    task automatic watch_reset_accept();
+        longint fall_seen = core_fall;
+        longint handshake_edge = -1;
+        bit write_taken = 1'b0;
+        bit read_taken = 1'b0;
+        forever begin
+            @(cycle_done);
+
+            // entry into the core reset and its end
+            if (core_fall != fall_seen) begin
+                fall_seen = core_fall;
+                accept_entry = -1;
+                accept_window = 1'b0;
+            end
+            if (accept_entry < 0 && core_fall >= 0 && cyc > core_fall && time_gray === 14'd0) begin
+                accept_entry = cyc;
+                accept_window = 1'b1;
+                accept_entry_on_ctrl = clk_ctrl === 1'b1;
+                accept_phases[accept_entry_on_ctrl]++;
+            end else if (accept_window && time_gray !== 14'd0) begin
+                accept_window = 1'b0;
+            end
+
+            // handshake at the edge just passed
+            if (handshake_edge == cyc && accept_window) begin
+                if (cyc == accept_entry) begin
+                    accepted_at_entry++;
+                end else begin
+                    accept_late_edge = cyc;
+                    if (write_taken) fail(late_accept("write"));
+                    if (read_taken) fail(late_accept("read"));
+                end
+            end
+            handshake_edge = -1;
+
+            #(period_ns / 4.0);
+            if (clk_ctrl === 1'b0) begin
+                write_taken = (ctrl_awvalid && ctrl_awready === 1'b1) || (ctrl_wvalid && ctrl_wready === 1'b1);
+                read_taken = ctrl_arvalid && ctrl_arready === 1'b1;
+                if (write_taken || read_taken) handshake_edge = cyc + 1;
+                if (accept_window && cyc + 1 > accept_entry && cyc + 1 <= accept_entry + 2) begin
+                    if (ctrl_arvalid) accept_held[0][accept_entry_on_ctrl]++;
+                    if (ctrl_awvalid) accept_held[1][accept_entry_on_ctrl]++;
+                end
+            end
+        end
+    endtask
+
+    function automatic string late_accept(string kind);
+        string phase = "a core edge between control edges";
+        if (accept_entry_on_ctrl) phase = "a control edge";
+        return $sformatf("core reset at offset %0d: %s accepted at control edge %0d, with the core domain in reset from edge %0d (%s)",
+                         accept_offset, kind, cyc, accept_entry, phase);
+    endfunction
+
+    // One access of the stream, judged by where its handshake fell against this offset's reset.
+    task automatic stream_access(bit write_access, longint start);
+        bit [31:0] data;
+        int response;
+        bit fallen;
+        string kind = "read";
+        if (write_access) begin
+            kind = "write";
+            axi_write(ADDR_LINE_STAT + 13'(4 * random_range(0, LINES - 1)), 32'd0, response);
+        end else begin
+            axi_read(ADDR_ID, data, response);
+        end
+        fallen = core_fall >= start;
+        if (response == ABORTED || response == DECERR) begin
+            fail($sformatf("core reset at offset %0d: %s of the stream answered %0d", accept_offset, kind, response));
+            return;
+        end
+        accept_answers[response]++;
+        if (fallen && core_rise > core_fall && last_handshake >= core_rise) accepted_after++;
+        if (response == OKAY && !write_access && data != ID_VALUE)
+            fail($sformatf("core reset at offset %0d: read of ID gave %08h", accept_offset, data));
+        if (last_handshake + 1 == accept_late_edge) return;
+        // An access accepted before the core domain entered reset and answered after the fall may be refused.
+        if (response != OKAY && !(fallen && last_response > core_fall && (accept_entry < 0 || last_handshake + 1 <= accept_entry)))
+            fail($sformatf("core reset at offset %0d: %s accepted at control edge %0d answered %0d (fall in cycle %0d, reset entered at edge %0d)",
+                           accept_offset, kind, last_handshake + 1, response, core_fall, accept_entry));
+    endtask
+
+    // The stream goes on until the core domain is seen in reset, or else until the reset input rises.
+    function automatic bit stream_goes_on(longint start);
+        if (core_fall < start) return 1'b1;
+        return accept_entry <= core_fall && core_rise < core_fall;
+    endfunction
+
+    task automatic reset_into_stream(int offset);
+        longint start;
+        int accesses = 0;
+        int edge_count;
+        accept_offset = offset;
+        start = cyc;
+        fork
+            while (stream_goes_on(start)) begin
+                stream_access(accesses % 2 == 1, start);
+                accesses++;
+            end
+            begin
+                ctrl_edge();
+                core_cycles(offset);
+                core_reset(RESET_MINIMUM);
+            end
+        join
+        if (accept_entry < 0) fail($sformatf("core reset at offset %0d: time_gray never showed 0", offset));
+
+        // An access that waited through the reset is the first one after it.
+        if (last_handshake >= core_rise) begin
+            edge_count = int'((last_handshake - core_rise) / 2) + 1;
+            if (edge_count > 6) fail($sformatf("core reset at offset %0d: waiting access accepted at control edge %0d after the reset", offset, edge_count));
+        end else begin
+            first_access(core_rise);
+        end
+        core_cycles(12);
+    endtask
+
+    // No access accepted at a control edge inside the core reset, at both phases of clk_ctrl.
+    task automatic test_reset_accept();
+        string channels [2] = '{"read", "write"};
+        string phases [2] = '{"between control edges", "at a control edge"};
+        watchdog_cycles = 20000;
+        power_up();
+        fork
+            watch_reset_accept();
+        join_none
+        for (int offset = 0; offset < ACCEPT_OFFSETS; offset++) reset_into_stream(offset);
+        $display("reset accept: %0d core resets, %0d entered at a control edge and %0d between control edges",
+                 ACCEPT_OFFSETS, accept_phases[1], accept_phases[0]);
+        $display("reset accept: %0d accesses accepted at the edge of entry, %0d after the reset, %0d OKAY, %0d SLVERR",
+                 accepted_at_entry, accepted_after, accept_answers[OKAY], accept_answers[SLVERR]);
+        $display("reset accept: read valid at the first control edge after entry %0d and %0d times, write valid %0d and %0d times (at a control edge, between)",
+                 accept_held[0][1], accept_held[0][0], accept_held[1][1], accept_held[1][0]);
+        if (accept_phases[0] == 0 || accept_phases[1] == 0) fail("the core resets did not enter at both phases of clk_ctrl");
+        foreach (accept_held[kind, phase])
+            if (accept_held[kind][phase] == 0)
+                fail($sformatf("no %s waited at the first control edge after an entry %s", channels[kind], phases[phase]));
+
+        // traffic after the resets
+        load_tables(8, 1'b0);
+        start_idle_lock();
+        lines_busy(ALL_LINES, 0, 20);
+        core_cycles(400);
+        finish_run(5000);
+    endtask
+
     // LATENCY WITHOUT CONTENTION
     // One frame at a time, on lines spread over every group, with idle links, no table contention and no time
     // tick near: the worst stop-bit-to-FIFO-write and grant-to-first-byte latencies over every sample, against 8 and
@@ -1029,6 +1198,7 @@
             "reset_core": test_reset_core();
             "reset_ctrl": test_reset_ctrl();
             "reset_both": test_reset_both();
+            "reset_accept": test_reset_accept();
             "protocol": test_protocol();
             default: begin
                 fail($sformatf("unknown test %s", test_name));
