@@ -16,6 +16,8 @@ module coyote_rdo_tb;
     localparam int SKID_WAIT [1:3] = '{698, 1034, 1202};   // W of the specification for each depth
     localparam int EXTEND_FIRST = 7;       // stop bit on the line to time extension, group and table waits included
     localparam int EXTEND_NEXT = 5;        // time extensions of one group at most this far apart while frames wait
+    localparam int CORE_SYNC_STAGES = 5;   // reset_sync stages on clk_core
+    localparam int CTRL_SYNC_STAGES = 3;   // reset_sync stages on clk_ctrl
 
     // ADDRESS MAP
     localparam bit [12:0] ADDR_ID = 13'h0000;
@@ -937,22 +939,24 @@ module coyote_rdo_tb;
         core_resets++;
     endfunction
 
-    function automatic bit in_core_reset();
-        return core_fall >= 0 && cyc >= core_fall + 3 && (core_rise < core_fall || cyc <= core_rise + 3);
+    // Inside the block each reset asserts and releases at the rising edge of its own clock that takes the input
+    // change into the last synchronizer stage (none of them metastable in simulation). The core reset is inside
+    // from cycle core_fall + CORE_SYNC_STAGES to core_rise + CORE_SYNC_STAGES - 1, and in_core_reset() adds a
+    // cycle for the links' port register. The control windows count control edges, every other core edge.
+    function automatic bit in_core_reset_inside();
+        return core_fall >= 0 && cyc >= core_fall + CORE_SYNC_STAGES && (core_rise < core_fall || cyc < core_rise + CORE_SYNC_STAGES);
     endfunction
 
-    // Inside the block each reset asserts and releases at the third rising edge of its own clock after its input
-    // changes (three synchronizer stages, none of them metastable in simulation). The core reset is inside from
-    // cycle core_fall + 3 to core_rise + 2 (in_core_reset() adds a cycle for the links' port register). The windows
-    // below follow the control edges, which are every other core edge.
+    function automatic bit in_core_reset();
+        return core_fall >= 0 && cyc >= core_fall + CORE_SYNC_STAGES && (core_rise < core_fall || cyc <= core_rise + CORE_SYNC_STAGES);
+    endfunction
+
     longint ctrl_fall_seen = -1;
     longint ctrl_rise_seen = -1;
-    longint core_fall_seen = -1;
     int     ctrl_edges_fall = 0;
     int     ctrl_edges_rise = 0;
     longint ctrl_inside_from = -1;         // first cycle of the control reset inside the block
     longint ctrl_inside_to = -1;           // first cycle after it
-    longint core_refuse_from = -1;         // first cycle after the first control edge in the core reset
     int     reset_cycles_checked = 0;
 
     function automatic void follow_resets();
@@ -966,22 +970,16 @@ module coyote_rdo_tb;
             ctrl_rise_seen = ctrl_rise;
             ctrl_edges_rise = 0;
         end
-        if (core_fall != core_fall_seen) begin
-            core_fall_seen = core_fall;
-            core_refuse_from = -1;
-        end
         // clk_ctrl is high at the sample point when the core edge before it was a control edge.
         if (clk_ctrl === 1'b1) begin
-            if (ctrl_fall >= 0 && cyc > ctrl_fall && ctrl_edges_fall < 3) begin
+            if (ctrl_fall >= 0 && cyc > ctrl_fall && ctrl_edges_fall < CTRL_SYNC_STAGES) begin
                 ctrl_edges_fall++;
-                if (ctrl_edges_fall == 3) ctrl_inside_from = cyc;
+                if (ctrl_edges_fall == CTRL_SYNC_STAGES) ctrl_inside_from = cyc;
             end
-            if (ctrl_rise > ctrl_fall && cyc > ctrl_rise && ctrl_edges_rise < 3) begin
+            if (ctrl_rise > ctrl_fall && cyc > ctrl_rise && ctrl_edges_rise < CTRL_SYNC_STAGES) begin
                 ctrl_edges_rise++;
-                if (ctrl_edges_rise == 3) ctrl_inside_to = cyc;
+                if (ctrl_edges_rise == CTRL_SYNC_STAGES) ctrl_inside_to = cyc;
             end
-            if (core_fall >= 0 && core_refuse_from < 0 && cyc >= core_fall + 4 && (core_rise < core_fall || cyc <= core_rise + 2))
-                core_refuse_from = cyc;
         end
     endfunction
 
@@ -989,12 +987,11 @@ module coyote_rdo_tb;
         return ctrl_inside_from >= 0 && cyc >= ctrl_inside_from && (ctrl_inside_to < 0 || cyc < ctrl_inside_to);
     endfunction
 
-    // The control port holds its ready outputs low from the first control edge after either reset has asserted
-    // inside the block until both have ended.
+    // The control port accepts at the edge at which a reset asserts inside the block, and at no control edge
+    // after it until both resets have ended. Its ready outputs are therefore low in every cycle of either reset
+    // inside the block, whichever phase of clk_ctrl the core reset asserts in.
     function automatic bit ports_must_refuse();
-        bit core_low;
-        core_low = core_refuse_from >= 0 && cyc >= core_refuse_from && (core_rise < core_fall || cyc <= core_rise + 2);
-        return core_low || in_ctrl_reset_inside();
+        return in_core_reset_inside() || in_ctrl_reset_inside();
     endfunction
 
     // MONITOR
@@ -1107,7 +1104,8 @@ module coyote_rdo_tb;
         if (model_cycle < 0) return;
         stop_count = time_history[model_cycle % HISTORY];
         // Receivers are held clear while the core reset lasts inside the block.
-        if (core_fall >= 0 && model_cycle >= core_fall + 2 && (core_rise < core_fall || model_cycle <= core_rise + 3)) begin
+        if (core_fall >= 0 && model_cycle >= core_fall + CORE_SYNC_STAGES - 1
+            && (core_rise < core_fall || model_cycle <= core_rise + CORE_SYNC_STAGES)) begin
             for (int l = 0; l < LINES; l++)
                 for (int k = 0; k < candidates[l]; k++) candidate[l][k].state = '0;
             return;
@@ -1174,17 +1172,21 @@ module coyote_rdo_tb;
     // response, OKAY and zero data), and the control port's ready outputs low in either.
     function automatic void check_reset_ports();
         bit checked = 1'b0;
+        string where = "";
         if (in_core_reset()) begin
             checked = 1'b1;
             if (link_data !== 64'd0)
-                fail($sformatf("links show %016h in cycle %0d of the core reset", link_data, cyc - core_fall - 3));
+                fail($sformatf("links show %016h in cycle %0d of the core reset", link_data, cyc - core_fall - CORE_SYNC_STAGES));
             if (time_gray !== 14'd0)
-                fail($sformatf("time_gray shows %04h in cycle %0d of the core reset", time_gray, cyc - core_fall - 3));
+                fail($sformatf("time_gray shows %04h in cycle %0d of the core reset", time_gray, cyc - core_fall - CORE_SYNC_STAGES));
         end
         if (ports_must_refuse()) begin
             checked = 1'b1;
-            if (ctrl_awready !== 1'b0 || ctrl_wready !== 1'b0 || ctrl_arready !== 1'b0)
-                fail($sformatf("control port ready (%b%b%b) during a reset", ctrl_awready, ctrl_wready, ctrl_arready));
+            if (ctrl_awready !== 1'b0 || ctrl_wready !== 1'b0 || ctrl_arready !== 1'b0) begin
+                if (in_core_reset_inside()) where = $sformatf(" in cycle %0d of the core reset", cyc - core_fall - CORE_SYNC_STAGES);
+                if (in_ctrl_reset_inside()) where = {where, $sformatf(" in cycle %0d of the control reset", cyc - ctrl_inside_from)};
+                fail($sformatf("control port ready (%b%b%b)%s", ctrl_awready, ctrl_wready, ctrl_arready, where));
+            end
         end
         if (in_ctrl_reset_inside()) begin
             if (ctrl_bvalid !== 1'b0 || ctrl_rvalid !== 1'b0 || ctrl_bresp !== 2'd0 || ctrl_rresp !== 2'd0 || ctrl_rdata !== 32'd0)
@@ -1196,8 +1198,8 @@ module coyote_rdo_tb;
 
     always @(negedge clk_core) begin
         cyc++;
-        if (core_fall >= 0 && cyc == core_fall + 3) core_reset_inside();
-        if (core_fall >= 0 && core_rise > core_fall && cyc == core_rise + 3) time_tracking = 1'b1;
+        if (core_fall >= 0 && cyc == core_fall + CORE_SYNC_STAGES) core_reset_inside();
+        if (core_fall >= 0 && core_rise > core_fall && cyc == core_rise + CORE_SYNC_STAGES) time_tracking = 1'b1;
         track_time();
         time_history[cyc % HISTORY] = time_count;
         follow_resets();

@@ -717,11 +717,14 @@
     endtask
 
     // The first cycle after the later of the resets ends inside the block, counted from the cycle in which both
-    // inputs rose: the core reset releases at the third core edge, the control reset at the third control edge.
+    // inputs rose: the core reset releases at core edge CORE_SYNC_STAGES, the control reset at control edge
+    // CTRL_SYNC_STAGES, which is one core edge later when clk_ctrl is high at the rise.
     function automatic longint first_cycle_after(longint rise, bit core, bit ctrl, bit ctrl_high_at_rise);
         longint after;
-        after = core ? rise + 3 : rise;
-        if (ctrl && rise + (ctrl_high_at_rise ? 6 : 5) > after) after = rise + (ctrl_high_at_rise ? 6 : 5);
+        longint ctrl_after;
+        after = core ? rise + CORE_SYNC_STAGES : rise;
+        ctrl_after = rise + 2 * CTRL_SYNC_STAGES - (ctrl_high_at_rise ? 0 : 1);
+        if (ctrl && ctrl_after > after) after = ctrl_after;
         return after;
     endfunction
 
@@ -894,8 +897,9 @@
     // RESET ACCEPT
     // A core reset falls at each core cycle of offset into a stream of back-to-back reads of ID and writes of
     // LINE_STAT, so the reset enters the core domain at a control edge for one offset and between two control
-    // edges for the next. The edge of entry is the first sample after the fall with time_gray at 0. A handshake
-    // on AW, W or AR at that edge is allowed, and at any later control edge until time_gray counts again it is not.
+    // edges for the next. The edge of entry is the first sample after the fall with time_gray at 0, and it must be
+    // core edge CORE_SYNC_STAGES after the fall. A handshake on AW, W or AR at that edge is allowed, and at any
+    // later control edge until time_gray counts again it is not.
     // A read and a write of the stream take 24 core cycles from handshake to handshake, so 28 offsets put the
     // fall at every point of both.
     localparam int ACCEPT_OFFSETS = 28;
@@ -915,6 +919,7 @@
     // Samples valid and ready before each control edge and judges the handshake at the sample after the edge.
     task automatic watch_reset_accept();
         longint fall_seen = core_fall;
+        bit fall_followed = 1'b0;
         longint handshake_edge = -1;
         bit write_taken = 1'b0;
         bit read_taken = 1'b0;
@@ -924,14 +929,18 @@
             // entry into the core reset and its end
             if (core_fall != fall_seen) begin
                 fall_seen = core_fall;
+                fall_followed = 1'b1;
                 accept_entry = -1;
                 accept_window = 1'b0;
             end
-            if (accept_entry < 0 && core_fall >= 0 && cyc > core_fall && time_gray === 14'd0) begin
+            if (fall_followed && accept_entry < 0 && cyc > core_fall && time_gray === 14'd0) begin
                 accept_entry = cyc;
                 accept_window = 1'b1;
                 accept_entry_on_ctrl = clk_ctrl === 1'b1;
                 accept_phases[accept_entry_on_ctrl]++;
+                if (cyc != core_fall + CORE_SYNC_STAGES)
+                    fail($sformatf("core reset at offset %0d: core domain in reset from core edge %0d after the fall, not %0d",
+                                   accept_offset, cyc - core_fall, CORE_SYNC_STAGES));
             end else if (accept_window && time_gray !== 14'd0) begin
                 accept_window = 1'b0;
             end
