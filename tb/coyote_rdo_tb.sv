@@ -1140,6 +1140,13 @@ module coyote_rdo_tb;
         if (!window_open) merge_candidates();
     endfunction
 
+    // Outside a frame the shift register still holds the last frame, which no later step reads, so two
+    // candidates that differ only there are one.
+    function automatic receiver_t merge_key(receiver_t receiver);
+        if (!receiver.in_frame) receiver.shift = '0;
+        return receiver;
+    endfunction
+
     function automatic void merge_candidates();
         int kept;
         bit found;
@@ -1149,7 +1156,7 @@ module coyote_rdo_tb;
             for (int k = 0; k < candidates[l]; k++) begin
                 found = 1'b0;
                 for (int j = 0; j < kept; j++) begin
-                    if (candidate[l][j].state == candidate[l][k].state) begin
+                    if (merge_key(candidate[l][j].state) == merge_key(candidate[l][k].state)) begin
                         found = 1'b1;
                         if (candidate[l][k].errors_low < candidate[l][j].errors_low) candidate[l][j].errors_low = candidate[l][k].errors_low;
                         if (candidate[l][k].errors_high > candidate[l][j].errors_high) candidate[l][j].errors_high = candidate[l][k].errors_high;
