@@ -9,7 +9,7 @@ The sign-off command draws mutants of the RTL and runs the bench on each. We ran
    mutants   control  19 of 20 caught, 2 proved equivalent (95%)
    coverage  lines 99.02%, branches 98.01%
 
-The draw and its survivors are those of the earlier run on the RTL of commit 4c4ab08 with the bench of commit 794d601, which gave branches 98.33%.
+The same three mutants survived the earlier run on the RTL of commit 4c4ab08 with the bench of commit 794d601, which gave the same mutant figures and branches 98.33%.
 
 Two survivors of the earlier draw are gone. The link choice with one candidate bit stuck at 0 (``u_xbar.link_upper[4]``) is now caught in ``+test=protocol``, because the specification fixes the allocator's order and the bench checks every grant against it (Order and ownership). The hit FIFO's ``out_valid`` is a ``tmr_register`` now, so that mutant is no longer drawn.
 
