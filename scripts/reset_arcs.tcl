@@ -43,11 +43,8 @@ if {![info exists clears(core)] || ![info exists clears(ctrl)]} {
 
 # CLEAR SOURCES
 # From each clear pin back through buffers and inverters to the first other driver.
-set block [ord::get_db_block]
-proc clear_source {pin_name} {
-    set slash [string last / $pin_name]
-    set inst [$::block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+proc clear_source {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
     for {set depth 0} {$depth < 64} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
@@ -74,7 +71,7 @@ proc clear_source {pin_name} {
 set wrong {}
 foreach domain {core ctrl} {
     foreach pin $clears($domain) {
-        set source [clear_source [get_full_name $pin]]
+        set source [clear_source $pin]
         if {![string match u_${domain}_reset/* $source]} {
             lappend wrong "[get_full_name $pin] (clk_$domain) from $source"
         }
