@@ -94,11 +94,16 @@ set ctrl_captures [dict create]
 foreach pin $captures(ctrl) {
     dict set ctrl_captures [get_full_name $pin] 1
 }
-set core_unheld [lmap pin [all_registers -clock clk_core -data_pins] {
+# Data inputs of the flip-flops alone: the timer also counts the clear, the scan inputs, which operation
+# leaves unused, and the SRAMs' pins, which have crossings of their own.
+proc register_data_pins {clock} {
+    return [get_pins -filter "lib_pin_name == D" [all_registers -clock $clock -data_pins]]
+}
+set core_unheld [lmap pin [register_data_pins clk_core] {
     if {[dict exists $core_captures [get_full_name $pin]]} continue
     set pin
 }]
-set ctrl_unheld [lmap pin [all_registers -clock clk_ctrl -data_pins] {
+set ctrl_unheld [lmap pin [register_data_pins clk_ctrl] {
     if {[dict exists $ctrl_captures [get_full_name $pin]]} continue
     set pin
 }]
@@ -106,8 +111,8 @@ set outputs [get_ports -filter "direction == output" *]
 
 # name, launching chains, clears, endpoints, whether a path must exist
 set crossings [list \
-    [list "core reset into clk_ctrl registers" $core_chains $clears(core) [all_registers -clock clk_ctrl -data_pins] 1] \
-    [list "control reset into clk_core registers" $ctrl_chains $clears(ctrl) [all_registers -clock clk_core -data_pins] 1] \
+    [list "core reset into clk_ctrl registers" $core_chains $clears(core) [register_data_pins clk_ctrl] 1] \
+    [list "control reset into clk_core registers" $ctrl_chains $clears(ctrl) [register_data_pins clk_core] 1] \
     [list "core reset into the table macros" $core_chains $clears(core) $table_pins 1] \
     [list "core reset into the FIFO macros" $core_chains $clears(core) $fifo_pins 1] \
     [list "core reset into output ports" $core_chains $clears(core) $outputs 1] \
