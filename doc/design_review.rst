@@ -46,9 +46,9 @@ The plan was reviewed against the requirements before design work started, by wo
    * - R6
      - An asynchronous reset in one domain sent untimed changes into the other. The address flops cleared before a core edge and the request flop after it, so the register file wrote to another register.
      - high
-     - Registers that launch into the other domain change only on their own clock edge. SLVERR is decided from the other domain's in-reset flag, and the minimum reset length covers the synchronizer and two ``clk_ctrl`` cycles.
-     - ``+test=reset_core``, ``+test=reset_ctrl``, sign-off timing and crossings checks
-     - ``+test=reset_core`` and ``+test=reset_ctrl`` pass; sign-off crossings and constrained pass on layout-2, layout-3, layout-5, layout-7 and layout-10
+     - Registers that launch into the other domain change only on their own clock edge or at a reset's assertion, and the operating-mode SDC times both, the assertion through the clear arcs, with false paths only into registers that the same reset clears. SLVERR is decided from the other domain's in-reset flag. The control port raises no ready once the core synchronizer's third-stage vote has fallen, two ``clk_core`` edges before the core domain enters reset, so it accepts no access after a reset has asserted. The minimum reset length covers the synchronizer and two ``clk_ctrl`` cycles.
+     - ``+test=reset_core``, ``+test=reset_ctrl``, ``+test=reset_accept``, sign-off timing and crossings checks, ``scripts/reset_arcs.tcl``
+     - STATUS_R6
    * - R7
      - An upset in the global time counter stamped every later hit 16,384 cycles early until reset. An upset in a reset synchronizer cleared its domain.
      - high
