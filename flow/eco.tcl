@@ -554,10 +554,7 @@ dict for {name pins} $nets_after {
     incr changed
 }
 puts $report "cells added [expr {[llength [$block getInsts]] - $cell_count}], nets rerouted $changed"
-# The incremental route counts the detailed wires of every untouched net, so a round that adds a few hundred
-# hold buffers can end with a few GCells over capacity where the detailed router still finds tracks; the
-# detailed route below and the checks after it judge the result.
-global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
 set route_options [list -output_drc $out/drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_options

@@ -86,9 +86,7 @@ set hold_margin 0.05
 set max_utilization 75
 
 # ROUTING
-# Metal3 and Metal5 keep a little less in reserve than Metal2, since at the FIFO channel mouths a stack's
-# obstruction leaves them only part of a GCell, and there a run was left one track short after 50 iterations.
-set route_adjustments {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.10}
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
