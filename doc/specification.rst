@@ -642,7 +642,7 @@ The plan estimated 27,700 cells at synthesis, about 11,000 of them scan flops, a
      - 10,572
      - 12,793
 
-The flop count is near the plan's. The other cells are not, for these reasons:
+The table counts the three-stage core synchronizer of releases up to 1.2. With five core stages the two ``reset_sync`` instances hold 24 flops in 52 cells, and the synthesis of run reset-2 maps 38,886 cells with 10,578 flops (``ctrl`` 2,810 cells). The flop count is near the plan's. The other cells are not, for these reasons:
 
 - Triplication. The triplicated registers (658 bits) and the two reset synchronizers take 1,992 flops and 12,793 cells in their kept modules, with a voter, a scrub path and a mismatch term for every copy. As single registers the 658 bits would need 658 flops and their enable logic.
 - Status counters. The ``LINE_STAT`` counters of the 32 lines (24 bits each), the ``TABLE_STAT`` and the ``MISMATCH`` counters hold 864 flops, each bit with its share of a saturating incrementer and clear logic.

@@ -438,6 +438,42 @@ The trial runs are ``make place`` from a clean build folder, at 8 OpenROAD threa
      - 0.073
      - 0
      - 0 (main and extra rules)
+   * - reset-1
+     - commit 6d47878 (five core synchronizer stages, clear arcs timed): ``make gds``; stopped at global route with two GCells over
+     - 3,078 x 1,026
+     - 1
+     - 45,725
+     - 1.006
+     - 56.6%
+     - 0.088
+     - 0
+     - 0.036
+     - 2
+     - not run
+   * - reset-2
+     - commit d43257e (Metal3 and Metal5 reserve 45% and 10%): ``make gds``; stopped in the first ECO round's incremental global route
+     - 3,078 x 1,026
+     - 1
+     - 45,725
+     - 1.006
+     - 56.6%
+     - -0.005
+     - -0.005
+     - -0.126
+     - 0
+     - not run
+   * - reset-3
+     - commit 1b03feb (``-allow_congestion`` in the ECO rounds), from reset-2's routed database; stopped by hand in the first ECO round's detailed route, which did not converge
+     - 3,078 x 1,026
+     - 1
+     - 45,725
+     - 1.006
+     - 56.6%
+     - not taken
+     - not taken
+     - not taken
+     - not taken
+     - 234 to 325 router violations
 
 The records of the runs are in *Trial placement* and *Layout*. The figures of layout-1, layout-2, layout-3, layout-5, layout-6 and layout-7 are sign-off's, with its own extraction, and their hold is the worst over all corners. Those of eco-1, eco-2 and layout-4 are the flow's own extraction of the final database (setup at the slow corner, hold at the fast one, except layout-4's, which is its worse slow-corner hold), since those databases were not taken to sign-off. The route stage of every ECO run is the same database, rebuilt by ``make route`` with the same figures as layout-1. layout-7 rebuilt every stage from an empty build folder; its global and detailed routes are byte for byte those in layout-5's build folder, from which layout-6 started, and its final netlist is byte for byte layout-6's.
 
@@ -446,5 +482,7 @@ recover-4's cells are those of its final layout (44,588 placed and 5,554 added a
 fanout-3's and fanout-4's placed cells, cell area and utilization are those of their placement; their slack and overflow are their global routing stage's own (setup at the slow corner, hold at the fast one, before the ECO rounds repair hold on extracted wires). fanout-4 failed in its first ECO round. clone-2's placement is fanout-4's, byte for byte. clone-1's figures are its sign-off's, which equal ports-3's; clone-1 is release 1.1's release run. Their record is *Recovery runs towards release 1.1*, Fanout trees, third attempt, and clone-1.
 
 kit-1.1's figures are sign-off's on the kit's Liberty for release 1.1's final layout (*Sign-off on the kit's libraries*). spare-1's, spare-2's and bt's cells, area and utilization are those of their placement, and their slack that of the last stage reached, estimated (spare-1 and bt at placement, spare-2 after the clock tree, setup at the slow corner, hold at the fast one). spare-3's figures are its sign-off's on the kit's Liberty, its 51,289 cells including the 1,068 spare cells (its placement: 45,643 cells, 56.5%, setup -0.108 ns and hold -0.095 ns at global routing). clone-3's are its sign-off's, and they, its placement, the spare table and the worst paths equal spare-3's. Their record is *Runs towards release 1.2*.
+
+reset-1's, reset-2's and reset-3's placed cells, area and utilization are those of their placement; reset-1's slack is its clock tree stage's own and reset-2's its global routing stage's (setup at the slow corner, hold at the fast one, estimated). Their record is *Reset assertion runs*.
 
 ``runs/signoff.csv`` holds the main figures of spare-3's sign-off on the kit's Liberty, written by ``signoff run signoff/coyote_rdo.toml --record --only`` every check but DRC on its build. Before it, the file held those of ports-3's sign-off, written by ``signoff run signoff/coyote_rdo.toml --record --only`` every check but DRC on its build (the sign-off step of ``make signoff``, run by hand since the stages were reused). The command's ``record`` check compares later runs with it; clone-3 passed it, 18 of 18, and clone-1 passed ports-3's record, 18 of 18. Release 1.0's record was that of layout-10, which release-1 passed, 18 of 18.

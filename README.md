@@ -10,6 +10,13 @@ The routed layout of release 1.2 (3,078 x 1,026 um), the final layout of its rel
 
 **Release 1.2 (commit f22e49b, SIGNOFF PASS) is the hand-off**; its note is `doc/release.rst` at that commit. Release 1.1 (commit aa5857f) and release 1.0 (commit e89cfbc) were the hand-offs before it; the note of each is that file at its commit.
 
+**Main is ahead of release 1.2 and is not laid out or signed off.** It mends release 1.2's two reset faults (*Reset assertion runs* in `runs/`, the interface's Resets and the specification's Clocks and resets):
+
+- the core `reset_sync` has five stages and the control port raises no ready once the core reset is two `clk_core` edges away, so no access is accepted after the core domain has entered reset; the bench's `+test=reset_accept` fails on release 1.2's RTL and passes on main's, with the other 11 runs;
+- the operating-mode SDC times the clear arcs, so a reset's assertion is timed into the other domain and the SRAM pins, with false paths only into registers that the same reset clears; `make reset-arcs` (one of the own checks) gives the worst slack of each crossing and checks the clear sources that the false paths rest on. On release 1.2's layout it finds the control reset into the core register file at -0.409 ns.
+
+Its layout runs have not completed: reset-1 stopped at global route with two GCells one track over at the mouth of `u_fifo[2]`'s channel, and two attempts at it (a lower Metal3 and Metal5 reserve, then congestion let through in the ECO rounds) failed in the first ECO round and were taken back. The rest of this README describes release 1.2.
+
 Release 1.2 keeps release 1.1's RTL, bench, outline, pins, constraints and limits, and changes the flow and the sign-off configuration (*Runs towards release 1.2* in `runs/`):
 
 - sign-off times the cells and both SRAM types with the installed kit's Liberty, the files that the flow and the views use; on release 1.1's layout that gives setup +0.157 ns and hold +0.058 ns, equal to the views' read-back (`runs/kit_library.rst`);
@@ -41,7 +48,7 @@ Release 1.2's own targets, against release 1.1 on the same (the kit's) Liberty (
 
 Release 1.1 took back cells, area and power that the flow added for reasons other than the function, on release 1.0's RTL, bench, outline and pins (`runs/recovery.rst`, *Recovery runs towards release 1.1*). Its two listed misses, the functional hold buffers and four `u_ctrl` fanout nets one buffer over their least count, stay listed misses in release 1.2.
 
-Known faults of releases 1.1 and 1.2, found after release 1.2's run: the control port can accept an access one or two `clk_core` cycles after the core domain has entered reset (answered SLVERR), against "no port accepts a transfer while the logic behind it is in reset"; and the changes that a reset's assertion makes at registers read by the other domain or by an SRAM pin are not timed. Timed with the clear arcs on clone-3's final layout (the flow's extraction), the control reset reaches the core register file with -0.409 ns of setup slack at the slow corner, and every other crossing has margin (*Coyote-RDO release 1.2*, Misses and known weaknesses).
+Known faults of releases 1.1 and 1.2, found after release 1.2's run and mended on main (above): the control port can accept an access one or two `clk_core` cycles after the core domain has entered reset (answered SLVERR), against "no port accepts a transfer while the logic behind it is in reset"; and the changes that a reset's assertion makes at registers read by the other domain or by an SRAM pin are not timed. Timed with the clear arcs on clone-3's final layout (the flow's extraction), the control reset reaches the core register file with -0.409 ns of setup slack at the slow corner, and every other crossing has margin (*Coyote-RDO release 1.2*, Misses and known weaknesses).
 
 ## Targets and results
 
@@ -84,7 +91,7 @@ Worst paths of each mode are in `runs/worst_paths.rst`, written by `make path-ex
 | `make frozen-start` | rebuilds release 1.0's floorplan database from commit e89cfbc in `build/release_1_0`, the start that sign-off's `[frozen]` section compares the outline and pins with; `make signoff` makes it first |
 | `make spares` | the table of every spare cell on the final layout, with its band and the farthest function cell from each spare type, and a picture of the clusters, in `build/coyote_rdo/final/spares`; with `RUN=name` both go to `runs/` |
 | `make path-excerpts RUN=name` | the worst setup and hold path of each mode from a sign-off run's timing reports into `runs/worst_paths.rst` |
-| `make own-checks` | the own scripts alone: cell list on every checkpoint, floorplan at global placement and on the final layout (with the growth by class and every driver within 90% of its capacitance limit), scan shift (on `SCAN_DB`, the stitched database unless given; `make signoff` gives the final one), model self-test, four-state reset, upset injection; each runs even after a failure |
+| `make own-checks` | the own scripts alone: cell list on every checkpoint, floorplan at global placement and on the final layout (with the growth by class and every driver within 90% of its capacitance limit), the reset's assertion through the clear arcs by crossing at the slow and fast corners, with the clear of every register traced to its own domain's synchronizer (`make reset-arcs`), scan shift (on `SCAN_DB`, the stitched database unless given; `make signoff` gives the final one), model self-test, four-state reset, upset injection; each runs even after a failure |
 
 The flow needs these tools on the path: `yosys` (with read_slang), `openroad`, `sta`, `verilator`, `iverilog`, `klayout`, `magic`, `netgen`, and `signoff`, the project's sign-off command, which is configured in `signoff/coyote_rdo.toml` with the specification's limits in `signoff/coyote_rdo.limits.toml`. `PDK_ROOT` must hold `ihp-sg13g2`. Only SIGNOFF PASS from that command counts as signed off.
 
