@@ -106,7 +106,7 @@ Known faults, found after the release run (sign-off as configured here sees neit
 
 Listed miss of release 1.2's own targets:
 
-- No interface may leave the chip less time than release 1.0 did. The control outputs leave 15.595 ns at the typical corner and 16.098 ns at the fast one, 7 and 17 ps under release 1.0's 15.602 and 16.115 ns, because their clock-to-output arc grew (4.844 ns at the slow corner, release 1.1: 4.727 ns). They keep 6.2 ns above their outside share of 8.5 ns at the slow corner. The cause in the layout was not looked into, and no attempt was made.
+- No interface may leave the chip less time than release 1.0 did. The control outputs leave 15.595 ns at the typical corner and 16.098 ns at the fast one, 7 and 17 ps under release 1.0's 15.602 and 16.115 ns, because their clock-to-output arc grew (4.844 ns at the slow corner, release 1.1: 4.727 ns). They keep 6.2 ns above their outside share of 8.5 ns at the slow corner. The worst pin is ``ctrl_awready``, decoded from the slave's state register behind its voter, an ``sg13g2_o21ai_1`` that drives 8 loads with a 0.82 ns edge (sta on clone-3's final netlist and slow-corner SPEF). Release 1.1's path was not compared, and no attempt was made.
 
 Listed misses, carried from release 1.1, with release 1.2's figures:
 

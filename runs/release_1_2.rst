@@ -180,6 +180,6 @@ clone-3 is release 1.2's release run: ``make signoff SIGNOFF_ARGS=--release`` in
 
 ``own checks: all passed`` followed in the same target, and ``make views`` in the clone wrote every view and read it back (setup 0.3888 ns slow, hold 0.0747 ns fast, at most 0.36 ps from the committed SDC). The kit's extra DRC rules ran apart on its GDS (``signoff run --only drc`` with an ``--out`` of its own): passed, 0 markers with the main and extra rules, 862 rules, 2,464 s.
 
-The port table of clone-3's views leaves the chip at least release 1.0's time on every interface at every corner but one: the control outputs leave 15.595 ns at the typical corner and 16.098 ns at the fast one, against release 1.0's 15.602 and 16.115 ns, and 14.719 ns at the slow corner against release 1.1's 14.823 ns. Their clock-to-output arc grew from 4.727 to 4.844 ns (slow). The outside share of 8.5 ns still has 6.2 ns to spare. This is a listed miss of release 1.2; the cause in the layout of the control outputs' registers and buffers was not looked into.
+The port table of clone-3's views leaves the chip at least release 1.0's time on every interface at every corner but one: the control outputs leave 15.595 ns at the typical corner and 16.098 ns at the fast one, against release 1.0's 15.602 and 16.115 ns, and 14.719 ns at the slow corner against release 1.1's 14.823 ns. Their clock-to-output arc grew from 4.727 to 4.844 ns (slow). The outside share of 8.5 ns still has 6.2 ns to spare. This is a listed miss of release 1.2. The worst pin is ``ctrl_awready`` (sta on clone-3's final netlist and slow-corner SPEF): from ``u_ctrl.u_axi.u_state/copy_b[0]`` (0.519 ns) through the state voter, an ``sg13g2_o21ai_1`` that drives 8 loads with a 0.82 ns edge (0.698 ns), and the decode to the port buffer, arriving at 5.145 ns. Release 1.1's path was not compared.
 
 On clone-3's placement (``runs/fanout_trees.tcl``), the four ``u_ctrl`` nets of release 1.1's fanout miss are one buffer over their least count as before (``_99_`` and ``_743_`` with 6 for 5, ``_730_`` and ``_732_`` with 5 for 4), ``scan_en`` has 1,558 buffers for 1,546 and ``core_rst_n`` 1,509 for 1,497.
