@@ -80,6 +80,6 @@ Of the 261 violations of the tenth iteration, 246 are shorts, nearly all between
      - first ECO round's detailed route
      - 234 to 325 violations after 18 iterations, stopped by hand
 
-A trial on main's flow with ``-allow_congestion`` on the first global route alone (not committed) rebuilt the stages of reset-1 and let its two GCells through, but the incremental global route after the stage's repair (90 hold buffers, 19 resized gates) had not ended after 45 minutes, where clone-3's whole stage took 15, and we stopped it.
+A trial on main's flow with ``-allow_congestion`` on the first global route alone (on a branch that is not merged) rebuilt the stages of reset-1 and let its two GCells through, but the incremental global route after the stage's repair (90 hold buffers, 19 resized gates) had not ended after 45 minutes, where clone-3's whole stage took 15, and we stopped it.
 
 Not run: the layout with the reset changes has no routed database, so sign-off, ``make reset-arcs`` and the views have not run on it. The report script ran on clone-3's stages and on the bad input of ``tests/cases/clear_from_other_domain.tcl`` (both fail, as they should). The overflow of reset-1 is still to be mended.

@@ -15,7 +15,7 @@ The routed layout of release 1.2 (3,078 x 1,026 um), the final layout of its rel
 - the core `reset_sync` has five stages and the control port raises no ready once the core reset is two `clk_core` edges away, so no access is accepted after the core domain has entered reset; the bench's `+test=reset_accept` fails on release 1.2's RTL and passes on main's, with the other 11 runs;
 - the operating-mode SDC times the clear arcs, so a reset's assertion is timed into the other domain and the SRAM pins, with false paths only into registers that the same reset clears; `make reset-arcs` (one of the own checks) gives the worst slack of each crossing and checks the clear sources that the false paths rest on. On release 1.2's layout it finds the control reset into the core register file at -0.409 ns.
 
-Its layout runs have not completed: reset-1 stopped at global route with two GCells one track over at the mouth of `u_fifo[2]`'s channel, and two attempts at it (a lower Metal3 and Metal5 reserve, then congestion let through in the ECO rounds) failed in the first ECO round and were taken back. The rest of this README describes release 1.2.
+Its layout runs have not completed: reset-1 stopped at global route with two GCells one track over at the mouth of `u_fifo[2]`'s channel, and two attempts at it (a lower Metal3 and Metal5 reserve, then congestion let through in the ECO rounds) failed in the first ECO round and were taken back; a trial that let the two GCells through stalled in the global route stage's incremental route. The rest of this README describes release 1.2.
 
 Release 1.2 keeps release 1.1's RTL, bench, outline, pins, constraints and limits, and changes the flow and the sign-off configuration (*Runs towards release 1.2* in `runs/`):
 
