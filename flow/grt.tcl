@@ -15,6 +15,55 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# FIFO CHANNELS
+# The blocked part of a FIFO channel holds no cells, so Metal3 there needs no
+# room for pin access, and the channel is left only at its inner end. Metal3
+# therefore keeps Metal5's reserve in the channels and its own everywhere
+# else: the layer gets Metal5's adjustment, and the rest of the die a region
+# adjustment that brings it to its own. Region edges fall between GCells
+# (15 tracks of 0.48 um), so that no GCell is reduced twice.
+set gcell_size 7.2
+set metal3_reserve [dict get $route_adjustments Metal3]
+set channel_reserve [dict get $route_adjustments Metal5]
+set_global_routing_layer_adjustment Metal3 $channel_reserve
+set region_reserve [expr {1.0 - (1.0 - $metal3_reserve) / (1.0 - $channel_reserve)}]
+set die [[ord::get_db_block] getDieArea]
+set die_x1 [ord::dbu_to_microns [$die xMax]]
+set die_y1 [ord::dbu_to_microns [$die yMax]]
+set left_x 0.0
+set right_x $die_x1
+set bands {}
+foreach inst [macro_instances $fifo_macro] {
+    set box [$inst getBBox]
+    set x0 [ord::dbu_to_microns [$box xMin]]
+    set x1 [ord::dbu_to_microns [$box xMax]]
+    if {$x0 < $die_x1 / 2} {
+        set left_x [expr {max($left_x, ceil(($x1 + $macro_halo) / $gcell_size) * $gcell_size)}]
+        set side left
+    } else {
+        set right_x [expr {min($right_x, floor(($x0 - $macro_halo) / $gcell_size) * $gcell_size)}]
+        set side right
+    }
+    lappend bands [list $side [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+}
+set regions [list [list [expr {$left_x + 0.01}] 0.0 [expr {$right_x - 0.01}] $die_y1]]
+foreach side {left right} {
+    set side_bands [lsort -real -index 1 [lsearch -all -inline -index 0 $bands $side]]
+    lset side_bands end 2 $die_y1
+    foreach band $side_bands {
+        lassign $band - y0 y1
+        if {$side eq "left"} {
+            lappend regions [list 0.0 $y0 [expr {$left_x - 0.01}] $y1]
+        } else {
+            lappend regions [list [expr {$right_x + 0.01}] $y0 $die_x1 $y1]
+        }
+    }
+}
+foreach region $regions {
+    set_global_routing_region_adjustment $region -layer Metal3 -adjustment $region_reserve
+}
+utl::report "Metal3 reserve $channel_reserve in the FIFO channels, $metal3_reserve elsewhere ([llength $regions] regions)"
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
 
 # REPAIR WITH ROUTED PARASITICS
