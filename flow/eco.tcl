@@ -534,6 +534,49 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+
+# A resized cell that legalization can place only far from where it stood
+# takes its former size and place back. Where rows are full, such as in a
+# FIFO channel, the nearest free site can lie across a FIFO, and the rounds
+# after the second leave the clock nets alone, so a register's clock leaf
+# would follow it the long way round (run reset-4: u_fifo[4]'s
+# input_record[26], moved 153 um from its channel to above the FIFO, gave its
+# clock leaf 0.244 ns of slew at the typical corner).
+set eco_displacement_limit [ord::microns_to_dbu 30.0]
+set reverted {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [$inst getPlacementStatus] eq "LOCKED"} {
+        continue
+    }
+    lassign [dict get $cells_before $name] master status location
+    lassign $location x y
+    lassign [$inst getLocation] new_x new_y
+    if {$master ne [[$inst getMaster] getName] &&
+        abs($new_x - $x) + abs($new_y - $y) > $eco_displacement_limit} {
+        puts $report [format "%s resized to %s and moved %.1f um, back to %s" $name [[$inst getMaster] getName] \
+            [ord::dbu_to_microns [expr {abs($new_x - $x) + abs($new_y - $y)}]] $master]
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setLocation $x $y
+        lappend reverted $inst
+    }
+}
+if {[llength $reverted]} {
+    # Every other cell that stood before the round stays where the first
+    # pass put it; the round's new cells may make room.
+    set relocked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]] && $inst ni $reverted} {
+            $inst setPlacementStatus LOCKED
+            lappend relocked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $relocked {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts $report "resized cells taken back after legalization [llength $reverted]"
 foreach entry $locked {
     lassign $entry inst status
     $inst setPlacementStatus $status
