@@ -6,7 +6,7 @@ set out $build/final
 file mkdir $out
 
 set ::clock_tree_built 1
-load_checkpoint $build/ports/ports.odb
+load_checkpoint $build/fix/fix.odb
 set_kit_rc
 
 # CHECKS

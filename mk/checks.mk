@@ -7,7 +7,7 @@ OUTLINE_FROZEN ?= 1
 
 # checkpoints after synthesis that the cell list check also reads, when the flow has made them
 CELL_CHECKPOINTS = $(wildcard $(foreach stage,scan gpl place cts route,$(BUILD)/$(stage)/$(stage).odb) \
-	$(BUILD)/eco/eco.odb $(BUILD)/eco2/eco.odb $(BUILD)/eco3/eco.odb $(BUILD)/eco4/eco.odb $(BUILD)/ports/ports.odb $(BUILD)/final/final.odb)
+	$(BUILD)/eco/eco.odb $(BUILD)/eco2/eco.odb $(BUILD)/eco3/eco.odb $(BUILD)/eco4/eco.odb $(BUILD)/ports/ports.odb $(BUILD)/fix/fix.odb $(BUILD)/final/final.odb)
 
 .PHONY: check-cells check-floorplan check-final-layout reset-arcs bands stage-counts spares path-excerpts early bench probes model-test upset reset-xcheck own-checks ci
 

@@ -10,7 +10,7 @@ FLOW_ENV := BUILD=$(BUILD) SDC=$(SDC) TMPDIR=/tmp
 
 export RTL_FILES SKID_DEPTH
 
-.PHONY: cells synth floorplan scan pdn gpl place stitch cts grt route extract eco extract2 eco2 extract3 eco3 extract4 eco4 extract5 ports final gds signoff FORCE
+.PHONY: cells synth floorplan scan pdn gpl place stitch cts grt route extract eco extract2 eco2 extract3 eco3 extract4 eco4 extract5 ports extract6 fix final gds signoff FORCE
 FORCE:
 
 cells: $(BUILD)/cells/dont_use.txt
@@ -34,6 +34,8 @@ extract4: $(BUILD)/extract4/clock_slew.txt
 eco4: $(BUILD)/eco4/eco.odb
 extract5: $(BUILD)/extract5/clock_slew.txt
 ports: $(BUILD)/ports/ports.odb
+extract6: $(BUILD)/extract6/clock_slew.txt
+fix: $(BUILD)/fix/fix.odb
 final: $(BUILD)/final/final.odb
 gds: $(BUILD)/final/final.gds
 
@@ -174,8 +176,23 @@ $(BUILD)/ports/inputs.hash: $(BUILD)/extract5/clock_slew.txt FORCE
 $(BUILD)/ports/ports.odb: $(BUILD)/ports/inputs.hash
 	$(call run_stage,ports,SOURCE_DB=$(BUILD)/eco4/eco.odb EXTRACTION=$(BUILD)/extract5 $(OPENROAD) flow/ports.tcl)
 
+# LAST FIXES
+# The port paths stage's database, extracted, and every driver over 90% of its
+# capacitance limit given a spare buffer, metal only (flow/fix.tcl).
+$(BUILD)/extract6/inputs.hash: $(BUILD)/ports/ports.odb FORCE
+	$(call inputs_hash,flow/extract.tcl flow/parasitics.tcl flow/common.tcl flow/settings.tcl $(SDC) $<)
+
+$(BUILD)/extract6/clock_slew.txt: $(BUILD)/extract6/inputs.hash
+	$(call run_stage,extract6,STAGE=extract6 SOURCE_DB=$(BUILD)/ports/ports.odb $(OPENROAD) flow/extract.tcl)
+
+$(BUILD)/fix/inputs.hash: $(BUILD)/extract6/clock_slew.txt FORCE
+	$(call inputs_hash,flow/fix.tcl flow/parasitics.tcl flow/common.tcl flow/settings.tcl $(SDC) $(BUILD)/ports/ports.odb $(BUILD)/extract6/max.spef $(BUILD)/extract6/min.spef)
+
+$(BUILD)/fix/fix.odb: $(BUILD)/fix/inputs.hash
+	$(call run_stage,fix,SOURCE_DB=$(BUILD)/ports/ports.odb EXTRACTION=$(BUILD)/extract6 $(OPENROAD) flow/fix.tcl)
+
 # FINAL VIEWS
-$(BUILD)/final/inputs.hash: $(BUILD)/ports/ports.odb FORCE
+$(BUILD)/final/inputs.hash: $(BUILD)/fix/fix.odb FORCE
 	$(call inputs_hash,flow/final.tcl flow/parasitics.tcl flow/common.tcl flow/settings.tcl $(SDC) $<)
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.hash
@@ -213,7 +230,7 @@ $(FROZEN_START):
 
 # SIGN-OFF
 # The whole run, from a clean build of every stage. It takes hours.
-STAGES := cells synth floorplan scan pdn gpl place stitch cts grt route extract eco extract2 eco2 extract3 eco3 extract4 eco4 extract5 ports final
+STAGES := cells synth floorplan scan pdn gpl place stitch cts grt route extract eco extract2 eco2 extract3 eco3 extract4 eco4 extract5 ports extract6 fix final
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 # The project's own scripts run after the command, whatever its verdict, and the target fails if either failed.
