@@ -19,6 +19,8 @@ load_checkpoint $::env(SOURCE_DB)
 set_kit_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+# Fill goes back after the antenna repair, which may place diodes.
+remove_fillers
 read_corner_spefs $::env(EXTRACTION)
 read_capacitance_limits
 set report [open $out/fix.rpt w]
@@ -169,6 +171,7 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
     detailed_route {*}$route_options
 }
 check_antennas -report_file $out/antennas.rpt
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 if {![design_is_routed]} {
