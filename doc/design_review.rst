@@ -48,7 +48,7 @@ The plan was reviewed against the requirements before design work started, by wo
      - high
      - Registers that launch into the other domain change only on their own clock edge or at a reset's assertion, and the operating-mode SDC times both, the assertion through the clear arcs, with false paths only into registers that the same reset clears. SLVERR is decided from the other domain's in-reset flag. The control port raises no ready once the core synchronizer's third-stage vote has fallen, two ``clk_core`` edges before the core domain enters reset, so it accepts no access after a reset has asserted. The minimum reset length covers the synchronizer and two ``clk_ctrl`` cycles.
      - ``+test=reset_core``, ``+test=reset_ctrl``, ``+test=reset_accept``, sign-off timing and crossings checks, ``scripts/reset_arcs.tcl``
-     - ``+test=reset_core``, ``+test=reset_ctrl`` and ``+test=reset_accept`` pass (28 core resets at both ``clk_ctrl`` phases, none accepted after the entry); on release 1.2's layout, which predates the change, ``scripts/reset_arcs.tcl`` finds the control reset into the core register file at -0.409 ns; the layout with the change has not completed (reset-1 to reset-3, *Reset assertion runs*), so sign-off timing, crossings and the script have not run on it
+     - ``+test=reset_core``, ``+test=reset_ctrl`` and ``+test=reset_accept`` pass (28 core resets at both ``clk_ctrl`` phases, none accepted after the entry); on main's layout, run reset-4, sign-off's timing and crossings checks pass and ``scripts/reset_arcs.tcl`` finds every crossing met at the slow and fast corners (least setup +0.227 ns at the slow corner, core reset into the FIFO macros, and least hold +0.479 ns at the fast corner, control reset into the core registers; the control reset crossing into the core register file has +0.293 ns of setup; *Reset assertion runs*); on release 1.2's layout, which predates the change, the script finds the control reset into the core register file at -0.409 ns
    * - R7
      - An upset in the global time counter stamped every later hit 16,384 cycles early until reset. An upset in a reset synchronizer cleared its domain.
      - high

@@ -430,7 +430,7 @@ The two register means differ by 27 ps (slow) and 69 ps (fast) on that tree. On 
 
 Each domain has its own ``reset_sync`` of three chains, each with its own voter and no asynchronous clear, with five stages on ``clk_core`` and three on ``clk_ctrl``. The domain therefore enters and leaves reset only after a clock edge. The core synchronizer also votes at its third stage, and gives that vote (``rst_early_n``) to the AXI slave, two ``clk_core`` edges before the core domain enters reset.
 
-Registers behind a synchronizer may use their clear pins, because the synchronized reset is a timed signal like data. Its release is timed by recovery and removal. Its assertion is timed through the clear arcs to the register outputs (``sta_preset_clear_arcs_enabled`` in the operating-mode SDC), so a change that a reset makes at a register read by the other domain or at an SRAM pin is timed as a path from the synchronizer. Inside a domain such a path can also end at a register that the same reset clears. That register is held from the edge at which the reset asserts until the reset ends, so it never captures the change, and the SDC makes those paths false. Registers without a reset stay timed. ``scripts/reset_arcs.tcl`` checks on the final layout that every register with a clear is cleared from its own domain's synchronizer through buffers and inverters only, and reports the worst slack of each crossing at each corner. The tester holds both resets inactive in test, so the shift SDC leaves the clear arcs untimed.
+Registers behind a synchronizer may use their clear pins, because the synchronized reset is a timed signal like data. Its release is timed by recovery and removal. Its assertion is timed through the clear arcs to the register outputs (``sta_preset_clear_arcs_enabled`` in the operating-mode SDC), so a change that a reset makes at a register read by the other domain or at an SRAM pin is timed as a path from the synchronizer. Inside a domain such a path can also end at a register that the same reset clears. That register is held from the edge at which the reset asserts until the reset ends, so it never captures the change, and the SDC makes those paths false. Registers without a reset stay timed. ``scripts/reset_arcs.tcl`` checks on the final layout that every register with a clear is cleared from its own domain's synchronizer through buffers and inverters only, and reports the worst slack of each crossing at each corner; on main's final layout (run reset-4) every crossing meets setup at the slow corner and hold at the fast one, the least being +0.227 ns of setup (the core reset into the FIFO macros) and +0.479 ns of hold (the control reset into the core registers) (*Reset assertion runs* in runs/). The tester holds both resets inactive in test, so the shift SDC leaves the clear arcs untimed.
 
 The raw reset reaches only the first stages, over a path bounded to 4.0 ns (about half a core period) so that the three chains see a change close together. In scan test, ``test_mode`` takes each domain's reset straight from its pin.
 

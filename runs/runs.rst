@@ -474,6 +474,42 @@ The trial runs are ``make place`` from a clean build folder, at 8 OpenROAD threa
      - not taken
      - not taken
      - 234 to 325 router violations
+   * - reset-4, first attempt
+     - commit 553db92 (Metal3 reserve 15% in the FIFO channels), stages up to the clock tree from the grt-allow trial's build: ``make gds``; stopped by hand in the port paths stage, with 3 clock pins over 150 ps from the third ECO round on
+     - 3,078 x 1,026
+     - 1
+     - 45,725
+     - 1.006
+     - 56.6%
+     - 0.102
+     - 0
+     - 0.095
+     - 0
+     - not run
+   * - reset-4
+     - commits 2fa0b2c (and resizes that legalization moves over 30 um taken back) and 89f8435 (and the last-fixes stage): ``make gds`` from the first ECO round, then from the last fixes, and sign-off
+     - 3,078 x 1,026
+     - 1
+     - 51,589
+     - 1.106
+     - 59.8%
+     - 0.187
+     - 0
+     - 0.094
+     - 0
+     - 0
+   * - reset-5
+     - commit a1a5692 and two clock tree stage mends (FIFO channels one row taller; branch chan28, not merged): ``make gds``; stopped in the first ECO round's incremental global route
+     - 3,078 x 1,026
+     - 1
+     - 45,676
+     - 1.005
+     - 56.5%
+     - 0.059
+     - 0
+     - -0.231
+     - 0
+     - not run
 
 The records of the runs are in *Trial placement* and *Layout*. The figures of layout-1, layout-2, layout-3, layout-5, layout-6 and layout-7 are sign-off's, with its own extraction, and their hold is the worst over all corners. Those of eco-1, eco-2 and layout-4 are the flow's own extraction of the final database (setup at the slow corner, hold at the fast one, except layout-4's, which is its worse slow-corner hold), since those databases were not taken to sign-off. The route stage of every ECO run is the same database, rebuilt by ``make route`` with the same figures as layout-1. layout-7 rebuilt every stage from an empty build folder; its global and detailed routes are byte for byte those in layout-5's build folder, from which layout-6 started, and its final netlist is byte for byte layout-6's.
 
@@ -483,6 +519,6 @@ fanout-3's and fanout-4's placed cells, cell area and utilization are those of t
 
 kit-1.1's figures are sign-off's on the kit's Liberty for release 1.1's final layout (*Sign-off on the kit's libraries*). spare-1's, spare-2's and bt's cells, area and utilization are those of their placement, and their slack that of the last stage reached, estimated (spare-1 and bt at placement, spare-2 after the clock tree, setup at the slow corner, hold at the fast one). spare-3's figures are its sign-off's on the kit's Liberty, its 51,289 cells including the 1,068 spare cells (its placement: 45,643 cells, 56.5%, setup -0.108 ns and hold -0.095 ns at global routing). clone-3's are its sign-off's, and they, its placement, the spare table and the worst paths equal spare-3's. Their record is *Runs towards release 1.2*.
 
-reset-1's, reset-2's and reset-3's placed cells, area and utilization are those of their placement; reset-1's slack is its clock tree stage's own and reset-2's its global routing stage's (setup at the slow corner, hold at the fast one, estimated). Their record is *Reset assertion runs*.
+reset-1's to reset-5's placed cells, area and utilization are those of their placement, except reset-4's, which are its sign-off's. reset-1's slack is its clock tree stage's own, reset-2's and reset-5's their global routing stage's (setup at the slow corner, hold at the fast one, estimated), that of reset-4's first attempt the extraction that its fourth ECO round started from, and reset-4's its sign-off's. Their record is *Reset assertion runs*.
 
-``runs/signoff.csv`` holds the main figures of spare-3's sign-off on the kit's Liberty, written by ``signoff run signoff/coyote_rdo.toml --record --only`` every check but DRC on its build. Before it, the file held those of ports-3's sign-off, written by ``signoff run signoff/coyote_rdo.toml --record --only`` every check but DRC on its build (the sign-off step of ``make signoff``, run by hand since the stages were reused). The command's ``record`` check compares later runs with it; clone-3 passed it, 18 of 18, and clone-1 passed ports-3's record, 18 of 18. Release 1.0's record was that of layout-10, which release-1 passed, 18 of 18.
+``runs/signoff.csv`` holds the main figures of reset-4's sign-off, written by ``signoff run signoff/coyote_rdo.toml --record`` (every check) on its build. Before it, the file held those of spare-3's sign-off on the kit's Liberty, written by ``signoff run signoff/coyote_rdo.toml --record --only`` every check but DRC on its build, and before that those of ports-3's sign-off, written by ``signoff run signoff/coyote_rdo.toml --record --only`` every check but DRC on its build (the sign-off step of ``make signoff``, run by hand since the stages were reused). The command's ``record`` check compares later runs with it; clone-3 passed it, 18 of 18, and clone-1 passed ports-3's record, 18 of 18. Release 1.0's record was that of layout-10, which release-1 passed, 18 of 18.
