@@ -104,7 +104,7 @@ A first sign-off of this layout, stopped before its DRC and LVS had ended, faile
 reset-5
 -------
 
-reset-5 is ``make gds`` on commit a1a5692 (branch chan28, not merged), from an empty build folder. Its clock tree stage stopped twice before it ran:
+reset-5 is ``make gds`` on commit a1a5692 (branch chan28, not merged; chan-1 in that branch's commit messages), from an empty build folder. Its clock tree stage stopped twice before it ran:
 
 - The tree builder's wire repair (``-repair_clock_nets``) put a buffer of its own, ``wire2506`` (``sg13g2_buf_8``), on the ``clk_core`` port net, and the stage follows the tree only through cells named ``clkbuf``, so the register mean of the tree had no registers and the stage stopped on a division by zero. Commit on that branch: any buffer on the tree is followed.
 - Following every buffer also followed the tree builder's dummy loads, which drive no net. Commit on that branch: a buffer is followed only if it drives a net.
